@@ -18,7 +18,10 @@ module sample_aligner (
     output reg  [335:0] set_sample,
     output reg  [31:0]  count_dropped,
     output reg  [31:0]  count_tick_steps,
-    output wire [5:0]   joined_links
+    output wire [5:0]   joined_links,
+    input  wire         lost_full,
+    output wire         lost_write,
+    output wire [47:0]  lost_record       // {count, burst-relative first lost tick}
 );
 
 // A round takes three cycles: heads are registered, compared, and then either
@@ -61,7 +64,6 @@ always @(posedge fit_clk or posedge fit_rst)
 // A set tick is fixed by the base modulo 64, so only the low bits are kept.
 reg [5:0]  base_current  = 6'd0;
 reg [5:0]  base_previous = 6'd0;
-wire [41:0] unused_sob_high = sob_tick[47:6];
 reg        use_current   = 1'b1;
 reg        emit_restart;
 
@@ -220,6 +222,7 @@ always @(posedge fit_clk)
 reg [5:0] last_count   = 6'd0;
 reg       continue_run = 1'b0;
 reg       continued    = 1'b0;     // the set on the output went on from the last one
+reg [5:0] set_links    = 6'd0;     // links that delivered an entry to the set on the output
 
 always @(posedge fit_clk)
     if (phase == 2'd1) begin
@@ -338,11 +341,13 @@ always @(posedge fit_clk or posedge fit_rst)
         set_sample  <= 336'd0;
         last_count  <= 6'd0;
         continued   <= 1'b0;
+        set_links   <= 6'd0;
     end else begin
         set_valid <= emit;
         if (emit) begin
             last_count  <= reference_count;
             continued   <= continue_run;
+            set_links   <= take_ready;
             set_tick    <= continue_run ? expected_corrected : {set_high, set_low};
             set_restart <= (restart_heads != 6'd0);
             set_live    <= live_ready;
@@ -390,5 +395,23 @@ always @(posedge fit_clk) begin
     if (tick_step)
         count_tick_steps <= count_tick_steps + 1'b1;
 end
+
+// LOST TICKS
+// A set that ran on from the last one, or restarted the count, follows no
+// gap, so only a set placed from its count can be preceded by missing ticks.
+sample_loss u_loss (
+    .fit_clk      (fit_clk),
+    .fit_rst      (fit_rst),
+    .set_valid    (set_valid),
+    .set_links    (set_links),
+    .set_placed   (!continued && !set_restart),
+    .set_tick     (set_tick),
+    .set_expected (tick_expected),
+    .sob_tick     (sob_tick),
+    .sob_valid    (sob_valid),
+    .record_full  (lost_full),
+    .record_write (lost_write),
+    .record_data  (lost_record)
+);
 
 endmodule

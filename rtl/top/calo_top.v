@@ -199,6 +199,8 @@ wire [5:0]   joined_links;
 wire [335:0] set_sample;
 wire [31:0]  aligner_dropped, aligner_tick_steps;
 wire [7:0]   link_latency;
+wire         lost_write, lost_full;
+wire [47:0]  lost_record;
 
 sample_aligner u_aligner (
     .fit_clk(fit_clk), .fit_rst(fit_rst),
@@ -209,7 +211,8 @@ sample_aligner u_aligner (
     .set_valid(set_valid), .set_tick(set_tick), .set_live(set_live),
     .set_restart(set_restart), .set_sample(set_sample),
     .count_dropped(aligner_dropped), .count_tick_steps(aligner_tick_steps),
-    .joined_links(joined_links));
+    .joined_links(joined_links),
+    .lost_full(lost_full), .lost_write(lost_write), .lost_record(lost_record));
 
 // FIT ENGINES
 wire [24*14-1:0] pedestal, threshold;
@@ -461,6 +464,8 @@ wire [31:0] reports_lost;
 record_merge u_records (
     .tick_clk(tick_clk), .tick_rst(tick_rst), .report_valid(report_valid),
     .report_count(report_count), .report_burst(report_burst),
+    .fit_clk(fit_clk), .fit_rst(fit_rst), .lost_write(lost_write), .lost_record(lost_record),
+    .lost_full(lost_full),
     .eth_clk(eth_clk), .eth_rst(eth_rst),
     .sorter_read(sorter_read), .sorter_word(sorter_word), .sorter_special(sorter_special),
     .sorter_empty(sorter_empty),
