@@ -19,7 +19,8 @@ TYPE_PEAK = 1
 TYPE_MARK = 2
 TYPE_BURST = 3
 TYPE_TRAIN = 4
-TRAIN_PAYLOAD = 0x5A5A5A5A5A5
+TRAIN_PAYLOAD = 0xAB255451D1A
+PAYLOAD_USED = {TYPE_IDLE: 16, TYPE_PEAK: 36, TYPE_MARK: 32, TYPE_BURST: 0}    # higher payload bits are zero
 
 STATUS_ALIGNED = 1
 STATUS_FALLBACK = 2
@@ -165,7 +166,11 @@ class NeighbourFrame:
 
     @property
     def good(self):
-        return self.decode_status != secded.UNCORRECTABLE and self.frame_type <= TYPE_TRAIN
+        if self.decode_status == secded.UNCORRECTABLE or self.frame_type > TYPE_TRAIN:
+            return False
+        if self.frame_type == TYPE_PEAK and self.row > 11:
+            return False
+        return self.payload >> PAYLOAD_USED.get(self.frame_type, 44) == 0
 
     @property
     def watermark(self):

@@ -104,9 +104,10 @@ class NeighbourReceiver:
             self.corrected += 1
         if not frame.good:
             self.uncorrectable += 1
-            if self.open_unknown is None:
-                start = self.watermark + 1 if self.watermark is not None else now - 32768
-                self.open_unknown = start
+        if not frame.good or frame.frame_type == links.TYPE_TRAIN:
+            # Training after data means that the sender restarted and may
+            # have lost peaks, so it opens an unknown range like a bad frame.
+            self._open(now)
             return frame
 
         self.status = frame.status
@@ -141,6 +142,14 @@ class NeighbourReceiver:
                 self.watermark = level
             self._prune(now)
         return frame
+
+    def _open(self, now):
+        if self.open_unknown is None:
+            self.open_unknown = self.watermark + 1 if self.watermark is not None else now - 32768
+
+    def down(self, now):
+        """The receiver is not aligned at ``now``; it misses frames, which counts as one uncorrectable frame."""
+        self._open(now)
 
     def _prune(self, now):
         horizon = now - 30000

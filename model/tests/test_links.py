@@ -75,7 +75,7 @@ def test_neighbour_frame_layout():
     assert ticks[0][1] == (code >> 28) & 0x3FFF and ticks[1][0] == (code >> 14) & 0x3FFF
     assert links.neighbour_from_lane_words(ticks) == code
     train = links.parse_neighbour_frame(links.build_neighbour_frame(links.TYPE_TRAIN, 0, links.TRAIN_PAYLOAD))
-    assert train.good and train.payload == 0x5A5A5A5A5A5
+    assert train.good and train.payload == 0xAB255451D1A
     reserved = links.parse_neighbour_frame(links.build_neighbour_frame(5, 0, 0))
     assert not reserved.good
 

@@ -1,4 +1,4 @@
-from calomodel import links
+from calomodel import links, secded
 from calomodel.board import BoardConfig
 from calomodel.finder import Candidate
 from calomodel.merger import FLAG_UNKNOWN, Merger
@@ -127,3 +127,71 @@ def test_boundary_shower_reported_once():
 def test_boundary_without_burst_on_equal_axes():
     row = _row_clusters(900, 1000, offsets=(0, 0))
     assert [b for b, _ in row.clusters] == [1]
+
+
+def rotate_lane(word, bits):
+    return ((word >> bits) | (word << (links.NEIGHBOUR_LANE_BITS - bits))) & ((1 << links.NEIGHBOUR_LANE_BITS) - 1)
+
+
+def test_training_frame_has_no_clean_rotation():
+    # A receiver that hunts over bit offsets per lane on a stream of identical
+    # training frames sees each lane word rotated. Only the true offset may
+    # decode clean, or the link locks on a wrong one.
+    mask = (1 << links.NEIGHBOUR_LANE_BITS) - 1
+    for status in range(4):
+        code = links.build_neighbour_frame(links.TYPE_TRAIN, status, links.TRAIN_PAYLOAD)
+        lane0, lane1 = code & mask, code >> links.NEIGHBOUR_LANE_BITS
+        clean = []
+        for offset0 in range(links.NEIGHBOUR_LANE_BITS):
+            for offset1 in range(links.NEIGHBOUR_LANE_BITS):
+                rotated = rotate_lane(lane0, offset0) | (rotate_lane(lane1, offset1) << links.NEIGHBOUR_LANE_BITS)
+                if links.parse_neighbour_frame(rotated).decode_status == secded.CLEAN:
+                    clean.append((offset0, offset1))
+        assert clean == [(0, 0)], f"status {status}: clean at {clean[:8]}"
+
+
+def test_frames_with_unused_bits_set_count_as_uncorrectable():
+    # Words that pass the code but carry bits the sender never sets: a burst
+    # with a payload, an idle far ahead in its upper bits, a peak of row 13.
+    timebase = TimeBase()
+    timebase.start_of_burst(1000)
+    receiver = NeighbourReceiver()
+    receiver.base = 1000
+    receiver.receive(links.build_neighbour_frame(links.TYPE_IDLE, 1, links.idle_payload(100)), 1114, timebase)
+    assert receiver.watermark == 1100 and not receiver.unknown and receiver.open_unknown is None
+    garbled = [links.build_neighbour_frame(links.TYPE_BURST, 1, 0x4337),
+               links.build_neighbour_frame(links.TYPE_IDLE, 1, links.idle_payload(102) | 1 << 20),
+               links.build_neighbour_frame(links.TYPE_PEAK, 1, links.peak_payload(13, 500, 103))]
+    for now, code in zip((1116, 1118, 1120), garbled):
+        assert not links.parse_neighbour_frame(code).good
+        receiver.receive(code, now, timebase)
+    assert receiver.base == 1000 and receiver.watermark == 1100 and not receiver.peaks
+    assert receiver.uncorrectable == 3
+    receiver.receive(links.build_neighbour_frame(links.TYPE_IDLE, 1, links.idle_payload(110)), 1124, timebase)
+    assert receiver.unknown == [(1101, 1110)] and receiver.watermark == 1110
+
+
+def test_training_after_data_opens_an_unknown_range():
+    timebase = TimeBase()
+    receiver = NeighbourReceiver()
+    receiver.receive(links.build_neighbour_frame(links.TYPE_IDLE, 1, links.idle_payload(200)), 214, timebase)
+    receiver.receive(links.build_neighbour_frame(links.TYPE_TRAIN, 0, links.TRAIN_PAYLOAD), 216, timebase)
+    receiver.receive(links.build_neighbour_frame(links.TYPE_IDLE, 1, links.idle_payload(210)), 224, timebase)
+    assert receiver.unknown == [(201, 210)]
+    assert receiver.is_unknown(205, 1) and not receiver.is_unknown(198, 1)
+
+
+def test_peak_lost_while_the_link_was_down_flags_the_candidate():
+    # Board 0's larger peak (tick 200) reaches board 1 at its tick 1217, while
+    # board 1's left receiver is down. Board 1's own candidate, three ticks
+    # later with Ws = 3, arrives after the link is back and must be flagged,
+    # or both boards would report the shower unflagged.
+    s0 = Scenario(400, [Pulse(17, 200.3, 1200)], pedestal=100)
+    s1 = Scenario(400, [Pulse(5, 203.3, 1000)], pedestal=100)
+    config = BoardConfig(pedestal=[100] * 24, ws=3)
+    row = Row([config, config], offsets=(0, 1000))
+    row.run([s0.aligned_sets(), s1.aligned_sets()], start=0, end=900, sob_ticks=[50],
+            link_down={"left": [(1216, 1218)]})
+    owners = {b: c for b, c in row.clusters}
+    assert owners[0].flags == 0
+    assert owners[1].flags == FLAG_UNKNOWN and owners[1].decided >= 1218

@@ -53,9 +53,22 @@ always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) e_valid <= 1'b0;
     else         e_valid <= !rx_empty;
 
+// Payload bits that a frame type leaves unused are sent as zeros. A frame
+// with any of them set, or a peak of row 12 to 15, is a misaligned or
+// garbled word that happened to pass the code, and counts as uncorrectable.
+reg rx_malformed;
+always @*
+    case (rx_data[2:0])
+        TYPE_IDLE:  rx_malformed = |rx_data[48:21];
+        TYPE_PEAK:  rx_malformed = |rx_data[48:41] || rx_data[8:5] > 4'd11;
+        TYPE_MARK:  rx_malformed = |rx_data[48:37];
+        TYPE_BURST: rx_malformed = |rx_data[48:5];
+        default:    rx_malformed = 1'b0;
+    endcase
+
 always @(posedge fit_clk) begin
     e_data <= rx_data;
-    e_bad  <= rx_uncorrectable || !rx_aligned || rx_data[2:0] > TYPE_TRAIN;
+    e_bad  <= rx_uncorrectable || !rx_aligned || rx_data[2:0] > TYPE_TRAIN || rx_malformed;
 end
 
 // BASE
@@ -113,9 +126,16 @@ reg  [15:0] f_energy = 16'd0;
 reg  [15:0] f_first = 16'd0;     // idle w, peak tick, mark first
 reg  [15:0] f_last = 16'd0;      // idle w, peak tick, mark last
 
+reg         f_burst = 1'b0;         // a burst frame, with or without a base
+
 always @(posedge fit_clk or posedge fit_rst)
-    if (fit_rst) f_valid <= 1'b0;
-    else         f_valid <= e_valid;
+    if (fit_rst) begin
+        f_valid <= 1'b0;
+        f_burst <= 1'b0;
+    end else begin
+        f_valid <= e_valid;
+        f_burst <= e_burst;
+    end
 
 always @(posedge fit_clk) begin
     f_bad    <= e_bad || base_wait || (e_burst && !own_new && !sob_valid);
@@ -191,6 +211,11 @@ always @(posedge fit_clk or posedge fit_rst)
 
         if (!aligned_fit || f_lost)
             gap_pending <= 1'b1;
+
+        // The first ticks after a burst frame may lie below the last
+        // watermark of the old base, so the watermark starts afresh.
+        if (f_burst)
+            watermark_valid <= 1'b0;
 
         if (f_good) begin
             gap_pending     <= 1'b0;

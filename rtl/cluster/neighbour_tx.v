@@ -20,7 +20,7 @@ module neighbour_tx (
     input  wire        tx_rd_en,
     output wire [48:0] tx_rd_data,
     output wire        tx_rd_empty,
-    output reg  [48:0] tx_idle_word = {44'h5A5A5A5A5A5, 2'b00, 3'd4}
+    output reg  [48:0] tx_idle_word = {44'hAB255451D1A, 2'b00, 3'd4}
 );
 
 localparam [2:0] TYPE_IDLE  = 3'd0;
@@ -28,7 +28,10 @@ localparam [2:0] TYPE_PEAK  = 3'd1;
 localparam [2:0] TYPE_MARK  = 3'd2;
 localparam [2:0] TYPE_BURST = 3'd3;
 localparam [2:0] TYPE_TRAIN = 3'd4;
-localparam [43:0] TRAIN_PAYLOAD = 44'h5A5A5A5A5A5;
+// No bit rotation of either lane word of a training frame decodes clean,
+// whatever the status, so the far end cannot lock on a wrong bit offset
+// while it sees nothing but training.
+localparam [43:0] TRAIN_PAYLOAD = 44'hAB255451D1A;
 
 integer i, b;
 
