@@ -89,28 +89,44 @@ class Sorter:
     # CONFIGURATION AND CLEAR
 
     def _clear(self, now):
+        """Empty every ring; the clusters still in them are lost, in the order the sweep reads them."""
+        read = 2 * now - self.d_bins
+        erased = {}
+        for ring in self.rings:
+            for address, entry in ring.items():
+                if entry[0]:
+                    b = read + (address - read) % RING_BINS
+                    erased[b] = erased.get(b, 0) + entry[0]
+        for b in sorted(erased):
+            self.lost += erased[b]
+            self._note(RECORD_LOST, SOURCE_SORTER, b >> 1, FLAG_LATE, erased[b])
         self.rings = [dict() for _ in range(LANES)]
-        self.window = None
         self.clear_until = now + CLEAR_TICKS
 
     def reset(self, now):
-        self.accepted = self.late = self.ahead = self.lost = self.built = 0
+        """Reset of sort_clk: the open window is dropped, the rings are cleared, the counters are kept."""
+        self.window = None
         self._clear(now)
+        return []
 
     def write_d(self, now, d_bins):
-        self.d_bins = d_bins
+        """Write of D: the open window is closed and sent, then the rings are cleared."""
+        out = self._build(self.window, now) if self.window is not None else []
+        self.window = None
         self._clear(now)
+        self.d_bins = d_bins
+        return out
 
     def clearing(self, now):
         return self.clear_until is not None and now < self.clear_until
 
     # REPORTS
 
-    def _note(self, record_type, source, tick, flag):
+    def _note(self, record_type, source, tick, flag, number=1):
         self.pending_flags |= flag
         key = (record_type, source)
         count, first = self.pending_records.get(key, (0, self.timebase.relative(tick)))
-        self.pending_records[key] = (min(count + 1, 0xFFFF), first)
+        self.pending_records[key] = (min(count + number, 0xFFFF), first)
 
     def note_overflow(self, source, tick):
         """A drop elsewhere (neighbour transmitter, primitive queue) of data at free-running ``tick``."""

@@ -22,7 +22,7 @@ def run(clusters, d_bins=802, wc=4, energy_shift=0, arrival=None, timebase=None,
     for now in range(start, end):
         for tick, action in events:
             if tick == now:
-                action(sorter, now)
+                records.extend(action(sorter, now) or [])
         for c in arrivals.get(now, ()):
             sorter.accept(c, now)
         records.extend(sorter.step(now))
@@ -111,9 +111,37 @@ def test_clear_after_d_write():
 
 
 def test_reset_clears_ring_contents():
+    # the cluster accepted before the reset is erased by the clear, counted as lost and
+    # reported with its tick; the counters keep their values through the reset
     events = [(1100, lambda s, now: s.reset(now))]
-    sorter, records = run([cluster(2100, 5)], arrival=[1060], events=events, end=4000)
-    assert primitives(records) == [] and sorter.accepted == 0
+    clusters = [cluster(2100, 5), cluster(2101, 6, lane=3), cluster(2200, 7), cluster(6420, 9)]
+    sorter, records = run(clusters, arrival=[1060, 1060, 1090, 3200], events=events, end=4000)
+    assert (sorter.accepted, sorter.lost) == (4, 3)
+    p = primitives(records)
+    assert [(x.energy, x.flags & FLAG_LATE) for x in p] == [(9, FLAG_LATE)]
+    lost = [r for r in records if isinstance(r, SpecialRecord)]
+    assert lost == [SpecialRecord(RECORD_LOST, SOURCE_SORTER, 3, 1050)]
+
+
+def test_reset_drops_open_window():
+    # the window that opened on bin 2000 is still open at the reset and is not sent
+    events = [(1402, lambda s, now: s.reset(now))]
+    sorter, records = run([cluster(2000, 5), cluster(2003, 6)], arrival=[1005, 1005], events=events,
+                          end=4000)
+    assert primitives(records) == [] and sorter.lost == 1 and sorter.built == 0
+
+
+def test_d_write_closes_open_window():
+    # the window opened on bin 2000 (read at tick 1401) is closed and sent by the write of D at
+    # tick 1402; bin 2003 is still in the ring and is lost in the clear
+    events = [(1402, lambda s, now: s.write_d(now, 600))]
+    sorter, records = run([cluster(2000, 5), cluster(2003, 6)], arrival=[1005, 1005], events=events,
+                          end=4000)
+    p = primitives(records)
+    assert [(x.tick, x.count, x.energy, x.flags, x.emitted) for x in p] == [(1000, 1, 5, 0, 1402)]
+    assert (sorter.accepted, sorter.lost, sorter.built, sorter.d_bins) == (2, 1, 1, 600)
+    # no primitive follows, so the record is still pending
+    assert sorter.flush_records(4000) == [SpecialRecord(RECORD_LOST, SOURCE_SORTER, 1, 1001)]
 
 
 def test_start_of_burst_with_clusters_pending():

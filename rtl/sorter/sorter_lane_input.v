@@ -51,7 +51,12 @@ reg space = 1'b0;
 // holds the sender off for that one cycle.
 wire write_marker = drop_pending && space;
 
-assign clu_ready = !wr_in_reset && !write_marker;
+// Space is known again only one clock after the FIFO leaves reset, so the
+// sender is held off for that clock too. A cluster taken in it would be
+// dropped as if the FIFO were full.
+reg leaving_reset = 1'b1;
+
+assign clu_ready = !wr_in_reset && !leaving_reset && !write_marker;
 
 wire take  = clu_valid && clu_ready;
 wire drop  = take && !space;
@@ -65,10 +70,13 @@ wire write = write_marker || store;
 // The FIFO's reset flag is a register of its own, read here as data.
 /* verilator lint_off SYNCASYNCNET */
 always @(posedge fit_clk or posedge fit_rst)
-    if (fit_rst)
-        space <= 1'b0;
-    else
-        space <= !wr_in_reset && (write ? (wr_count < (1 << ADDR) - 1) : !wr_count[ADDR]);
+    if (fit_rst) begin
+        space         <= 1'b0;
+        leaving_reset <= 1'b1;
+    end else begin
+        space         <= !wr_in_reset && (write ? (wr_count < (1 << ADDR) - 1) : !wr_count[ADDR]);
+        leaving_reset <= wr_in_reset;
+    end
 /* verilator lint_on SYNCASYNCNET */
 
 always @(posedge fit_clk or posedge fit_rst)

@@ -133,14 +133,32 @@ def build(rng):
         count("window of 15")
     t += 500
     s.event(t, "config", (0 << 8) | 4)
-    return s, t + 700
+
+    # reset of sort_clk with a cluster waiting on every lane: the lanes are held off while the
+    # reset is asserted, and the clusters taken after it are lost in the clear, not dropped
+    t += 700
+    release = t + 40
+    s.event(t, "hold")
+    b = ahead(t + 10)
+    for lane in range(8):
+        s.cluster(t + 10, lane, b, energy=100 + lane)
+    count("waiting through a reset, lost in the clear", 8)
+    s.event(release, "release")
+    return s, release + 300
 
 
 def expected(scenario, end):
     sorter = Sorter()
+    # A cluster presented while the sorter is held in reset waits and reaches it at the release.
+    holds = [(tick, next(r for r, k, _ in sorted(scenario.events) if k == "release" and r > tick))
+             for tick, kind, _ in scenario.events if kind == "hold"]
     by_tick = {}
     for c in scenario.clusters:
-        by_tick.setdefault(c[0] + CROSSING, []).append(c)
+        arrival = c[0] + CROSSING
+        for first, release in holds:
+            if first <= c[0] < release:
+                arrival = max(arrival, release)
+        by_tick.setdefault(arrival, []).append(c)
     events = {}
     for tick, kind, value in scenario.events:
         events.setdefault(tick, []).append((kind, value))
@@ -152,12 +170,16 @@ def expected(scenario, end):
             if kind == "sob":
                 sorter.timebase.start_of_burst(value)
             elif kind == "write_d":
-                sorter.write_d(now, value)
+                out.extend(sorter.write_d(now, value))
+            elif kind == "release":
+                out.extend(sorter.reset(now))
             elif kind == "config":
                 sorter.energy_shift, sorter.wc = value >> 8, value & 15
         for present, lane, tick, fine, energy, flags in by_tick.get(now, ()):
             sorter.accept(Cluster(lane, 3 * lane, tick, fine, energy, flags, tick, now), now)
         out.extend(sorter.step(now))
+    # records still pending after the last primitive are sent on their own
+    out.extend(sorter.flush_records(end))
     return out, sorter
 
 
@@ -176,6 +198,10 @@ def main():
             lines.append((tick, f"B {tick} {value:x}"))
         elif kind == "write_d":
             lines.append((tick, f"D {tick} {value}"))
+        elif kind == "hold":
+            lines.append((tick, f"H {tick}"))
+        elif kind == "release":
+            lines.append((tick, f"L {tick}"))
         else:
             lines.append((tick, f"W {tick} {value >> 8} {value & 15}"))
     stim += [text for _, text in sorted(lines, key=lambda item: item[0])]

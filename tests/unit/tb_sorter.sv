@@ -192,6 +192,16 @@ initial begin
             @(posedge sort_clk) begin cfg_delay <= value; cfg_delay_write <= 1'b1; end
             @(posedge sort_clk) cfg_delay_write <= 1'b0;
         end
+        "H": begin
+            void'($sscanf(line, "H %d", at));
+            wait_tick(at);
+            @(posedge sort_clk) sort_rst <= 1'b1;
+        end
+        "L": begin
+            void'($sscanf(line, "L %d", at));
+            wait_tick(at);
+            @(posedge sort_clk) sort_rst <= 1'b0;
+        end
         "W": begin
             void'($sscanf(line, "W %d %d %d", at, shift, window));
             wait_tick(at);
