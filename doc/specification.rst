@@ -236,6 +236,44 @@ start of burst.
 A link that is not aligned delivers ``set_live`` low, and its four channels
 find no peak until four live samples have been seen again.
 
+Lost sample frames
+------------------
+
+The aligner reports the ticks whose frames never reach a set as lost data. A
+link is watched from the first set it delivers an entry to until the next
+reset of ``fit_clk``. A set to which a watched link delivers nothing loses
+its tick. This happens when the link has lost its alignment, when its lane
+domain is reset, or when its buffer stayed empty until the aligner let it go.
+A set placed from its count after ticks with no set at all, because every
+link was out, also loses every tick between the previous set and this one.
+The placeholder of a bad frame on an aligned link is not a loss, because the
+link's own counters (``0x0200 + 16l + 2`` and ``+ 3``) already count it.
+
+Lost ticks gather in one pending record (type 3, source 4):
+
+=========  ==================================================================
+Field      Value
+=========  ==================================================================
+count      lost ticks, saturating at 65535; a tick counts once however many
+           links missed it
+tick       burst-relative tick that follows the last set before the first
+           lost tick (for a lane reset, the first tick that its links did not
+           deliver)
+=========  ==================================================================
+
+The record is sent once a set is again delivered by every watched link, but
+not before 1024 ``fit_clk`` cycles (8.5 us) after it opened. While a link
+stays out it is sent after 4095 cycles (34.1 us), so a link that never
+returns gives one record about every 34 us. A tick lost in the cycle a record
+is sent opens the next one. While every link is out no set is emitted, so
+that loss is reported once the first link delivers again. The first
+primitive behind the record in the stream towards the framer carries flag
+bit 1 (late or lost data).
+
+The record crosses into ``eth_clk`` through a FIFO of four entries and waits
+in the aligner while that FIFO is full, so it is never dropped. A reset of
+``fit_clk`` clears the pending record and the watched links.
+
 Fit arithmetic
 --------------
 
@@ -337,9 +375,14 @@ The 49-bit data word is ``{payload[43:0], status[1:0], type[2:0]}``:
                      dropped at the sender; peaks up to ``last`` are sent or
                      dropped
 3            burst   start of burst: later ticks are relative to the new base
-4            train   ``44'h5A5A5A5A5A5``; no data
+4            train   ``44'hAB255451D1A``; no data
 5 to 7       --      never sent; a receiver treats them as uncorrectable
 ===========  ======  ===========================================================
+
+Until its first data a sender sends only ``train`` frames, all alike, and the
+far end acquires on them. The training payload is chosen so that no rotation
+of either lane word of a ``train`` frame, with any status, decodes as a clean
+code word, so a receiver can lock on training only at the true bit offset.
 
 ``status[0]`` is set while the sender's receive side of this link is aligned,
 and ``status[1]`` while the sender is in clock fallback. Ticks are the low 16
@@ -382,9 +425,14 @@ from the last good watermark plus one unknown. A peak lost while the link was
 down can otherwise meet a candidate decided after the link came back, and
 both boards would report unflagged. A frame whose tick lies below the
 watermark already received, and a frame of type 5 to 7, is treated as
-uncorrectable. A ``burst`` frame resets the watermark. A ``burst`` frame that
-arrives before the board's own start of burst leaves the receiver without a
-base, and its frames count as uncorrectable until that start of burst.
+uncorrectable. So is a frame with a payload bit set that its type leaves
+unused (``idle`` above bit 15, ``peak`` above bit 35 or a row above 11,
+``mark`` above bit 31, any bit of ``burst``), because only a garbled or
+misaligned word can carry one. A ``train`` frame counts as uncorrectable too,
+because a sender that trains again has restarted and may have lost peaks.
+A ``burst`` frame resets the watermark. A ``burst`` frame that arrives before
+the board's own start of burst leaves the receiver without a base, and its
+frames count as uncorrectable until that start of burst.
 
 A side marked as having no neighbour decides every candidate at once,
 unflagged, against no remote peak.
@@ -701,7 +749,8 @@ Address                 Domain  Acc.  Reset     Meaning
 ``0x0408``              tick    RC    0         clock losses
 ``0x0409``              tick    RC    0         command parity errors
 ``0x040A``              tick    RC    0         command events lost while
-                                                ``tick_clk`` was stopped
+                                                ``tick_clk`` was stopped or in
+                                                reset
 ``0x040B``              tick    RC    0         burst-count records lost
 ``0x1000 + 1024c + b``  fit     RW    0         spectrum of channel ``c``, bin ``b``;
                                                 a write clears the bin
@@ -726,12 +775,17 @@ Domain reset     Effect
 ===============  ============================================================
 ``exp_clk``      power-on only. Clears the command decoder, ``E``, the latched
                  count and the burst number.
-``tick_clk``     power-on or control bit 5. Stops ``F`` while asserted, then
-                 ``F`` counts on from its old value. Clears the burst-base
-                 pipeline and empties the trigger FIFO (entries reported as
-                 lost, source 5). The offset is measured again and the
-                 base set from ``X_sob`` when the reset ends. Not asserted
-                 by a clock switch, which stops ``tick_clk`` instead.
+``tick_clk``     power-on or control bit 5. ``F`` counts on through the
+                 reset, so the aligner and the sorter rings keep their
+                 axis. Clears the burst-base pipeline and the tick side of
+                 the command crossing. Commands that arrive meanwhile are
+                 lost and counted (``0x040A``), and triggers among them are
+                 still counted (``0x0405``) but not stored. The trigger
+                 FIFO, the latched count and the burst number keep their
+                 values. When the reset ends the offset is measured again
+                 and the base set from the ``X_sob`` of the last start of
+                 burst received before it. Not asserted by a clock switch,
+                 which stops ``tick_clk`` instead.
 ``fit_clk``      empties the aligner, the fit pipelines, the finder, the
                  transmit queues and the merger holds. Pending candidates and
                  clusters are reported as lost with their tick range. The
@@ -741,7 +795,10 @@ Domain reset     Effect
                  clears all 4096 bins of every ring (4096 ``sort_clk``
                  cycles, 51.1 us) before any cluster is accepted. Clusters
                  arriving meanwhile are dropped, counted (``0x0313``) and
-                 reported as lost.
+                 reported as lost. While the reset is asserted the lane
+                 FIFOs refuse clusters and the mergers wait, so the
+                 clusters held there are lost in the clear, never counted
+                 as lane FIFO overflows.
 ``lane_clk``     per side. Drops the alignment of that side's three sample
                  links and its neighbour receiver, which acquire again from
                  live frames. The neighbour transmitter restarts with
@@ -791,6 +848,11 @@ which keeps a Gray-coded value within one step of its true value.
      - clusters, one FIFO per lane
      - ``async_fifo``
      - 8.3 ns
+   * - ``fit_clk``
+     - ``eth_clk``
+     - lost sample frame records
+     - ``async_fifo``
+     - 8.0 ns
    * - ``sort_clk``
      - ``eth_clk``
      - primitives, special records

@@ -123,14 +123,15 @@ class Board:
             self.timebase.start_of_burst(sob)
             self._burst_entries[sob + c.candidate_delay].append(sob)
         for value in self._sorter_events.pop(now, ()):
-            if value is None:
-                self.sorter.reset(now)
-            else:
-                self.sorter.write_d(now, value)
+            cleared = self.sorter.reset(now) if value is None else self.sorter.write_d(now, value)
+            self.records.extend((now, record) for record in cleared)
 
         # neighbour receive
-        for side, code in (incoming or {}).items():
-            if code is not None and self.link_up(side, now):
+        for side in SIDES:
+            code = (incoming or {}).get(side)
+            if not self.link_up(side, now):
+                self.receivers[side].down(now)
+            elif code is not None:
                 self.receivers[side].receive(code, now, self.timebase)
 
         # neighbour transmit

@@ -26,7 +26,7 @@ stub: $(BUILD)/stub/tb_stub
 
 # One scenario: make scenarios SCENARIOS=basic
 scenarios: $(BUILD)/obj/tb_row
-	$(PYTHON) run_all.py --build $(BUILD) --binary $(BUILD)/obj/tb_row --jobs $(JOBS) $(SCENARIOS)
+	$(PYTHON) run_all.py --build $(BUILD) --binary $(BUILD)/obj/tb_row --jobs $(JOBS) --partial $(SCENARIOS)
 
 $(BUILD)/obj/tb_row: $(RTL) $(SIM_MODELS) $(BENCH)
 	@test -f $(ROOT)/rtl/top/calo_top.v || { echo "tb: rtl/top/calo_top.v is missing"; exit 1; }

@@ -49,11 +49,13 @@ def main():
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--msb-first", action="store_true")
+    parser.add_argument("--partial", action="store_true",
+                        help="a subset of the scenarios: listed failures outside it are not an error")
     args = parser.parse_args()
 
     known = read_known(args.known)
     for name in known:
-        if name not in args.scenarios:
+        if name not in args.scenarios and not args.partial:
             print(f"known failure {name} names no scenario of this run")
             return 1
 

@@ -4,6 +4,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "tb"))
 
 from tbgen import Bench  # noqa: E402
+from calomodel.merger import FLAG_UNKNOWN  # noqa: E402
 from calomodel.sorter import (RECORD_LATE, RECORD_LOST, SOURCE_SAMPLE_LINKS, SOURCE_SORTER,  # noqa: E402
                               SOURCE_TIMING, RECORD_OVERFLOW)
 
@@ -272,23 +273,31 @@ def reset_first_access(bench):
     bench.bring_up()
     bench.at(SOB - 20)
     bench.start_of_burst(SOB)
-    # (control bit, register of that domain, written value, default, recovery ticks)
+    # (control bit, register of that domain, written value, default, recovery ticks after the release,
+    #  flags that the reset may add around it)
     domains = [
-        (1, 0x0160, 90, 77, 1500),       # fit_clk: the links acquire again
-        (2, 0x0301, 5, 4, 2300),         # sort_clk: 4096 bins are cleared first
-        (3, 0x0206, 1, 0, 1500),         # left lane_clk
-        (4, 0x0236, 1, 0, 1500),         # right lane_clk
-        (5, 0x0404, None, 1, 300),       # tick_clk, read only
+        (1, 0x0160, 90, 77, 1000, FLAG_UNKNOWN),    # fit_clk: the links acquire again
+        (2, 0x0301, 5, 4, 2200, 0),                 # sort_clk: 4096 bins (2048 ticks) are cleared first
+        (3, 0x0206, 1, 0, 1000, FLAG_UNKNOWN),      # left lane_clk
+        (4, 0x0236, 1, 0, 1000, FLAG_UNKNOWN),      # right lane_clk
+        (5, 0x0404, None, 1, 300, 0),               # tick_clk, read only
     ]
+    # The accesses in reset take about 410 ticks. Both boards are released at
+    # a planned tick, so the recovery counts from the end of the reset, and
+    # a script that falls behind the plan fails the run.
+    held = 520
     tick = SOB + 100
     channels = [2, 9, 14, 21, 6, 17, 11, 0]
-    for bit, address, value, default, recovery in domains:
+    for bit, address, value, default, recovery, flags in domains:
         for board in (0, 1):
             spread_pulses(bench, board, channels[board::2], tick, 40, [1500, 3000, 800, 5000])
         hold = tick + 200
+        release = hold + held
         for board in (0, 1):
-            bench.may_lose(board, hold - 420, hold + recovery)
-            bench.loose_flag(board, hold - 100, hold + recovery + 900)
+            bench.may_lose(board, hold - 420, release + recovery)
+            bench.loose_flag(board, hold - 100, release + recovery + 900)
+            if flags:
+                bench.loose_flag(board, hold - 100, release + recovery, flags)
             bench.expect_special(board, 3, range(6), value=(0, 0xFFFFFFFF), occurrences=(0, 8),
                                  why="data discarded by the domain reset")
             spread_pulses(bench, board, channels[1 - board::2], hold - 40, 25, [2500, 900, 4000, 1200])
@@ -299,22 +308,26 @@ def reset_first_access(bench):
             bench.read(board, address, status=2, note=f"read in reset, bit {bit}")
             if value is not None:
                 bench.write(board, address, value, status=2, note=f"write in reset, bit {bit}")
-        bench.wait(40)
+        bench.at(release)
+        tags = {}
         for board in (0, 1):
             # release and access in the same burst of requests
-            bench.write(board, 0x0002, 0, wait=False, note=f"release domain bit {bit}")
-            bench.read(board, address, default, wait=False, note=f"first access after release, bit {bit}")
+            tags[board] = [bench.write(board, 0x0002, 0, wait=False, note=f"release domain bit {bit}"),
+                           bench.read(board, address, default, wait=False,
+                                      note=f"first access after release, bit {bit}")]
             if value is not None:
-                bench.write(board, address, value, wait=False, note=f"write after release, bit {bit}")
-                bench.read(board, address, value, wait=False, note=f"read back after release, bit {bit}")
-                bench.write(board, address, default, wait=False, note=f"restore, bit {bit}")
-            tags = [r["tag"] for r in bench.replies[board][-(5 if value is not None else 2):]]
-            for tag in tags:
+                tags[board] += [
+                    bench.write(board, address, value, wait=False, note=f"write after release, bit {bit}"),
+                    bench.read(board, address, value, wait=False, note=f"read back after release, bit {bit}"),
+                    bench.write(board, address, default, wait=False, note=f"restore, bit {bit}")]
+        for board in (0, 1):
+            for tag in tags[board]:
                 bench.wait_tag(board, tag)
-        tick = hold + recovery + 100
+        # traffic after the recovery, then quiet until the next domain's losses may start
+        tick = release + recovery + 100
         for board in (0, 1):
             spread_pulses(bench, board, channels, tick, 20, [700, 2200, 4500, 1300, 9000, 600, 3100, 1800])
-        tick += 250
+        tick += 450
     bench.finish(tick + DRAIN)
 
 
