@@ -62,7 +62,10 @@ sent, from 0 after configuration.
 An overflow, late or lost-data record is sent once for each run of dropped,
 late or lost clusters or primitives from one source. Its count is the number
 dropped in the run (saturating at 65535), and its tick the first one
-affected. The primitive that follows a run carries the matching flag bit.
+affected. The primitive that follows a run carries the matching flag bit. A
+sample link that stays out is the exception: its lost-data record (source 4)
+counts lost ticks and is sent about every 34 us while the loss lasts, as
+Lost sample frames in the specification describes.
 
 Register requests and replies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -366,7 +369,7 @@ stated. The domain is the clock domain of the bridge that serves the address.
      - RC
      - 0
      - tick
-     - command events lost while ``tick_clk`` was stopped (counted in
+     - command events lost while ``tick_clk`` was stopped or in reset (counted in
        ``exp_clk``), burst-count records lost at a full record FIFO
    * - ``0x1000 + 1024c + b``
      - 32

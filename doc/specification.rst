@@ -442,8 +442,11 @@ The merger keeps the in-board maxima of its column in arrival order, up to
 The neighbour's watermark usually passes ``t + Ws`` within a few ticks. The
 timeout ``Tm`` bounds the wait when the neighbour is slow or silent, so a
 candidate never waits more than ``Tm`` ticks. A released cluster goes to its
-lane's FIFO towards the sorter. When that FIFO is full the merger waits, so
-nothing is lost between the merger and the sorter.
+lane's FIFO towards the sorter. That FIFO holds 32 clusters, which covers a
+burst of 30 clusters above the pace of one per tick. A cluster that finds it
+full is dropped, counted (``0x0315``) and reported by an overflow record
+(type 1, source 3) with the tick of the first one dropped. The merger waits
+only while the FIFO is in reset.
 
 Cluster
 -------
@@ -1055,8 +1058,8 @@ neighbour transmit queue       32 candidates    contract; beyond it, marks
 neighbour receive FIFO         16 frames        one frame per two ticks
 merger hold (per side)         1024 candidates  4 per tick for ``Tm`` + 2
                                                 ticks is 648
-lane FIFO into ``sort_clk``    16 clusters      3 per tick in bursts, merger
-                                                waits when full
+lane FIFO into ``sort_clk``    32 clusters      bursts of 30 above one per
+                                                tick; beyond, counted drops
 ring input (per ring)          8 clusters       in the lane FIFO's read side
 trigger FIFO                   1024 triggers    1 ms of triggers at 1 MHz
 primitive crossing FIFO        512 records      the framer takes one per
