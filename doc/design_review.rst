@@ -55,10 +55,12 @@ Review of the plan
      - Acquire from live frames, centre DELAYF on training or live data,
        re-acquire without help. Plesiochronous operation drops and counts
        frames, a stated limit.
-     - open: top-level case ``lane_reset`` re-acquires from live frames
-       with correct data but fails because the lost-data record is not
-       built; a clock switch and return and plesiochronous drops are not
-       tested
+     - covered for a lane domain reset: top-level case ``lane_reset``
+       (re-acquisition from live frames, data after it, flag on the next
+       primitive, and one to six lost-data records with a tick in a
+       window, because the model has no acquisition timing to predict
+       them exactly). Open: a clock switch and return and plesiochronous drops
+       are not tested
    * - 4
      - A loss between bursts clears the latched count and the trigger FIFO.
        A loss mid-burst restarts the count at 0 and clears the flag when the
@@ -83,7 +85,8 @@ Review of the plan
      - covered for the FIFO: unit bench ``async_fifo`` (writer at 300,
        reader at 290, each side reset alone, no stale entry, first transfer
        after release). Open: top-level case ``reset_first_access`` fails on
-       flags and four missing primitives after the holds
+       boundary-unknown flags after the left-lane hold of board 1, whose
+       neighbour receiver locks at a wrong alignment on idle frames
    * - 6
      - Clearing the tick count at start of burst makes its Gray copy jump by
        many bits and moves the sorter ring, so pending clusters come out with
