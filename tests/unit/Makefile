@@ -15,7 +15,7 @@ RUN       := $(PYTHON) $(CURDIR)/run_bench.py --timeout $(BENCH_TIMEOUT)
 COMMON := $(RTL)/common/reset_sync.v $(RTL)/common/sync_bit.v $(RTL)/common/sync_pulse.v \
           $(RTL)/common/gray_sync.v $(RTL)/common/async_fifo.v
 
-BENCHES := pins secded async_fifo clock_monitor command_decoder timing_unit fit_engine \
+BENCHES := pins secded async_fifo clock_monitor command_decoder timing_unit sample_loss fit_engine \
            sorter sorter_replay spatial_finder neighbour_tx boundary_merger spectra
 
 .PHONY: all $(BENCHES) summary diagnose plant
@@ -67,6 +67,14 @@ command_decoder: | $(BUILD)
 timing_unit: | $(BUILD)
 	@( $(call build,timing_unit,tb_timing_unit,tb_timing_unit.sv $(wildcard $(RTL)/timing/*.v) $(COMMON)) && \
 	   $(RUN) --name timing_unit --log $(BUILD)/timing_unit.log -- $(BUILD)/timing_unit/tb \
+	 ) $(VERDICT)
+
+# SAMPLE LINKS
+SAMPLE_LOSS_RTL = $(RTL)/link/sample_aligner.v $(RTL)/link/sample_loss.v $(RTL)/common/sync_bit.v
+
+sample_loss: | $(BUILD)
+	@( $(call build,sample_loss,tb_sample_loss,tb_sample_loss.sv $(SAMPLE_LOSS_RTL)) && \
+	   $(RUN) --name sample_loss --log $(BUILD)/sample_loss.log -- $(BUILD)/sample_loss/tb \
 	 ) $(VERDICT)
 
 # FIT ENGINE
@@ -124,8 +132,15 @@ spectra: | $(BUILD)
 # bits sent most significant first, the clock monitor with the contract's
 # tolerance and the most settle windows its counter holds, and the merger
 # with its tie rule swapped (a copy under $(BUILD)/diag, the RTL untouched).
-diagnose: command_decoder timing_unit clock_monitor boundary_merger
+# The lost-data runs add the two cases that the aligner fails: every link
+# out until the senders' restart at 0, and every link out across a start of
+# burst that moves the count phase.
+diagnose: command_decoder timing_unit clock_monitor boundary_merger sample_loss
 	@mkdir -p $(BUILD)/diag
+	-$(RUN) --name sample_loss_restart_after_gap --log $(BUILD)/diag/sample_loss_restart.log -- \
+	  $(BUILD)/sample_loss/tb +restart_after_gap
+	-$(RUN) --name sample_loss_burst_phase_in_gap --log $(BUILD)/diag/sample_loss_phase.log -- \
+	  $(BUILD)/sample_loss/tb +burst_phase_in_gap
 	-$(RUN) --name command_decoder_msb_first --log $(BUILD)/diag/command_decoder.log -- \
 	  $(BUILD)/command_decoder/tb +msb_first
 	-$(RUN) --name timing_unit_msb_first --log $(BUILD)/diag/timing_unit.log -- $(BUILD)/timing_unit/tb +msb_first

@@ -30,6 +30,7 @@ class Segment:
         self.frames = {}        # arrival tick -> list of (code, uncorrectable)
         self.local = {}         # arrival tick -> candidates
         self.link = {}          # tick -> link level
+        self.bursts = set()     # ticks of the board's own starts of burst
         self.clusters = []
 
     def frame(self, tick, code, destroyed=False):
@@ -49,6 +50,11 @@ class Segment:
         self.link[tick] = up
         self.stim.append((tick, f"L {SIDES[self.side]} {tick:x} {int(up)}"))
 
+    def start_of_burst(self, tick):
+        """The board's own start of burst, taking effect at free-running ``tick``."""
+        self.bursts.add(tick)
+        self.stim.append((tick, f"B {SIDES[self.side]} {tick:x}"))
+
     def run(self, end):
         merger = Merger(self.side, ws=self.ws, tm=self.tm)
         receiver = NeighbourReceiver()
@@ -56,6 +62,10 @@ class Segment:
         up = True
         for now in range(self.start, end):
             up = self.link.get(now, up)
+            if now in self.bursts:
+                timebase.start_of_burst(now)
+            if not up:
+                receiver.down(now)
             for code, destroyed in self.frames.get(now, ()):
                 receiver.receive(code ^ 0b110 if destroyed else code, now, timebase)
             for candidate in self.local.get(now, ()):
@@ -146,6 +156,80 @@ def scenario_segments(start):
     return segments
 
 
+def receiver_segments(start):
+    """Frames that the receiver must take as uncorrectable, and a burst frame that restarts the watermark.
+
+    Each segment has one candidate on row 0 at scenario tick 1 between good
+    idle frames sent at 0 and 4. The frame sent at 2 is the one under test, so
+    if the receiver rejects it, the next good frame closes an unknown range
+    over the candidate's ticks and the candidate is flagged. Frames reach the
+    receiver LINK_DELAY ticks after they are sent.
+    """
+    def idle(tick):
+        return links.build_neighbour_frame(links.TYPE_IDLE, 1, links.idle_payload(tick))
+
+    def one_frame(name, frame_type, payload, start, sent=2, burst=None):
+        seg = Segment("left", start - 30)
+        for k in range(-30, sent - 1, 2):
+            seg.frame(start + k + LINK_DELAY, idle(start + k))
+        if burst is not None:
+            seg.start_of_burst(burst)
+        seg.candidate(Candidate(0, start + 1, 1, -100))
+        seg.frame(start + sent + LINK_DELAY, links.build_neighbour_frame(frame_type, 1, payload))
+        for k in range(sent + 2, 40, 2):
+            seg.frame(start + k + LINK_DELAY, idle(start + k))
+        return (name, seg.run(start + 80), [FLAG_UNKNOWN], 0)
+
+    segments = [
+        one_frame("neighbour_idle_bit_16", links.TYPE_IDLE, links.idle_payload(start + 2) | 1 << 16, start),
+        one_frame("neighbour_idle_bit_43", links.TYPE_IDLE, links.idle_payload(start + 402) | 1 << 43, start + 400),
+        # accepted, the energy 9 would beat the candidate and leave no cluster
+        one_frame("neighbour_peak_bit_36", links.TYPE_PEAK, links.peak_payload(0, 9, start + 801) | 1 << 36,
+                  start + 800),
+        one_frame("neighbour_peak_row_12", links.TYPE_PEAK, links.peak_payload(12, 9, start + 1201), start + 1200),
+        one_frame("neighbour_peak_row_15", links.TYPE_PEAK, links.peak_payload(15, 9, start + 1601), start + 1600),
+        # sent at 0 in place of the idle, so an accepted mark would leave the candidate's ticks known
+        one_frame("neighbour_mark_bit_32", links.TYPE_MARK,
+                  links.mark_payload(start + 2003, start + 2003) | 1 << 32, start + 2000, sent=0),
+        one_frame("neighbour_type_7", 7, links.idle_payload(start + 2402), start + 2400),
+        one_frame("neighbour_train_after_data", links.TYPE_TRAIN, links.TRAIN_PAYLOAD, start + 2800),
+    ]
+
+    # A stale idle below the watermark already received
+    start += 3200
+    name, seg, flags, _ = one_frame("neighbour_below_watermark", links.TYPE_IDLE, links.idle_payload(start - 10), start)
+    segments.append((name, seg, flags, 1))
+
+    # The board's own start of burst comes first, so an accepted burst frame
+    # would take it as the base and move every later tick far ahead.
+    start += 400
+    segments.append(one_frame("neighbour_burst_bit_0", links.TYPE_BURST, 1, start, burst=start - 25))
+
+    # The sender's ticks before its first start of burst lie 20000 ticks
+    # ahead of this board's axis, far enough that the range the receiver
+    # takes as unknown before its first frame ends ahead of the candidates.
+    # After the burst frame the ticks restart below that watermark: they are
+    # accepted, the remote peak on row 0 beats the candidate at 5, and the
+    # candidate on row 3 at 8 is decided unflagged. The receiver keeps its
+    # base through a reset, so this segment comes last.
+    start += 400
+    seg = Segment("left", start - 30)
+    for k in range(-30, -1, 2):
+        seg.frame(start + k + LINK_DELAY, idle(start + k + 20000))
+    seg.start_of_burst(start)
+    seg.frame(start + LINK_DELAY, links.build_neighbour_frame(links.TYPE_BURST, 1, 0))
+    for k in range(2, 62, 2):
+        if k == 18:
+            payload = links.peak_payload(0, 9, 5)
+            seg.frame(start + k + LINK_DELAY, links.build_neighbour_frame(links.TYPE_PEAK, 1, payload))
+        else:
+            seg.frame(start + k + LINK_DELAY, idle(k - 12))
+    seg.candidate(Candidate(0, start + 5, 5, -100))
+    seg.candidate(Candidate(3, start + 8, 7, -100))
+    segments.append(("neighbour_burst_resets_watermark", seg.run(start + 100), [0], 0))
+    return segments
+
+
 def main():
     build = Path(sys.argv[1])
     rng = random.Random(int(sys.argv[2]) if len(sys.argv) > 2 else 5)
@@ -153,27 +237,32 @@ def main():
     expected = ["# generated by tests/unit/gen_merger.py from calomodel.merger and calomodel.neighbour"]
     notes = []
 
-    segments = [("random, left side, ties", random_segment(rng, "left", 3000, 600, 0.4, [5, 6, 6, 7]), None),
-                ("random, right side, ties", random_segment(rng, "right", 5000, 600, 0.4, [5, 6, 6, 7]), None),
+    # Segment, its name, the flags of its clusters where a scenario states
+    # them, and the frames below the watermark that the receiver must count
+    segments = [("random, left side, ties", random_segment(rng, "left", 3000, 600, 0.4, [5, 6, 6, 7]), None, 0),
+                ("random, right side, ties", random_segment(rng, "right", 5000, 600, 0.4, [5, 6, 6, 7]), None, 0),
                 ("random, left side, drops and marks", random_segment(rng, "left", 7000, 400, 0.6, [5, 6, 7],
-                                                                      drops=True), None),
+                                                                      drops=True), None, 0),
                 ("random, right side, destroyed frames", random_segment(rng, "right", 9000, 400, 0.4, [5, 6, 7],
-                                                                        destroy=0.05), None)]
-    segments += scenario_segments(12000)
+                                                                        destroy=0.05), None, 0)]
+    segments += [(name, seg, [flag], 0) for name, seg, flag in scenario_segments(12000)]
+    segments += [(name, seg, flags, below) for name, seg, flags, below in receiver_segments(14000)]
 
-    for name, seg, flag in segments:
+    for name, seg, flags, below in segments:
         stim += [text for _, text in sorted(seg.stim, key=lambda item: (item[0], item[1][0] != "S"))]
         expected.append(f"S {SIDES[seg.side]} {name.replace(' ', '_').replace(',', '')}")
         clusters = seg.clusters
-        if flag is not None:
-            # The scenario file states the outcome; the model gives the cluster's time and energy.
-            assert len(clusters) == 1, f"{name}: the model gives {len(clusters)} clusters"
-            if clusters[0].flags != flag:
-                notes.append(f"{name}: the model gives flags {clusters[0].flags}, the scenario {flag}")
-            clusters = [replace(clusters[0], flags=flag)]
+        if flags is not None:
+            # The scenario states the outcome; the model gives the clusters' time and energy.
+            assert len(clusters) == len(flags), f"{name}: the model gives {len(clusters)} clusters"
+            for cluster, flag in zip(clusters, flags):
+                if cluster.flags != flag:
+                    notes.append(f"{name}: the model gives flags {cluster.flags}, the scenario {flag}")
+            clusters = [replace(cluster, flags=flag) for cluster, flag in zip(clusters, flags)]
         for cluster in clusters:
             expected.append(f"X {SIDES[seg.side]} {cluster.lane % 4} {cluster.tick:x} {cluster.fine} "
                             f"{cluster.energy} {cluster.flags}")
+        expected.append(f"W {below}")
         expected.append(f"T {seg.timeouts}")
         notes.append(f"{name}: {len(seg.clusters)} clusters, {sum(1 for c in seg.clusters if c.flags)} flagged, "
                      f"{seg.timeouts} timeouts")

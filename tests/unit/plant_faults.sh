@@ -56,6 +56,23 @@ sed 's/expected_latched = tick - sob_parity;/expected_latched = tick - sob_parit
     "$HERE/tb_timing_unit.sv" > "$PLANT/tb_timing_unit.sv"
 plant timing_unit tb_timing_unit "$PLANT/tb_timing_unit.sv $RTL/timing/*.v $COMMON" "latched count after end of burst" +msb_first
 
+# SAMPLE LOSS: placeholders of bad frames taken as losses, records sent after 512 cycles, after 2047
+# cycles while a link stays out, while the FIFO is full, a count that wraps, and no previous base
+SAMPLE="$HERE/tb_sample_loss.sv $RTL/common/sync_bit.v"
+sed 's/^    \.set_links    (set_links),/    .set_links    (set_live),/' "$RTL/link/sample_aligner.v" > "$PLANT/sample_aligner.v"
+plant sample_loss_placeholder tb_sample_loss "$SAMPLE $PLANT/sample_aligner.v $RTL/link/sample_loss.v" "placeholders of bad frames"
+sed "s/(calm \&\& age\[11:10\] != 2'd0)/(calm \&\& age[11:9] != 3'd0)/" "$RTL/link/sample_loss.v" > "$PLANT/sample_loss_512.v"
+plant sample_loss_512 tb_sample_loss "$SAMPLE $RTL/link/sample_aligner.v $PLANT/sample_loss_512.v" "record sent [0-9]+ cycles after it opened"
+sed "s/ || (\&age));/ || (age == 12'd2047));/" "$RTL/link/sample_loss.v" > "$PLANT/sample_loss_2047.v"
+plant sample_loss_2047 tb_sample_loss "$SAMPLE $RTL/link/sample_aligner.v $PLANT/sample_loss_2047.v" "while a watched link is still out"
+sed "s/^wire due    = pending \&\& !record_full \&\& /wire due    = pending \&\& /" "$RTL/link/sample_loss.v" > "$PLANT/sample_loss_full.v"
+plant sample_loss_full tb_sample_loss "$SAMPLE $RTL/link/sample_aligner.v $PLANT/sample_loss_full.v" "while its FIFO is full"
+sed "s/^wire \[15:0\] combined = sum\[17\] ? 16'hFFFF : sum\[16:1\];/wire [15:0] combined = sum[16:1];/" "$RTL/link/sample_loss.v" > "$PLANT/sample_loss_wrap.v"
+plant sample_loss_wrap tb_sample_loss "$SAMPLE $RTL/link/sample_aligner.v $PLANT/sample_loss_wrap.v" "gap of 65530 ticks"
+sed 's/^    relative <= since_current\[47\] ? since_previous : since_current\[31:0\];/    relative <= since_current[31:0];/' \
+    "$RTL/link/sample_loss.v" > "$PLANT/sample_loss_base.v"
+plant sample_loss_base tb_sample_loss "$SAMPLE $RTL/link/sample_aligner.v $PLANT/sample_loss_base.v" "just before and after a start of burst: record tick"
+
 # FIT ENGINE: one expected result wrong (energy one high, or a peak where there is none)
 awk 'NR == 40 && $3 == 1 { $4 = $4 + 1 } NR == 40 && $3 == 0 { $3 = 1 } { print }' "$BUILD/fit.expected" > "$PLANT/fit.expected"
 plant fit_engine tb_fit_engine "$HERE/tb_fit_engine.sv $RTL/fit/*.v" "result differs" \
@@ -87,6 +104,18 @@ plant neighbour_tx tb_neighbour_tx "$PLANT/tb_neighbour_tx.sv $RTL/cluster/neigh
 cp "$BUILD/merger.stim" "$PLANT/"
 plant boundary_merger tb_boundary_merger "$HERE/tb_boundary_merger.sv $RTL/cluster/boundary_merger.v $RTL/cluster/merger_queue.v $RTL/cluster/neighbour_rx.v $COMMON" \
     "neighbour_uncorrectable_peak: clusters" +cases="$PLANT/merger"
+
+# NEIGHBOUR RECEIVER: the watermark kept through a burst frame, unused payload bits and rows 12 to 15
+# accepted, a train frame after data taken as harmless
+MERGER="$HERE/tb_boundary_merger.sv $RTL/cluster/boundary_merger.v $RTL/cluster/merger_queue.v $COMMON"
+sed "s/^        if (f_burst)\$/        if (1'b0)/" "$RTL/cluster/neighbour_rx.v" > "$PLANT/neighbour_rx_burst.v"
+plant neighbour_rx_burst tb_boundary_merger "$MERGER $PLANT/neighbour_rx_burst.v" "neighbour_burst_resets_watermark" \
+    +cases="$BUILD/merger"
+sed "s/^\(        TYPE_[A-Z]*: *rx_malformed = \).*/\11'b0;/" "$RTL/cluster/neighbour_rx.v" > "$PLANT/neighbour_rx_malformed.v"
+plant neighbour_rx_malformed tb_boundary_merger "$MERGER $PLANT/neighbour_rx_malformed.v" "neighbour_(idle|peak|mark|burst)_(bit|row)" \
+    +cases="$BUILD/merger"
+sed 's/ || f_type == TYPE_TRAIN);/);/' "$RTL/cluster/neighbour_rx.v" > "$PLANT/neighbour_rx_train.v"
+plant neighbour_rx_train tb_boundary_merger "$MERGER $PLANT/neighbour_rx_train.v" "neighbour_train_after_data" +cases="$BUILD/merger"
 
 # SPECTRA: reference bins one shift too coarse
 sed 's/    b = energy >> shift;/    b = energy >> (shift + 1);/' "$HERE/tb_spectra.sv" > "$PLANT/tb_spectra.sv"

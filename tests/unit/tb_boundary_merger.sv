@@ -24,6 +24,8 @@ reg [15:0] tm = 16'd160;
 typedef struct packed { logic [48:0] data; logic corrected; logic uncorrectable; } frame_t;
 frame_t frames [2][$];
 reg     link_aligned [0:1];
+reg        sob_valid [0:1] = '{1'b0, 1'b0};
+reg [47:0] sob_tick [0:1] = '{48'd0, 48'd0};
 
 // CANDIDATES, one per lane and clock
 typedef struct packed { logic [4:0] channel; logic [47:0] tick; logic [15:0] energy; logic [16:0] onset; } max_t;
@@ -47,7 +49,7 @@ generate
         wire [31:0]  frames_below;
 
         neighbour_rx u_rx (
-            .fit_clk(fit_clk), .fit_rst(fit_rst), .sob_valid(1'b0), .sob_tick(48'd0),
+            .fit_clk(fit_clk), .fit_rst(fit_rst), .sob_valid(sob_valid[gs]), .sob_tick(sob_tick[gs]),
             .link_aligned(link_aligned[gs]),
             .rx_empty(rx_empty), .rx_data(head.data), .rx_corrected(head.corrected),
             .rx_uncorrectable(head.uncorrectable), .rx_aligned(1'b1), .rx_rd_en(rx_rd_en),
@@ -121,9 +123,14 @@ function automatic integer timeouts_of(input integer s);
     return s == 0 ? side[0].timeouts : side[1].timeouts;
 endfunction
 
+function automatic integer below_of(input integer s);
+    return s == 0 ? side[0].frames_below : side[1].frames_below;
+endfunction
+
 // EXPECTED CLUSTERS OF ONE SEGMENT
 string  want [2][4][$];
 integer want_timeouts;
+integer want_below;
 string  want_name;
 integer expected_file;
 
@@ -139,6 +146,8 @@ task automatic read_expected(output integer s);
         end else if (line.substr(0, 0) == "X") begin
             void'($sscanf(line, "X %d %d", n, lane));
             want[n][lane].push_back(line.substr(6, line.len() - 2));
+        end else if (line.substr(0, 0) == "W") begin
+            void'($sscanf(line, "W %d", want_below));
         end else if (line.substr(0, 0) == "T") begin
             void'($sscanf(line, "T %d", want_timeouts));
             return;
@@ -146,7 +155,7 @@ task automatic read_expected(output integer s);
     end
 endtask
 
-task automatic compare_segment(input integer s, input integer timeouts_before);
+task automatic compare_segment(input integer s, input integer timeouts_before, input integer below_before);
     integer lane, i, shown, total, bad;
     total = 0; bad = 0; shown = 0;
     for (lane = 0; lane < 4; lane = lane + 1) begin
@@ -170,10 +179,14 @@ task automatic compare_segment(input integer s, input integer timeouts_before);
              timeouts_of(s) - timeouts_before, want_timeouts);
     note(bad == 0, {want_name, ": clusters, flags and order as expected"});
     note(timeouts_of(s) - timeouts_before == want_timeouts, {want_name, ": timeouts as expected"});
+    if (below_of(s) - below_before != want_below)
+        $display("  %0s: %0d frames below the watermark, expected %0d", want_name, below_of(s) - below_before,
+                 want_below);
+    note(below_of(s) - below_before == want_below, {want_name, ": frames below the watermark as expected"});
 endtask
 
 initial begin
-    integer file, s, n, lane, channel, energy, onset, value, seg_side, seg_ws, seg_tm, timeouts_before;
+    integer file, s, n, lane, channel, energy, onset, value, seg_side, seg_ws, seg_tm, timeouts_before, below_before;
     integer corrected, uncorrectable;
     reg [47:0] at, tick, start;
     reg [48:0] data;
@@ -207,6 +220,7 @@ initial begin
             now_tick = start - 20;
             fit_rst <= 1'b0;
             timeouts_before = timeouts_of(seg_side);
+            below_before = below_of(seg_side);
         end
         "F": begin
             void'($sscanf(line, "F %d %h %h %d %d", n, at, data, corrected, uncorrectable));
@@ -220,6 +234,14 @@ initial begin
             m.channel = channel; m.tick = tick; m.energy = energy; m.onset = onset;
             pending[n][lane].push_back(m);
         end
+        "B": begin
+            void'($sscanf(line, "B %d %h", n, at));
+            wait_tick(at);
+            sob_tick[n] <= at;
+            sob_valid[n] <= 1'b1;
+            @(posedge fit_clk);
+            sob_valid[n] <= 1'b0;
+        end
         "L": begin
             void'($sscanf(line, "L %d %h %d", n, at, value));
             wait_tick(at);
@@ -229,7 +251,7 @@ initial begin
             void'($sscanf(line, "E %h", at));
             wait_tick(at);
             repeat (30) @(posedge fit_clk);
-            compare_segment(seg_side, timeouts_before);
+            compare_segment(seg_side, timeouts_before, below_before);
         end
         default: ;
         endcase
