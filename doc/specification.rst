@@ -658,7 +658,12 @@ domains keep a master copy in ``eth_clk`` and a shadow copy in their own
 domain, which only the register bridge writes and which a reset of that
 domain leaves unchanged. Reads of configuration return the master copy.
 Counters are 32 bits and wrap unless stated. RW is read and write, RO read
-only, RC a read-only counter.
+only, RC a read-only counter. The counters of the sample links and the
+neighbour receivers (the RC registers from ``0x0200`` to ``0x0274``) are kept
+in block RAM on each side and brought up to date in turn, each once every 34
+``lane_clk`` cycles. A read of one of them waits for the next update, so it
+is answered up to 40 ``lane_clk`` cycles (0.29 us) later than a read of
+another register, with the count as it stood 6 cycles before the answer.
 
 ======================  ======  ====  ========  =====================================
 Address                 Domain  Acc.  Reset     Meaning

@@ -196,15 +196,7 @@ reg [3:0] step_gap     = 4'd0;
 reg       step_armed   = 1'b0;
 reg [6:0] current_tap  = HOME_TAP;
 wire      step_idle    = (step_gap == 4'd0) && !step_armed && !step_request && !load_request;
-wire [6:0] tap_next    = load_request ? HOME_TAP : step_down ? current_tap - 1'b1 : current_tap + 1'b1;
-
-reg [6:0] lane_tap;
-always @* begin
-    lane_tap = HOME_TAP;
-    for (j = 0; j < LANES; j = j + 1)
-        if (lane == j[LANE_BITS-1:0])
-            lane_tap = tap[7*j +: 7];
-end
+wire [6:0] tap_next    = load_request ? HOME_TAP : current_tap + {{6{step_down}}, 1'b1};   // one adder for both steps
 
 always @(posedge clk or posedge rst)
     if (rst) begin
@@ -308,6 +300,50 @@ reg [7:0] best_length = 8'd0;
 reg       longer      = 1'b0;   // run_length + 1 > best_length, one cycle late
 wire [7:0] run_next   = run_length + 1'b1;
 
+// VALUES OF THE SELECTED LANE
+// The selection is one-hot from LOAD until the engine is idle again, so the
+// selected lane's values are gathered by AND-OR rather than through a
+// multiplexer on the lane number.
+reg [6:0] selected_tap;
+reg [6:0] selected_memory;
+reg [3:0] selected_previous;
+reg [3:0] selected_push;
+reg       selected_moved;
+reg       selected_down;
+reg       selected_flag;
+reg       selected_training;
+reg       selected_restore;
+reg       selected_sweep;
+reg       selected_blind;
+
+always @* begin
+    selected_tap      = 7'd0;
+    selected_memory   = 7'd0;
+    selected_previous = 4'd0;
+    selected_push     = 4'd0;
+    selected_moved    = 1'b0;
+    selected_down     = 1'b0;
+    selected_flag     = 1'b0;
+    selected_training = 1'b0;
+    selected_restore  = 1'b0;
+    selected_sweep    = 1'b0;
+    selected_blind    = 1'b0;
+    for (j = 0; j < LANES; j = j + 1)
+        if (select[j]) begin
+            selected_tap      = selected_tap      | tap[7*j +: 7];
+            selected_memory   = selected_memory   | tap_memory[7*j +: 7];
+            selected_previous = selected_previous | previous[4*j +: 4];
+            selected_push     = selected_push     | push[4*j +: 4];
+            selected_moved    = selected_moved    | moved[j];
+            selected_down     = selected_down     | live_down[j];
+            selected_flag     = selected_flag     | delay_cflag[j];
+            selected_training = selected_training | training_present[j];
+            selected_restore  = selected_restore  | want_restore[j];
+            selected_sweep    = selected_sweep    | want_sweep[j];
+            selected_blind    = selected_blind    | want_blind[j];
+        end
+end
+
 // Decision of a review: a step, and whether it reverses.
 wire review_many    = (closed >= LIMIT);
 wire review_step    = review_many || (review_push != 4'd0);
@@ -378,29 +414,29 @@ always @(posedge clk or posedge rst)
                 end
 
             LOAD: begin
-                current_tap     <= lane_tap;
-                review_previous <= previous[4*lane +: 4];
-                review_push     <= push[4*lane +: 4];
-                review_moved    <= moved[lane];
-                review_down     <= live_down[lane];
-                review_flag     <= delay_cflag[lane];
-                lane_training   <= training_present[lane];
+                current_tap     <= selected_tap;
+                review_previous <= selected_previous;
+                review_push     <= selected_push;
+                review_moved    <= selected_moved;
+                review_down     <= selected_down;
+                review_flag     <= selected_flag;
+                lane_training   <= selected_training;
                 dwell           <= 8'd0;
                 dwell_pass      <= 1'b1;
                 best_length     <= 8'd0;
                 run_length      <= 8'd0;
-                if (want_restore[lane]) begin
+                if (selected_restore) begin
                     want_restore <= want_restore & ~select;
                     state      <= SEEK;
                     seek_after <= IDLE;
-                    goal       <= tap_memory[7*lane +: 7];
-                end else if (want_sweep[lane]) begin
+                    goal       <= selected_memory;
+                end else if (selected_sweep) begin
                     // A sweep is only worth its time while training is still there.
                     want_sweep <= want_sweep & ~select;
-                    state      <= training_present[lane] ? SEEK : IDLE;
+                    state      <= selected_training ? SEEK : IDLE;
                     seek_after <= SWEEP;
                     goal       <= 7'd0;
-                end else if (want_blind[lane]) begin
+                end else if (selected_blind) begin
                     want_blind <= want_blind & ~select;
                     state      <= SEEK;
                     seek_after <= IDLE;
@@ -460,7 +496,7 @@ always @(posedge clk or posedge rst)
             end
 
             CENTRE: begin
-                lane_training <= training_present[lane];
+                lane_training <= selected_training;
                 if (best_length < 8'd4) begin
                     // No usable eye: back to the default delay.
                     load_request <= 1'b1;
@@ -475,7 +511,7 @@ always @(posedge clk or posedge rst)
 
             MEASURE: begin
                 // Take the rotation once training has been steady for a dwell.
-                lane_training <= training_present[lane];
+                lane_training <= selected_training;
                 if (step_idle && word_check) begin
                     dwell <= dwell + 1'b1;
                     if (lane_training && dwell >= DWELL_LAST) begin

@@ -14,10 +14,10 @@ module neighbour_phy_rx #(
     input  wire [7:0]   cfg_loss_errors,      // uncorrectable frames in a window that drop the lock
     input  wire [15:0]  cfg_loss_window,      // window length in frames
     output wire [31:0]  status,
-    output reg  [31:0]  count_corrected,
-    output reg  [31:0]  count_uncorrectable,
-    output reg  [31:0]  count_frames,
-    output reg  [31:0]  count_acquisitions,
+    output reg  [3:0]   count_corrected,      // low bits of the counts
+    output reg  [3:0]   count_uncorrectable,
+    output reg  [3:0]   count_frames,
+    output reg  [3:0]   count_acquisitions,
     output wire [13:0]  delay_taps,           // lane k at [7k+6:7k]
     output wire         aligned,
 
@@ -366,14 +366,15 @@ async_fifo #(.WIDTH(52), .ADDR(FIFO_ADDR)) u_buffer (
 );
 
 // COUNTERS
-// Counters keep their values through a reset of the domain. An entry lost to
-// a full buffer is counted as uncorrectable, because the merger sees the same
-// gap.
+// Only the low bits of each count are kept here, and the register file
+// completes them. They keep their values through a reset of the domain and
+// move by one a frame at most. An entry lost to a full buffer is counted as
+// uncorrectable, because the merger sees the same gap.
 initial begin
-    count_corrected     = 32'd0;
-    count_uncorrectable = 32'd0;
-    count_frames        = 32'd0;
-    count_acquisitions  = 32'd0;
+    count_corrected     = 4'd0;
+    count_uncorrectable = 4'd0;
+    count_frames        = 4'd0;
+    count_acquisitions  = 4'd0;
 end
 
 always @(posedge lane_clk) begin

@@ -15,12 +15,12 @@ module sample_link_rx #(
     input  wire [7:0]   cfg_loss_errors,      // bad frames in a window that drop the lock
     input  wire [15:0]  cfg_loss_window,      // window length in frames
     output wire [31:0]  status,
-    output reg  [31:0]  count_corrected,
-    output reg  [31:0]  count_uncorrectable,
-    output reg  [31:0]  count_count_errors,
-    output reg  [31:0]  count_dropped,
-    output reg  [31:0]  count_acquisitions,
-    output wire [159:0] count_prbs_errors,    // lane k at [32k+31:32k]
+    output reg  [3:0]   count_corrected,      // low bits of the counts
+    output reg  [3:0]   count_uncorrectable,
+    output reg  [3:0]   count_count_errors,
+    output reg  [3:0]   count_dropped,
+    output reg  [3:0]   count_acquisitions,
+    output wire [39:0]  count_prbs_errors,    // lane k at [8k+7:8k]
     output wire [34:0]  delay_taps,           // lane k at [7k+6:7k]
     output wire         aligned,
 
@@ -219,13 +219,16 @@ localparam [1:0] HUNT   = 2'd0,
 
 reg [1:0] state = SETTLE;
 
+// LOCKED is the only state with bit 1 set, so that bit alone tells the lock.
+wire locked = state[1];
+
 lane_centre #(.LANES(5), .WIDTH(14), .TRAINING(1)) u_centre (
     .clk             (lane_clk),
     .rst             (lane_rst),
     .raw_lane        (raw_lane),
     .raw_word        (raw_word),
     .raw_strobe      (raw_strobe),
-    .locked          (state == LOCKED),
+    .locked          (locked),
     .frame_strobe    (frame_valid),
     .bit_error       (lane_error),
     .delay_loadn     (delay_loadn),
@@ -247,7 +250,7 @@ generate
             .rst    (lane_rst),
             .enable (cfg_prbs_enable),
             .data   (lane_data[4*lane +: 4]),
-            .errors (count_prbs_errors[32*lane +: 32])
+            .errors (count_prbs_errors[8*lane +: 8])
         );
     end
 endgenerate
@@ -287,6 +290,7 @@ reg [5:0]  delta        = 6'd0;
 reg [1:0]  slip_digit;
 reg [29:0] slipped_next;
 reg [3:0]  step;
+reg [4:0]  step_difference;
 integer k;
 
 always @* begin
@@ -295,8 +299,9 @@ always @* begin
         slipped_next[6*k +: 6] = {2'b00, reference_held[4*k +: 4]} +
                                  ((slip_digit == 2'd1) ? 6'd1 : (slip_digit == 2'd2) ? 6'd63 : 6'd0);
     end
-    step = (lane4 >= reference_held[19:16]) ? lane4 - reference_held[19:16] :
-                                              lane4 + 4'd14 - reference_held[19:16];
+    // Adding 14 after a borrow is taking 2 off in four bits.
+    step_difference = {1'b0, lane4} - {1'b0, reference_held[19:16]};
+    step = step_difference[3:0] - {2'b00, step_difference[4], 1'b0};
 end
 
 always @(posedge lane_clk or posedge lane_rst)
@@ -316,26 +321,26 @@ reg [19:0] offsets_next;
 reg [14:0] placed_next;
 // The offset is the sum modulo 14. The sum runs from -1 to 27, so it wraps
 // at most once, and adding or taking off 14 moves its low four bits by two.
+// Both the offset and the skew then take a single small sum.
 reg [5:0]  sum;
-reg [2:0]  base_skew;
+reg        below;        // the sum is under 0
+reg        above;        // the sum is 14 or more
+reg [1:0]  skew_from;
+reg [1:0]  skew_add;     // 1 for the bias, plus or minus the wrap
 
 always @* begin
     for (k = 0; k < 5; k = k + 1) begin
         sum       = slipped[6*k +: 6] + delta;
-        base_skew = (pass == FULL) ? {1'b0, skew_search[2*k +: 2]} + 3'd1 :
-                                     {1'b0, memory_skews[2*k +: 2]} + 3'd1;
+        below     = sum[5];
+        above     = !sum[5] && (sum[4] || sum[3:1] == 3'b111);
+        skew_from = (pass == FULL) ? skew_search[2*k +: 2] : memory_skews[2*k +: 2];
+        skew_add  = (pass == FULL || !(below || above)) ? 2'd1 : below ? 2'd2 : 2'd0;
         if (pass == SCAN) begin
             offsets_next[4*k +: 4] = lane4;
             placed_next[3*k +: 3]  = 3'd1;
-        end else if (sum[5]) begin
-            offsets_next[4*k +: 4] = sum[3:0] - 4'd2;
-            placed_next[3*k +: 3]  = (pass == FULL) ? base_skew : base_skew + 3'd1;
-        end else if (sum[4] || sum[3:1] == 3'b111) begin
-            offsets_next[4*k +: 4] = sum[3:0] + 4'd2;
-            placed_next[3*k +: 3]  = (pass == FULL) ? base_skew : base_skew - 3'd1;
         end else begin
-            offsets_next[4*k +: 4] = sum[3:0];
-            placed_next[3*k +: 3]  = base_skew;
+            offsets_next[4*k +: 4] = sum[3:0] + {below, below, below || above, 1'b0};
+            placed_next[3*k +: 3]  = {1'b0, skew_from} + {1'b0, skew_add};
         end
     end
 end
@@ -351,13 +356,14 @@ always @(posedge lane_clk or posedge lane_rst)
 
 // Fourth stage: only the skews between lanes matter, so the smallest skew is
 // brought to zero. A hypothesis whose skews then span more than three words
-// is impossible and fails at once. The alignment is held while locked,
-// because the lock itself rewrites the remembered alignment that the earlier
-// stages start from.
+// is impossible and fails at once. That verdict is registered one clock
+// after the skews, which the settling frames leave ample time for. The
+// alignment is held while locked, because the lock itself rewrites the
+// remembered alignment that the earlier stages start from.
 reg [4:0]  present;
 reg [2:0]  smallest;
 reg [14:0] lifted;
-reg        fits;
+reg [4:0]  beyond   = 5'd0;    // lanes whose skew is more than three words above the smallest
 reg        possible = 1'b0;
 
 always @* begin
@@ -367,24 +373,23 @@ always @* begin
             present[placed_skews[3*k +: 3]] = 1'b1;
     smallest = present[0] ? 3'd0 : present[1] ? 3'd1 : present[2] ? 3'd2 :
                present[3] ? 3'd3 : present[4] ? 3'd4 : 3'd5;
-    fits = 1'b1;
-    for (k = 0; k < 5; k = k + 1) begin
+    for (k = 0; k < 5; k = k + 1)
         lifted[3*k +: 3] = placed_skews[3*k +: 3] - smallest;
-        if (lifted[3*k + 2])
-            fits = 1'b0;
-    end
 end
 
 always @(posedge lane_clk or posedge lane_rst)
     if (lane_rst) begin
         offsets  <= 20'd0;
         skews    <= 10'd0;
+        beyond   <= 5'd0;
         possible <= 1'b0;
-    end else if (state != LOCKED) begin
+    end else if (!locked) begin
         offsets  <= placed_offsets;
-        possible <= fits;
-        for (k = 0; k < 5; k = k + 1)
+        possible <= (beyond == 5'd0);
+        for (k = 0; k < 5; k = k + 1) begin
             skews[2*k +: 2] <= lifted[3*k +: 2];
+            beyond[k]       <= lifted[3*k + 2];
+        end
     end
 
 // Next slip vector, counting in base 3 over the four digits.
@@ -527,14 +532,14 @@ always @(posedge lane_clk or posedge lane_rst)
                 pass  <= RECALL;
                 lane4 <= memory_offsets[19:16];
             end
-        end else if (any_training && state != LOCKED) begin
+        end else if (any_training && !locked) begin
             state    <= SETTLE;
             settle   <= SETTLE_FRAMES;
             pass     <= SCAN;
             slip     <= 8'd0;
             scan_run <= 4'd0;
             good_run <= 8'd0;
-        end else if (any_sweeping && state != LOCKED) begin
+        end else if (any_sweeping && !locked) begin
             state    <= SETTLE;
             settle   <= SETTLE_FRAMES;
             scan_run <= 4'd0;
@@ -650,13 +655,13 @@ always @(posedge lane_clk or posedge lane_rst)
 // A bad frame goes in as a placeholder that is not live and carries the
 // expected count. The entry is only read when push is set.
 always @(posedge lane_clk)
-    if (judge && state == LOCKED)
+    if (judge && locked)
         push_data <= frame_drop ? {1'b0, 1'b0, expected, 56'd0} :
                                   {1'b1, frame_restart, frame_count, frame_samples};
 
 wire write = push && !fifo_wr_in_reset;
 
-async_fifo #(.WIDTH(64), .ADDR(FIFO_ADDR)) u_buffer (
+async_fifo_block #(.WIDTH(64), .ADDR(FIFO_ADDR)) u_buffer (
     .wr_clk      (lane_clk),
     .wr_rst      (lane_rst),
     .wr_en       (write),
@@ -674,13 +679,15 @@ async_fifo #(.WIDTH(64), .ADDR(FIFO_ADDR)) u_buffer (
 );
 
 // COUNTERS
-// Counters keep their values through a reset of the domain.
+// Only the low bits of each count are kept here, and the register file
+// completes them. They keep their values through a reset of the domain and
+// move by one a frame at most.
 initial begin
-    count_corrected     = 32'd0;
-    count_uncorrectable = 32'd0;
-    count_count_errors  = 32'd0;
-    count_dropped       = 32'd0;
-    count_acquisitions  = 32'd0;
+    count_corrected     = 4'd0;
+    count_uncorrectable = 4'd0;
+    count_count_errors  = 4'd0;
+    count_dropped       = 4'd0;
+    count_acquisitions  = 4'd0;
 end
 
 always @(posedge lane_clk) begin
@@ -697,7 +704,7 @@ always @(posedge lane_clk) begin
 end
 
 // STATUS
-assign aligned = (state == LOCKED);
+assign aligned = locked;
 assign status  = {12'd0, pass, lane4, memory_valid, lane_sweeping, train_valid, state, aligned};
 
 endmodule

@@ -18,22 +18,23 @@ module regs_lane #(
     // configuration shadow, kept through a lane_clk reset
     output reg  [2:0]      prbs_enable = 3'd0,
 
-    // sample links of this side, link j at [32*j +: 32]
+    // sample links of this side, link j at [32*j +: 32] or [4*j +: 4]; the
+    // counters give the low bits of their counts, which the bank completes
     input  wire [3*32-1:0] link_status,
-    input  wire [3*32-1:0] link_corrected,
-    input  wire [3*32-1:0] link_uncorrectable,
-    input  wire [3*32-1:0] link_count_errors,
-    input  wire [3*32-1:0] link_frames_dropped,
-    input  wire [3*32-1:0] link_acquisitions,
-    input  wire [15*32-1:0] prbs_errors,        // link j lane k at [32*(5*j+k) +: 32]
+    input  wire [3*4-1:0]  link_corrected,
+    input  wire [3*4-1:0]  link_uncorrectable,
+    input  wire [3*4-1:0]  link_count_errors,
+    input  wire [3*4-1:0]  link_frames_dropped,
+    input  wire [3*4-1:0]  link_acquisitions,
+    input  wire [15*8-1:0] prbs_errors,         // link j lane k at [8*(5*j+k) +: 8]
     input  wire [3*35-1:0] delay_taps,          // link j lane k at [35*j+7*k +: 7]
 
     // neighbour receiver of this side
     input  wire [31:0]     neighbour_status,
-    input  wire [31:0]     neighbour_corrected,
-    input  wire [31:0]     neighbour_uncorrectable,
-    input  wire [31:0]     neighbour_frames,
-    input  wire [31:0]     neighbour_acquisitions,
+    input  wire [3:0]      neighbour_corrected,
+    input  wire [3:0]      neighbour_uncorrectable,
+    input  wire [3:0]      neighbour_frames,
+    input  wire [3:0]      neighbour_acquisitions,
     input  wire [13:0]     neighbour_taps         // lane k at [7k +: 7]
 );
 
@@ -51,12 +52,56 @@ wire [11:0] offset = page - LINK_BASE;
 wire        link_hit = (offset < 12'd3);
 wire [1:0]  link = offset[1:0];
 wire        neighbour_hit = (page == NEIGHBOUR_PAGE);
-wire [3:0]  prbs_index = {link, 2'b00} + {2'b00, link} + (item - 4'd7);
 
 // The taps of five lanes need 35 bits, so lanes 0 to 3 are at item 12 and
 // lane 4 at item 13.
 wire [34:0] taps = delay_taps[35*link +: 35];
 
+// COUNTER BANK
+// Item i of link j is source 10j + i - 1 for the counters 1 to 5 and
+// 10j + i - 2 for the PRBS counters 7 to 11. Item i (1 to 4) of the
+// neighbour receiver is source 29 + i.
+localparam [33:0] PRBS_SOURCES = {4'b0000, 5'b11111, 5'b00000, 5'b11111, 5'b00000, 5'b11111, 5'b00000};
+
+reg [8*34-1:0] sources;
+integer j;
+
+always @* begin
+    sources = {8*34{1'b0}};
+    for (j = 0; j < 3; j = j + 1) begin
+        sources[8*(10*j+0) +: 8] = {4'd0, link_corrected[4*j +: 4]};
+        sources[8*(10*j+1) +: 8] = {4'd0, link_uncorrectable[4*j +: 4]};
+        sources[8*(10*j+2) +: 8] = {4'd0, link_count_errors[4*j +: 4]};
+        sources[8*(10*j+3) +: 8] = {4'd0, link_frames_dropped[4*j +: 4]};
+        sources[8*(10*j+4) +: 8] = {4'd0, link_acquisitions[4*j +: 4]};
+        sources[8*(10*j+5) +: 40] = prbs_errors[40*j +: 40];
+    end
+    sources[8*30 +: 8] = {4'd0, neighbour_corrected};
+    sources[8*31 +: 8] = {4'd0, neighbour_uncorrectable};
+    sources[8*32 +: 8] = {4'd0, neighbour_frames};
+    sources[8*33 +: 8] = {4'd0, neighbour_acquisitions};
+end
+
+wire link_counter      = link_hit && ((item >= 4'd1 && item <= 4'd5) || (item >= 4'd7 && item <= 4'd11));
+wire neighbour_counter = neighbour_hit && item >= 4'd1 && item <= 4'd4;
+wire [5:0] link_first  = {link, 3'b000} + {3'b000, link, 1'b0};     // 10 * link
+wire [5:0] counter_index = neighbour_hit ? 6'd29 + {2'b00, item} :
+                           link_first + {2'b00, item} - ((item >= 4'd7) ? 6'd2 : 6'd1);
+wire       counter_read  = req && !lane_rst && !wr && (link_counter || neighbour_counter);
+wire       bank_done;
+wire [31:0] bank_value;
+
+counter_bank #(.SOURCES(34), .WIDE(PRBS_SOURCES)) u_bank (
+    .clk        (lane_clk),
+    .low        (sources),
+    .read       (counter_read),
+    .read_index (counter_index),
+    .read_cancel(lane_rst),
+    .read_done  (bank_done),
+    .read_value (bank_value)
+);
+
+// OTHER REGISTERS
 reg [31:0] value;
 reg [2:0]  code;
 
@@ -66,17 +111,11 @@ always @* begin
     if (link_hit)
         case (item)
         4'd0:  value = link_status[32*link +: 32];
-        4'd1:  value = link_corrected[32*link +: 32];
-        4'd2:  value = link_uncorrectable[32*link +: 32];
-        4'd3:  value = link_count_errors[32*link +: 32];
-        4'd4:  value = link_frames_dropped[32*link +: 32];
-        4'd5:  value = link_acquisitions[32*link +: 32];
+        4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd7, 4'd8, 4'd9, 4'd10, 4'd11: ;
         4'd6: begin
             value = {31'd0, wr ? wdata[0] : prbs_enable[link]};
             code  = ST_OK;
         end
-        4'd7, 4'd8, 4'd9, 4'd10, 4'd11:
-            value = prbs_errors[32*prbs_index +: 32];
         4'd12: value = {4'd0, taps[27:0]};
         4'd13: value = {25'd0, taps[34:28]};
         default: code = ST_NONE;
@@ -84,10 +123,7 @@ always @* begin
     else if (neighbour_hit)
         case (item)
         4'd0: value = neighbour_status;
-        4'd1: value = neighbour_corrected;
-        4'd2: value = neighbour_uncorrectable;
-        4'd3: value = neighbour_frames;
-        4'd4: value = neighbour_acquisitions;
+        4'd1, 4'd2, 4'd3, 4'd4: ;
         4'd5: value = {18'd0, neighbour_taps};
         default: code = ST_NONE;
         endcase
@@ -96,13 +132,18 @@ always @* begin
 end
 
 // ACCESS
+// A counter read is answered when the bank has visited its source, tens of
+// clocks later, with the address still held by the bridge. The bank's value
+// is zero at every other time, and so is the value of the other registers
+// at a counter address. A reset cancels the bank's request, because the
+// bridge answers it itself.
 always @(posedge lane_clk) begin
     ack <= 1'b0;
-    if (req && !lane_rst) begin
+    if (!lane_rst && ((req && !counter_read) || bank_done)) begin
         ack    <= 1'b1;
-        rdata  <= value;
+        rdata  <= value | bank_value;
         status <= code;
-        if (wr && link_hit && item == 4'd6)
+        if (req && wr && link_hit && item == 4'd6)
             prbs_enable[link] <= wdata[0];
     end
 end

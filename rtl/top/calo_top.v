@@ -155,9 +155,10 @@ endgenerate
 // SAMPLE LINK RECEIVERS
 wire [383:0] link_frame;
 wire [5:0]   link_empty, link_pop, link_aligned;
-wire [191:0] link_status, link_corrected, link_uncorrectable, link_count_errors;
-wire [191:0] link_dropped, link_acquisitions;
-wire [959:0] link_prbs_errors;
+wire [191:0] link_status;
+wire [23:0]  link_corrected, link_uncorrectable, link_count_errors;   // low bits of the counts
+wire [23:0]  link_dropped, link_acquisitions;
+wire [239:0] link_prbs_errors;
 wire [209:0] link_delay_taps;
 wire [5:0]   prbs_enable;
 
@@ -172,12 +173,12 @@ generate
             .cfg_prbs_enable(prbs_enable[g]),
             .cfg_lock_frames(8'd16), .cfg_loss_errors(8'd4), .cfg_loss_window(16'd16),
             .status(link_status[32*g +: 32]),
-            .count_corrected(link_corrected[32*g +: 32]),
-            .count_uncorrectable(link_uncorrectable[32*g +: 32]),
-            .count_count_errors(link_count_errors[32*g +: 32]),
-            .count_dropped(link_dropped[32*g +: 32]),
-            .count_acquisitions(link_acquisitions[32*g +: 32]),
-            .count_prbs_errors(link_prbs_errors[160*g +: 160]),
+            .count_corrected(link_corrected[4*g +: 4]),
+            .count_uncorrectable(link_uncorrectable[4*g +: 4]),
+            .count_count_errors(link_count_errors[4*g +: 4]),
+            .count_dropped(link_dropped[4*g +: 4]),
+            .count_acquisitions(link_acquisitions[4*g +: 4]),
+            .count_prbs_errors(link_prbs_errors[40*g +: 40]),
             .delay_taps(link_delay_taps[35*g +: 35]),
             .aligned(link_aligned[g]),
             .fit_clk(fit_clk), .fit_rst(fit_rst),
@@ -309,8 +310,9 @@ generate
     end
 endgenerate
 
-wire [31:0] nb_status_left, nb_corrected_left, nb_uncorrectable_left, nb_frames_left, nb_acquisitions_left;
-wire [31:0] nb_status_right, nb_corrected_right, nb_uncorrectable_right, nb_frames_right, nb_acquisitions_right;
+wire [31:0] nb_status_left, nb_status_right;
+wire [3:0]  nb_corrected_left, nb_uncorrectable_left, nb_frames_left, nb_acquisitions_left;
+wire [3:0]  nb_corrected_right, nb_uncorrectable_right, nb_frames_right, nb_acquisitions_right;
 wire [13:0] nb_taps_left, nb_taps_right;
 wire        nb_aligned_left, nb_aligned_right;
 wire [51:0] nb_frame_left, nb_frame_right;
@@ -524,10 +526,10 @@ regs_lane #(.SIDE(0)) u_regs_left (
     .req(lane_left_reg_req), .addr(lane_left_reg_addr), .wr(lane_left_reg_wr),
     .wdata(lane_left_reg_wdata), .ack(lane_left_reg_ack), .rdata(lane_left_reg_rdata),
     .status(lane_left_reg_status), .prbs_enable(prbs_enable[2:0]),
-    .link_status(link_status[95:0]), .link_corrected(link_corrected[95:0]),
-    .link_uncorrectable(link_uncorrectable[95:0]), .link_count_errors(link_count_errors[95:0]),
-    .link_frames_dropped(link_dropped[95:0]), .link_acquisitions(link_acquisitions[95:0]),
-    .prbs_errors(link_prbs_errors[479:0]), .delay_taps(link_delay_taps[104:0]),
+    .link_status(link_status[95:0]), .link_corrected(link_corrected[11:0]),
+    .link_uncorrectable(link_uncorrectable[11:0]), .link_count_errors(link_count_errors[11:0]),
+    .link_frames_dropped(link_dropped[11:0]), .link_acquisitions(link_acquisitions[11:0]),
+    .prbs_errors(link_prbs_errors[119:0]), .delay_taps(link_delay_taps[104:0]),
     .neighbour_status(nb_status_left), .neighbour_corrected(nb_corrected_left),
     .neighbour_uncorrectable(nb_uncorrectable_left), .neighbour_frames(nb_frames_left),
     .neighbour_acquisitions(nb_acquisitions_left), .neighbour_taps(nb_taps_left));
@@ -537,10 +539,10 @@ regs_lane #(.SIDE(1)) u_regs_right (
     .req(lane_right_reg_req), .addr(lane_right_reg_addr), .wr(lane_right_reg_wr),
     .wdata(lane_right_reg_wdata), .ack(lane_right_reg_ack), .rdata(lane_right_reg_rdata),
     .status(lane_right_reg_status), .prbs_enable(prbs_enable[5:3]),
-    .link_status(link_status[191:96]), .link_corrected(link_corrected[191:96]),
-    .link_uncorrectable(link_uncorrectable[191:96]), .link_count_errors(link_count_errors[191:96]),
-    .link_frames_dropped(link_dropped[191:96]), .link_acquisitions(link_acquisitions[191:96]),
-    .prbs_errors(link_prbs_errors[959:480]), .delay_taps(link_delay_taps[209:105]),
+    .link_status(link_status[191:96]), .link_corrected(link_corrected[23:12]),
+    .link_uncorrectable(link_uncorrectable[23:12]), .link_count_errors(link_count_errors[23:12]),
+    .link_frames_dropped(link_dropped[23:12]), .link_acquisitions(link_acquisitions[23:12]),
+    .prbs_errors(link_prbs_errors[239:120]), .delay_taps(link_delay_taps[209:105]),
     .neighbour_status(nb_status_right), .neighbour_corrected(nb_corrected_right),
     .neighbour_uncorrectable(nb_uncorrectable_right), .neighbour_frames(nb_frames_right),
     .neighbour_acquisitions(nb_acquisitions_right), .neighbour_taps(nb_taps_right));

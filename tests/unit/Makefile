@@ -15,8 +15,9 @@ RUN       := $(PYTHON) $(CURDIR)/run_bench.py --timeout $(BENCH_TIMEOUT)
 COMMON := $(RTL)/common/reset_sync.v $(RTL)/common/sync_bit.v $(RTL)/common/sync_pulse.v \
           $(RTL)/common/gray_sync.v $(RTL)/common/async_fifo.v
 
-BENCHES := pins secded async_fifo clock_monitor command_decoder timing_unit sample_loss fit_engine \
-           sorter sorter_replay spatial_finder neighbour_tx boundary_merger spectra
+BENCHES := pins secded async_fifo async_fifo_block counter_bank regs_lane clock_monitor command_decoder \
+           timing_unit sample_loss fit_engine sorter sorter_replay spatial_finder neighbour_tx \
+           boundary_merger spectra
 
 .PHONY: all $(BENCHES) summary diagnose plant
 all: summary
@@ -51,6 +52,28 @@ secded: | $(BUILD)
 async_fifo: | $(BUILD)
 	@( $(call build,async_fifo,tb_async_fifo,tb_async_fifo.sv $(RTL)/common/async_fifo.v $(RTL)/common/reset_sync.v) && \
 	   $(RUN) --name async_fifo --log $(BUILD)/async_fifo.log -- $(BUILD)/async_fifo/tb \
+	 ) $(VERDICT)
+
+# The block RAM FIFO has the contract of the LUT RAM one, so it runs the same
+# bench with the device swapped.
+async_fifo_block: | $(BUILD)
+	@( sed 's/^async_fifo #(/async_fifo_block #(/' tb_async_fifo.sv > $(BUILD)/tb_async_fifo_block.sv && \
+	   grep -q '^async_fifo_block #(' $(BUILD)/tb_async_fifo_block.sv && \
+	   $(call build,async_fifo_block,tb_async_fifo,$(BUILD)/tb_async_fifo_block.sv $(RTL)/common/async_fifo_block.v \
+	     $(RTL)/common/reset_sync.v) && \
+	   $(RUN) --name async_fifo_block --log $(BUILD)/async_fifo_block.log -- $(BUILD)/async_fifo_block/tb \
+	 ) $(VERDICT)
+
+# COUNTER BANK
+counter_bank: | $(BUILD)
+	@( $(call build,counter_bank,tb_counter_bank,tb_counter_bank.sv $(RTL)/common/counter_bank.v $(SIM)/DP16KD.v) && \
+	   $(RUN) --name counter_bank --log $(BUILD)/counter_bank.log -- $(BUILD)/counter_bank/tb \
+	 ) $(VERDICT)
+
+regs_lane: | $(BUILD)
+	@( $(call build,regs_lane,tb_regs_lane,tb_regs_lane.sv $(RTL)/regs/regs_lane.v $(RTL)/common/counter_bank.v \
+	     $(SIM)/DP16KD.v) && \
+	   $(RUN) --name regs_lane --log $(BUILD)/regs_lane.log -- $(BUILD)/regs_lane/tb \
 	 ) $(VERDICT)
 
 # TIMING UNIT

@@ -41,6 +41,19 @@ sed -e 's/^wire wr_reset_any = .*/wire wr_reset_any = wr_rst;/' -e 's/^wire rd_r
     "$RTL/common/async_fifo.v" > "$PLANT/async_fifo.v"
 plant async_fifo tb_async_fifo "$HERE/tb_async_fifo.sv $PLANT/async_fifo.v $RTL/common/reset_sync.v" "stale|read data|saw"
 
+# BLOCK RAM FIFO: head read at the current pointer instead of the next one
+sed 's/    head <= mem\[rd_bin_after\[ADDR-1:0\]\];/    head <= mem[rd_bin[ADDR-1:0]];/' "$RTL/common/async_fifo_block.v" > "$PLANT/async_fifo_block.v"
+sed 's/^async_fifo #(/async_fifo_block #(/' "$HERE/tb_async_fifo.sv" > "$PLANT/tb_async_fifo_block.sv"
+plant async_fifo_block tb_async_fifo "$PLANT/tb_async_fifo_block.sv $PLANT/async_fifo_block.v $RTL/common/reset_sync.v" "read data"
+
+# COUNTER BANK: a narrow source carries into bit 8 one step early
+sed "s/(wrap \&\& old\[7:4\] == 4'hF)/(wrap \&\& old[7:4] == 4'hE)/" "$RTL/common/counter_bank.v" > "$PLANT/counter_bank.v"
+plant counter_bank tb_counter_bank "$HERE/tb_counter_bank.sv $PLANT/counter_bank.v $ROOT/sim/ecp5/DP16KD.v" "recent count|exact|wrapped|carried"
+
+# LANE REGISTERS: the PRBS counters of a link shifted by one source
+sed "s/((item >= 4'd7) ? 6'd2 : 6'd1)/((item >= 4'd8) ? 6'd2 : 6'd1)/" "$RTL/regs/regs_lane.v" > "$PLANT/regs_lane.v"
+plant regs_lane tb_regs_lane "$HERE/tb_regs_lane.sv $PLANT/regs_lane.v $RTL/common/counter_bank.v $ROOT/sim/ecp5/DP16KD.v" "counter"
+
 # CLOCK MONITOR: change detector forced quiet for 20 cycles during the healthy run
 sed 's|^    healthy_run(-50.0, 110000, "-50 ppm");|    fork healthy_run(-50.0, 110000, "-50 ppm"); begin cycles(5000); force dut.change = 1'"'"'b0; cycles(20); release dut.change; end join|' \
     "$HERE/tb_clock_monitor.sv" > "$PLANT/tb_clock_monitor.sv"
