@@ -1,6 +1,7 @@
 PYTHON   ?= /usr/bin/python3
 BUILD    ?= build
 SEED     ?= 1
+ROUTER   ?= router1
 export TMPDIR ?= /tmp
 
 RTL_DIRS   := rtl/common rtl/timing rtl/link rtl/fit rtl/cluster rtl/sorter rtl/eth rtl/regs rtl/top
@@ -56,7 +57,7 @@ pack: $(BUILD)/synth/$(TOP).json
 
 # FULL PLACE AND ROUTE (outside CI)
 pnr: $(BUILD)/synth/$(TOP).json
-	$(PYTHON) tools/run_pnr.py --json $< --build $(BUILD)/pnr --seed $(SEED) --parallel-refine
+	$(PYTHON) tools/run_pnr.py --json $< --build $(BUILD)/pnr --seed $(SEED) --router $(ROUTER) --parallel-refine
 
 # MODEL CHECKING (outside CI)
 model:

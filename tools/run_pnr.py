@@ -60,6 +60,9 @@ def main():
                "--seed", str(args.seed),
                "--placer", args.placer, "--router", args.router,
                "--report", report, "--detailed-timing-report",
+               # nextpnr stops before writing its outputs when a clock fails; the
+               # clocks are judged below from the report instead
+               "--timing-allow-fail",
                *(["--parallel-refine", "--threads", "4"] if args.parallel_refine else []),
                "--write", os.path.join(folder, "routed.json"),
                "--textcfg", os.path.join(folder, "calo_top.config"), "--log", log]
