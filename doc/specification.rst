@@ -233,6 +233,14 @@ base's arrival keep the old placement. At later starts of burst the
 difference is 0 when the senders and the board agree on the tick of the
 start of burst.
 
+A set placed from its count takes the base of the burst that its samples
+belong to. From the arrival of a new base until the restart has been
+emitted, that is the previous base, because frames of the burst before can
+still be in the buffers. The new base applies once the restart has been
+emitted or the free-running tick minus the nominal link latency register has
+reached the new base, whichever comes first. The second condition places a
+burst whose restart frame was lost, for example while every link was out.
+
 A link that is not aligned delivers ``set_live`` low, and its four channels
 find no peak until four live samples have been seen again.
 
@@ -246,6 +254,9 @@ its tick. This happens when the link has lost its alignment, when its lane
 domain is reset, or when its buffer stayed empty until the aligner let it go.
 A set placed from its count after ticks with no set at all, because every
 link was out, also loses every tick between the previous set and this one.
+This holds for a restart placed from the new base too. The step at the first
+start of burst, from the senders' own count to the board's base, is not a
+loss.
 The placeholder of a bad frame on an aligned link is not a loss, because the
 link's own counters (``0x0200 + 16l + 2`` and ``+ 3``) already count it.
 

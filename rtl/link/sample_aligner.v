@@ -61,24 +61,44 @@ always @(posedge fit_clk or posedge fit_rst)
         reference_now <= fit_tick - {32'd0, cfg_latency};
 
 // BURST BASE
-// A set tick is fixed by the base modulo 64, so only the low bits are kept.
-reg [5:0]  base_current  = 6'd0;
+// A set tick is fixed by the base modulo 64, so only the low bits of the
+// previous base are kept. The current base is kept whole to see when the
+// reference tick reaches it.
+reg [47:0] base_current  = 48'd0;
 reg [5:0]  base_previous = 6'd0;
+reg        current_real  = 1'b0;     // the base came with a start of burst
+reg        previous_real = 1'b0;
 reg        use_current   = 1'b1;
 reg        emit_restart;
 
 // The bases survive a reset of fit_clk: they arrive only with a start of
 // burst, and the first set after the reset is placed from them.
-always @(posedge fit_clk or posedge fit_rst)
-    if (fit_rst) begin
-        use_current   <= 1'b1;
-    end else if (sob_valid) begin
-        base_previous <= base_current;
-        base_current  <= sob_tick[5:0];
-        use_current   <= 1'b0;
-    end else if (emit_restart) begin
-        use_current   <= 1'b1;
+always @(posedge fit_clk)
+    if (sob_valid) begin
+        base_previous <= base_current[5:0];
+        base_current  <= sob_tick;
+        previous_real <= current_real;
+        current_real  <= 1'b1;
     end
+
+// Sets placed from their count take the new base once the restart has been
+// emitted or the reference tick has reached the base. The second covers a
+// restart frame lost while no link delivered, which would otherwise leave
+// the whole burst on the count phase of the one before. A new base is
+// compared from the cycle after it arrives, so for that one cycle sets are
+// placed as if it had not arrived yet.
+/* verilator lint_off UNUSEDSIGNAL */
+wire [47:0] since_base   = reference_now - base_current;
+/* verilator lint_on UNUSEDSIGNAL */
+wire        base_reached = !since_base[47];
+
+always @(posedge fit_clk or posedge fit_rst)
+    if (fit_rst)
+        use_current <= 1'b1;
+    else if (sob_valid)
+        use_current <= 1'b0;
+    else if (emit_restart || base_reached)
+        use_current <= 1'b1;
 
 // AXIS
 reg [47:0] tick_expected = 48'd0;
@@ -127,18 +147,27 @@ reg  [47:0] reference_tick = 48'd0;
 reg  [41:0] reference_up   = 42'd0;
 reg  [41:0] reference_down = 42'd0;
 reg  [5:0]  set_low        = 6'd0;
+reg         set_real       = 1'b0;
 
-// The reference is the lowest joined link with a head. The base switches
-// when any joined live head carries the restart.
+// The reference is the lowest joined link. The base switches when any
+// joined live head carries the restart. Both are used only in a round that
+// emits a set, where every joined link has a head, so the reference link is
+// chosen from the membership alone and registered with the heads.
+reg [5:0] reference_link = 6'd0;
+
+always @(posedge fit_clk)
+    if (phase == 2'd0)
+        reference_link <= joined & (~joined + 6'd1);
+
 always @* begin
     reference_count   = 6'd0;
     reference_restart = 1'b0;
-    for (i = 5; i >= 0; i = i - 1)
-        if (joined[i] && available[i])
-            reference_count = head[i][61:56];
-    for (i = 0; i < 6; i = i + 1)
-        if (joined[i] && available[i] && head[i][63] && head[i][62])
+    for (i = 0; i < 6; i = i + 1) begin
+        if (reference_link[i])
+            reference_count = reference_count | head[i][61:56];
+        if (joined[i] && head[i][63] && head[i][62])
             reference_restart = 1'b1;
+    end
 end
 
 // Each head is compared with every joined head in the compare cycle, and the
@@ -223,11 +252,15 @@ reg [5:0] last_count   = 6'd0;
 reg       continue_run = 1'b0;
 reg       continued    = 1'b0;     // the set on the output went on from the last one
 reg [5:0] set_links    = 6'd0;     // links that delivered an entry to the set on the output
+reg       on_axis      = 1'b0;     // the set on the output is placed from a burst base
+reg       axis_before  = 1'b0;     // so was the set before it
+
+wire [5:0] base_chosen = (reference_restart || use_current) ? base_current[5:0] : base_previous;
 
 always @(posedge fit_clk)
     if (phase == 2'd1) begin
-        set_low        <= (reference_restart || use_current) ? reference_count + base_current :
-                                                               reference_count + base_previous;
+        set_low        <= reference_count + base_chosen;
+        set_real       <= (reference_restart || use_current) ? current_real : previous_real;
         continue_run   <= tick_known && (reference_restart ? !base_recent : reference_count == last_count + 6'd1);
         reference_up   <= reference_tick[47:6] + 1'b1;
         reference_down <= reference_tick[47:6] - 1'b1;
@@ -342,11 +375,15 @@ always @(posedge fit_clk or posedge fit_rst)
         last_count  <= 6'd0;
         continued   <= 1'b0;
         set_links   <= 6'd0;
+        on_axis     <= 1'b0;
+        axis_before <= 1'b0;
     end else begin
         set_valid <= emit;
         if (emit) begin
             last_count  <= reference_count;
             continued   <= continue_run;
+            on_axis     <= continue_run ? (on_axis || pending_valid) : set_real;
+            axis_before <= on_axis;
             set_links   <= take_ready;
             set_tick    <= continue_run ? expected_corrected : {set_high, set_low};
             set_restart <= (restart_heads != 6'd0);
@@ -397,14 +434,16 @@ always @(posedge fit_clk) begin
 end
 
 // LOST TICKS
-// A set that ran on from the last one, or restarted the count, follows no
-// gap, so only a set placed from its count can be preceded by missing ticks.
+// A set that ran on from the last one follows no gap. Any other set, a
+// restart placed from the new base too, follows the ticks between the last
+// set and its own. The one exception is the step from the senders' own
+// count to the first burst base, which is no loss.
 sample_loss u_loss (
     .fit_clk      (fit_clk),
     .fit_rst      (fit_rst),
     .set_valid    (set_valid),
     .set_links    (set_links),
-    .set_placed   (!continued && !set_restart),
+    .set_placed   (!continued && (axis_before || !on_axis)),
     .set_tick     (set_tick),
     .set_expected (tick_expected),
     .sob_tick     (sob_tick),

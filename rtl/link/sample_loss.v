@@ -4,7 +4,7 @@ module sample_loss (
     input  wire        fit_rst,
     input  wire        set_valid,
     input  wire [5:0]  set_links,          // links that delivered an entry, live or not
-    input  wire        set_placed,         // placed from its count, neither run on nor a restart
+    input  wire        set_placed,         // placed from its count on the axis of the set before
     input  wire [47:0] set_tick,
     input  wire [47:0] set_expected,       // tick that follows the previous set
     input  wire [47:0] sob_tick,

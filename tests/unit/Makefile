@@ -97,7 +97,11 @@ SAMPLE_LOSS_RTL = $(RTL)/link/sample_aligner.v $(RTL)/link/sample_loss.v $(RTL)/
 
 sample_loss: | $(BUILD)
 	@( $(call build,sample_loss,tb_sample_loss,tb_sample_loss.sv $(SAMPLE_LOSS_RTL)) && \
-	   $(RUN) --name sample_loss --log $(BUILD)/sample_loss.log -- $(BUILD)/sample_loss/tb \
+	   $(RUN) --name sample_loss --log $(BUILD)/sample_loss.log -- $(BUILD)/sample_loss/tb && \
+	   $(RUN) --name sample_loss_restart_after_gap --log $(BUILD)/sample_loss_restart.log -- \
+	     $(BUILD)/sample_loss/tb +restart_after_gap && \
+	   $(RUN) --name sample_loss_burst_phase_in_gap --log $(BUILD)/sample_loss_phase.log -- \
+	     $(BUILD)/sample_loss/tb +burst_phase_in_gap \
 	 ) $(VERDICT)
 
 # FIT ENGINE
@@ -155,15 +159,8 @@ spectra: | $(BUILD)
 # bits sent most significant first, the clock monitor with the contract's
 # tolerance and the most settle windows its counter holds, and the merger
 # with its tie rule swapped (a copy under $(BUILD)/diag, the RTL untouched).
-# The lost-data runs add the two cases that the aligner fails: every link
-# out until the senders' restart at 0, and every link out across a start of
-# burst that moves the count phase.
-diagnose: command_decoder timing_unit clock_monitor boundary_merger sample_loss
+diagnose: command_decoder timing_unit clock_monitor boundary_merger
 	@mkdir -p $(BUILD)/diag
-	-$(RUN) --name sample_loss_restart_after_gap --log $(BUILD)/diag/sample_loss_restart.log -- \
-	  $(BUILD)/sample_loss/tb +restart_after_gap
-	-$(RUN) --name sample_loss_burst_phase_in_gap --log $(BUILD)/diag/sample_loss_phase.log -- \
-	  $(BUILD)/sample_loss/tb +burst_phase_in_gap
 	-$(RUN) --name command_decoder_msb_first --log $(BUILD)/diag/command_decoder.log -- \
 	  $(BUILD)/command_decoder/tb +msb_first
 	-$(RUN) --name timing_unit_msb_first --log $(BUILD)/diag/timing_unit.log -- $(BUILD)/timing_unit/tb +msb_first
