@@ -674,7 +674,10 @@ neighbour receivers (the RC registers from ``0x0200`` to ``0x0274``) are kept
 in block RAM on each side and brought up to date in turn, each once every 34
 ``lane_clk`` cycles. A read of one of them waits for the next update, so it
 is answered up to 40 ``lane_clk`` cycles (0.29 us) later than a read of
-another register, with the count as it stood 6 cycles before the answer.
+another register, with the count as it stood 6 cycles before the answer. A
+peak counter (``0x0180 + c``) takes a peak into account at most 12
+``fit_clk`` cycles after the fit engine's result, because its increment
+waits for a free cycle of the spectrum memory.
 
 ======================  ======  ====  ========  =====================================
 Address                 Domain  Acc.  Reset     Meaning

@@ -13,29 +13,20 @@ module spectra (
     input  wire         reg_write,     // write clears the bin
     input  wire [15:0]  reg_address,
     output reg          reg_ack = 1'b0,
-    output reg  [31:0]  reg_rdata = 32'd0,
-    output wire [24*32-1:0] peaks_count
+    output reg  [31:0]  reg_rdata = 32'd0
 );
-
-localparam [15:0] COUNTER_BASE  = 16'h0180;
-localparam [15:0] SPECTRUM_BASE = 16'h1000;
-localparam [15:0] SPECTRUM_END  = 16'h7000;
-
-localparam [1:0] OP_COUNTER = 2'd1;
-localparam [1:0] OP_READ    = 2'd2;
-localparam [1:0] OP_CLEAR   = 2'd3;
 
 // REGISTER REQUEST
 // One request is served at a time. Requests that come while one is still
 // in flight are ignored, because the register bridge waits for the
 // acknowledge before it sends the next one. A request waits in req_* until
-// its lane has a cycle without a peak. For a spectrum bin this orders an
-// increment and a clear of one bin that arrive together increment first,
-// so the bin reads zero afterwards.
-wire        address_spectrum = reg_address >= SPECTRUM_BASE && reg_address < SPECTRUM_END;
-wire [14:0] spectrum_offset  = reg_address[14:0] - SPECTRUM_BASE[14:0];
-wire        address_counter  = reg_address >= COUNTER_BASE && reg_address < COUNTER_BASE + 16'd24;
-wire [4:0]  channel          = address_counter ? reg_address[4:0] : spectrum_offset[14:10];
+// its lane has a cycle without a peak or a counter increment. For a spectrum
+// bin this orders an increment and a clear of one bin that arrive together
+// increment first, so the bin reads zero afterwards. A write to a peak
+// counter reads it.
+wire        address_spectrum = (reg_address[15:12] != 4'd0) && (reg_address[15:12] < 4'd7);
+wire        address_counter  = (reg_address[15:5] == 11'h00C) && (reg_address[4:0] < 5'd24);
+wire [4:0]  channel          = address_counter ? reg_address[4:0] : reg_address[14:10] - 5'd4;
 
 // channel to lane and slot
 reg  [2:0]  channel_lane;
@@ -52,33 +43,28 @@ always @* begin
 end
 
 reg         busy = 1'b0;
-reg         req_pending = 1'b0;
-reg  [1:0]  req_op = 2'd0;
-reg  [2:0]  req_lane = 3'd0;
-reg  [1:0]  req_slot = 2'd0;
-reg  [9:0]  req_bin = 10'd0;
+reg  [7:0]  req_pending = 8'd0;      // one bit for the lane of the request
+reg         req_clear = 1'b0;
+reg  [11:0] req_address = 12'd0;
 
 wire [7:0]   lane_taken;
 wire [7:0]   lane_done;
-wire [255:0] lane_data;      // zero unless the lane is done, a counter is read in that cycle
+wire [255:0] lane_data;      // zero unless the lane is done
 
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) begin
         busy        <= 1'b0;
-        req_pending <= 1'b0;
+        req_pending <= 8'd0;
         reg_ack     <= 1'b0;
     end else begin
-        reg_ack <= 1'b0;
-        if (|lane_taken)
-            req_pending <= 1'b0;
+        reg_ack     <= 1'b0;
+        req_pending <= req_pending & ~lane_taken;
 
         if (reg_valid && !busy && (address_counter || address_spectrum)) begin
             busy        <= 1'b1;
-            req_pending <= 1'b1;
-            req_op      <= address_counter ? OP_COUNTER : reg_write ? OP_CLEAR : OP_READ;
-            req_lane    <= channel_lane;
-            req_slot    <= channel_slot;
-            req_bin     <= spectrum_offset[9:0];
+            req_pending <= 8'd1 << channel_lane;
+            req_clear   <= reg_write && !address_counter;
+            req_address <= address_counter ? {2'b11, 8'd0, channel_slot} : {channel_slot, reg_address[9:0]};
         end
 
         if (|lane_done) begin
@@ -100,56 +86,45 @@ always @(posedge fit_clk)
         reg_rdata <= done_data;
 
 // LANES
-// A lane presents one slot per cycle, so its three peak counters share one
-// incrementer, and a counter read uses the same selection in a cycle
-// without a peak. Scalers survive a reset of the domain, like the spectra.
+// Scalers survive a reset of the domain, like the spectra.
 genvar gl;
 generate
     for (gl = 0; gl < 8; gl = gl + 1) begin : g_lane
         wire [1:0]  slot   = res_slot[2*gl +: 2];
         wire        peak   = res_valid[gl] && res_peak[gl] && slot != 2'd3;
         wire [15:0] energy = res_energy[16*gl +: 16];
-        wire [15:0] scaled = energy >> shift;
-        wire [9:0]  bin    = (scaled > 16'd1023) ? 10'd1023 : scaled[9:0];
-        wire        mine   = req_pending && req_lane == gl;
 
-        reg  [31:0] count_0 = 32'd0;
-        reg  [31:0] count_1 = 32'd0;
-        reg  [31:0] count_2 = 32'd0;
-        wire [1:0]  pick    = peak ? slot : req_slot;
-        wire [31:0] current = pick == 2'd0 ? count_0 : pick == 2'd1 ? count_1 : count_2;
-        wire        counter_read = mine && req_op == OP_COUNTER && !peak;
+        // bin = min(1023, energy >> shift), from a three-step shifter and
+        // a saturation flag taken on the unshifted energy
+        reg over;
+        always @*
+            case (shift)
+            3'd0:    over = |energy[15:10];
+            3'd1:    over = |energy[15:11];
+            3'd2:    over = |energy[15:12];
+            3'd3:    over = |energy[15:13];
+            3'd4:    over = |energy[15:14];
+            3'd5:    over = energy[15];
+            default: over = 1'b0;
+            endcase
 
-        always @(posedge fit_clk)
-            if (peak)
-                case (slot)
-                    2'd0:    count_0 <= current + 32'd1;
-                    2'd1:    count_1 <= current + 32'd1;
-                    default: count_2 <= current + 32'd1;
-                endcase
-
-        assign peaks_count[96*gl +: 96] = {count_2, count_1, count_0};
-
-        wire        bin_taken;
-        wire        bin_done;
-        wire [31:0] bin_data;
+        wire [15:0] shift_1 = shift[0] ? {1'b0, energy[15:1]} : energy;
+        wire [13:0] shift_2 = shift[1] ? shift_1[15:2] : shift_1[13:0];
+        wire [9:0]  shift_4 = shift[2] ? shift_2[13:4] : shift_2[9:0];
+        wire [9:0]  bin     = shift_4 | {10{over}};
 
         spectra_lane u_lane (
             .fit_clk(fit_clk),
             .fit_rst(fit_rst),
             .count_valid(peak),
             .count_address({slot, bin}),
-            .req_valid(mine && req_op != OP_COUNTER),
-            .req_clear(req_op == OP_CLEAR),
-            .req_address({req_slot, req_bin}),
-            .req_taken(bin_taken),
-            .done(bin_done),
-            .done_data(bin_data)
+            .req_valid(req_pending[gl]),
+            .req_clear(req_clear),
+            .req_address(req_address),
+            .req_taken(lane_taken[gl]),
+            .done(lane_done[gl]),
+            .done_data(lane_data[32*gl +: 32])
         );
-
-        assign lane_taken[gl]         = bin_taken || counter_read;
-        assign lane_done[gl]          = bin_done || counter_read;
-        assign lane_data[32*gl +: 32] = (bin_done ? bin_data : 32'd0) | (counter_read ? current : 32'd0);
     end
 endgenerate
 

@@ -9,7 +9,7 @@ module reg_bridge #(
     input  wire        wr,
     input  wire [31:0] wdata,
     output reg         done = 1'b0,
-    output reg  [31:0] rdata = 32'd0,
+    output reg  [31:0] rdata = 32'd0,      // valid with done only
     output reg  [2:0]  status = 3'd0,
     output wire        in_reset,         // target reset as seen in eth_clk
 
@@ -81,6 +81,7 @@ always @(posedge eth_clk or posedge eth_rst)
         timer   <= 0;
     end else begin
         done  <= 1'b0;
+        rdata <= 32'd0;
         issue <= 1'b0;
 
         if (stale && answered && !waiting)
@@ -89,11 +90,9 @@ always @(posedge eth_clk or posedge eth_rst)
         if (req) begin
             if (target_in_reset) begin
                 done   <= 1'b1;
-                rdata  <= 32'd0;
                 status <= ST_RESET;
             end else if (stale && !answered) begin
                 done   <= 1'b1;
-                rdata  <= 32'd0;
                 status <= ST_TIMEOUT;
             end else begin
                 bus_addr  <= addr;
@@ -121,13 +120,11 @@ always @(posedge eth_clk or posedge eth_rst)
                 waiting <= 1'b0;
                 stale   <= 1'b1;
                 done    <= 1'b1;
-                rdata   <= 32'd0;
                 status  <= ST_RESET;
             end else if (timer == TIMEOUT - 1) begin
                 waiting <= 1'b0;
                 stale   <= 1'b1;
                 done    <= 1'b1;
-                rdata   <= 32'd0;
                 status  <= ST_TIMEOUT;
             end
         end

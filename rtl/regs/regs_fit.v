@@ -25,7 +25,6 @@ module regs_fit (
     output reg  [7:0]     link_latency = 8'd8,
 
     // counters
-    input  wire [24*32-1:0] peaks_count,
     input  wire [31:0]    clusters_count,
     input  wire [63:0]    tx_dropped_count,        // [31:0] left, [63:32] right
     input  wire [63:0]    merger_timeouts,
@@ -34,11 +33,10 @@ module regs_fit (
     input  wire [31:0]    aligner_tick_steps,
     input  wire [63:0]    frames_below,            // neighbour frames below the watermark
 
-    // spectra: a read returns the bin, a clear empties it
+    // spectra port: spectrum bins and peak counters, a write clears a bin
     output reg            spectrum_req = 1'b0,
     output reg            spectrum_clear = 1'b0,
-    output reg  [4:0]     spectrum_channel = 5'd0,
-    output reg  [9:0]     spectrum_bin = 10'd0,
+    output reg  [15:0]    spectrum_address = 16'd0,
     input  wire           spectrum_ack,
     input  wire [31:0]    spectrum_rdata
 );
@@ -76,58 +74,52 @@ wire       channel_ok = (channel < 5'd24);
 wire       group_pedestal  = (addr[15:5] == 11'b0000_0001_000) && channel_ok;
 wire       group_threshold = (addr[15:5] == 11'b0000_0001_001) && channel_ok;
 wire       group_gain      = (addr[15:5] == 11'b0000_0001_010) && channel_ok;
+wire       group_misc      = (addr[15:4] == 12'h016) && (addr[3:0] <= 4'd5);
 wire       group_peaks     = (addr[15:5] == 11'b0000_0001_100) && channel_ok;
+wire       group_counters  = (addr[15:4] == 12'h01A) && (addr[3:0] <= 4'd10);
 wire       spectrum_addr   = (addr >= 16'h1000) && (addr < 16'h7000);
-wire [4:0] spectrum_index  = addr[14:10] - 5'd4;
+wire       config_hit      = group_pedestal || group_threshold || group_gain || group_misc;
 
-reg        config_hit;
-reg [31:0] stored;        // value a configuration write leaves behind
-reg [31:0] value;
-reg [2:0]  code;
+// Peak counters are read through the spectra port, and a write there clears
+// a spectrum bin.
+wire       to_spectra = spectrum_addr || (group_peaks && !wr);
 
-always @* begin
-    config_hit = 1'b1;
-    stored     = 32'd0;
-    value      = 32'd0;
-    code       = ST_OK;
-    if (group_pedestal) begin
-        stored = {18'd0, wdata[13:0]};  value = {18'd0, pedestal_r[channel]};
-    end else if (group_threshold) begin
-        stored = {18'd0, wdata[13:0]};  value = {18'd0, threshold_r[channel]};
-    end else if (group_gain) begin
-        stored = {16'd0, wdata[15:0]};  value = {16'd0, gain_r[channel]};
-    end else begin
-        case (addr)
-        16'h0160: begin stored = {24'd0, wdata[7:0]};  value = {24'd0, alpha}; end
-        16'h0161: begin stored = {30'd0, wdata[1:0]};  value = {30'd0, ws}; end
-        16'h0162: begin stored = {16'd0, wdata[15:0]}; value = {16'd0, tm}; end
-        16'h0163: begin stored = {30'd0, wdata[1:0]};  value = {30'd0, no_neighbour}; end
-        16'h0164: begin stored = (wdata > 32'd6) ? 32'd6 : {29'd0, wdata[2:0]};  value = {29'd0, spectrum_shift}; end
-        16'h0165: begin stored = {24'd0, wdata[7:0]};  value = {24'd0, link_latency}; end
-        default: begin
-            config_hit = 1'b0;
-            code       = wr ? ST_READONLY : ST_OK;
-            if (group_peaks)
-                value = peaks_count[32*channel +: 32];
-            else
-                case (addr)
-                16'h01A0: value = clusters_count;
-                16'h01A1: value = tx_dropped_count[31:0];
-                16'h01A2: value = tx_dropped_count[63:32];
-                16'h01A3: value = merger_timeouts[31:0];
-                16'h01A4: value = merger_timeouts[63:32];
-                16'h01A5: value = merger_unknown[31:0];
-                16'h01A6: value = merger_unknown[63:32];
-                16'h01A7: value = aligner_skew_drops;
-                16'h01A8: value = aligner_tick_steps;
-                16'h01A9: value = frames_below[31:0];
-                16'h01AA: value = frames_below[63:32];
-                default:  code  = ST_NONE;
-                endcase
-        end
+// Configuration is read from the master copies in eth_clk, so the shadows
+// have no read path here. A write answers with the value it stored.
+wire [2:0] shift_in = (|wdata[31:3] || &wdata[2:0]) ? 3'd6 : wdata[2:0];
+reg [31:0] stored;
+
+always @*
+    if (group_pedestal || group_threshold)
+        stored = {18'd0, wdata[13:0]};
+    else if (group_gain)
+        stored = {16'd0, wdata[15:0]};
+    else
+        case (addr[2:0])
+        3'd0:    stored = {24'd0, wdata[7:0]};
+        3'd1:    stored = {30'd0, wdata[1:0]};
+        3'd2:    stored = {16'd0, wdata[15:0]};
+        3'd3:    stored = {30'd0, wdata[1:0]};
+        3'd4:    stored = {29'd0, shift_in};
+        default: stored = {24'd0, wdata[7:0]};
         endcase
-    end
-end
+
+reg [31:0] counter;
+
+always @*
+    case (addr[3:0])
+    4'h0:    counter = clusters_count;
+    4'h1:    counter = tx_dropped_count[31:0];
+    4'h2:    counter = tx_dropped_count[63:32];
+    4'h3:    counter = merger_timeouts[31:0];
+    4'h4:    counter = merger_timeouts[63:32];
+    4'h5:    counter = merger_unknown[31:0];
+    4'h6:    counter = merger_unknown[63:32];
+    4'h7:    counter = aligner_skew_drops;
+    4'h8:    counter = aligner_tick_steps;
+    4'h9:    counter = frames_below[31:0];
+    default: counter = frames_below[63:32];
+    endcase
 
 // ACCESS
 reg spectrum_wait = 1'b0;
@@ -145,16 +137,16 @@ always @(posedge fit_clk) begin
             status        <= ST_OK;
         end
     end else if (req) begin
-        if (spectrum_addr && spectrum_index < 5'd24) begin
+        if (to_spectra) begin
             spectrum_wait    <= 1'b1;
             spectrum_req     <= 1'b1;
             spectrum_clear   <= wr;
-            spectrum_channel <= spectrum_index;
-            spectrum_bin     <= addr[9:0];
+            spectrum_address <= addr;
         end else begin
             ack    <= 1'b1;
-            rdata  <= (config_hit && wr) ? stored : value;
-            status <= code;
+            rdata  <= config_hit ? (wr ? stored : 32'd0) : counter;
+            status <= config_hit ? ST_OK
+                    : (group_counters || group_peaks) ? (wr ? ST_READONLY : ST_OK) : ST_NONE;
         end
     end
 end
@@ -169,7 +161,7 @@ always @(posedge fit_clk)
         16'h0161: ws             <= wdata[1:0];
         16'h0162: tm             <= wdata[15:0];
         16'h0163: no_neighbour   <= wdata[1:0];
-        16'h0164: spectrum_shift <= (wdata > 32'd6) ? 3'd6 : wdata[2:0];
+        16'h0164: spectrum_shift <= shift_in;
         16'h0165: link_latency   <= wdata[7:0];
         default: ;
         endcase

@@ -38,6 +38,23 @@ reg        upper_valid = 1'b0;
 
 wire known = (addr[15:4] == 12'h040) && (addr[3:0] <= 4'd11);
 
+// One-hot selection, which maps to fewer LUTs here than a binary case.
+wire [11:0] hit = 12'd1 << addr[3:0];
+wire [31:0] value = ({32{hit[0]}}  & free_tick[31:0])
+                  | ({32{hit[1]}}  & {16'd0, upper_valid ? upper_kept : free_tick[47:32]})
+                  | ({32{hit[2]}}  & burst_tick)
+                  | ({32{hit[3]}}  & burst_count)
+                  | ({32{hit[4]}}  & burst_number)
+                  | ({32{hit[5]}}  & trigger_count)
+                  | ({32{hit[6]}}  & trigger_head)
+                  | ({32{hit[7]}}  & trigger_level)
+                  | ({32{hit[8]}}  & clock_losses)
+                  | ({32{hit[9]}}  & parity_errors)
+                  | ({32{hit[10]}} & events_lost)
+                  | ({32{hit[11]}} & reports_lost);
+
+wire read = known && !wr;
+
 always @(posedge tick_clk) begin
     ack         <= 1'b0;
     trigger_pop <= 1'b0;
@@ -45,31 +62,12 @@ always @(posedge tick_clk) begin
         upper_valid <= 1'b0;
     end else if (req) begin
         ack         <= 1'b1;
-        rdata       <= 32'd0;
+        rdata       <= value;
         status      <= !known ? ST_NONE : wr ? ST_READONLY : ST_OK;
-        upper_valid <= 1'b0;
-        if (known && !wr)
-            case (addr[3:0])
-            4'd0: begin
-                rdata       <= free_tick[31:0];
-                upper_kept  <= free_tick[47:32];
-                upper_valid <= 1'b1;
-            end
-            4'd1: rdata <= {16'd0, upper_valid ? upper_kept : free_tick[47:32]};
-            4'd2: rdata <= burst_tick;
-            4'd3: rdata <= burst_count;
-            4'd4: rdata <= burst_number;
-            4'd5: rdata <= trigger_count;
-            4'd6: begin
-                rdata       <= trigger_head;
-                trigger_pop <= 1'b1;
-            end
-            4'd7: rdata <= trigger_level;
-            4'd8: rdata <= clock_losses;
-            4'd9: rdata <= parity_errors;
-            4'd10: rdata <= events_lost;
-            default: rdata <= reports_lost;
-            endcase
+        upper_valid <= read && hit[0];
+        trigger_pop <= read && hit[6];
+        if (read && hit[0])
+            upper_kept <= free_tick[47:32];
     end
 end
 

@@ -66,7 +66,7 @@ wire [131:0] event_word_in = {event_free, trigger, sob, eob, report, event_tick,
 wire [131:0] event_word;
 wire        event_empty, event_ready, event_full;
 
-async_fifo #(.WIDTH(132), .ADDR(6)) u_events (
+async_fifo_block #(.WIDTH(132), .ADDR(6)) u_events (
     .wr_clk(exp_clk), .wr_rst(exp_rst), .wr_en(event_any), .wr_data(event_word_in),
     .wr_full(event_full), .wr_count(), .wr_in_reset(),
     .rd_clk(tick_clk), .rd_rst(tick_rst), .rd_en(event_ready), .rd_data(event_word),

@@ -269,17 +269,14 @@ spatial_finder u_finder (
 // SPECTRA AND PEAK SCALERS
 wire [2:0]       spectrum_shift;
 wire             spectrum_req, spectrum_clear, spectrum_ack;
-wire [4:0]       spectrum_channel;
-wire [9:0]       spectrum_bin;
+wire [15:0]      spectrum_address;
 wire [31:0]      spectrum_rdata;
-wire [24*32-1:0] peaks_count;
 
 spectra u_spectra (
     .fit_clk(fit_clk), .fit_rst(fit_rst), .shift(spectrum_shift),
     .res_valid(res_valid), .res_slot(res_slot), .res_peak(res_peak), .res_energy(res_energy),
     .reg_valid(spectrum_req), .reg_write(spectrum_clear),
-    .reg_address(16'h1000 + {1'b0, spectrum_channel, spectrum_bin}),
-    .reg_ack(spectrum_ack), .reg_rdata(spectrum_rdata), .peaks_count(peaks_count));
+    .reg_address(spectrum_address), .reg_ack(spectrum_ack), .reg_rdata(spectrum_rdata));
 
 // NEIGHBOUR LINKS
 wire [1:0]  no_neighbour;
@@ -502,15 +499,14 @@ regs_fit u_regs_fit (
     .ack(fit_reg_ack), .rdata(fit_reg_rdata), .status(fit_reg_status),
     .pedestal(pedestal), .threshold(threshold), .gain(gain), .alpha(alpha), .ws(ws), .tm(tm),
     .no_neighbour(no_neighbour), .spectrum_shift(spectrum_shift), .link_latency(link_latency),
-    .peaks_count(peaks_count), .clusters_count(clusters_left + clusters_right),
+    .clusters_count(clusters_left + clusters_right),
     .tx_dropped_count({tx_dropped_right, tx_dropped_left}),
     .merger_timeouts({timeouts_right, timeouts_left}),
     .merger_unknown({flagged_right, flagged_left}),
     .aligner_skew_drops(aligner_dropped), .aligner_tick_steps(aligner_tick_steps),
     .frames_below({below_right, below_left}),
     .spectrum_req(spectrum_req), .spectrum_clear(spectrum_clear),
-    .spectrum_channel(spectrum_channel), .spectrum_bin(spectrum_bin),
-    .spectrum_ack(spectrum_ack), .spectrum_rdata(spectrum_rdata));
+    .spectrum_address(spectrum_address), .spectrum_ack(spectrum_ack), .spectrum_rdata(spectrum_rdata));
 
 regs_sort u_regs_sort (
     .sort_clk(sort_clk), .sort_rst(sort_rst),

@@ -13,7 +13,7 @@ BENCH_TIMEOUT ?= 180
 RUN       := $(PYTHON) $(CURDIR)/run_bench.py --timeout $(BENCH_TIMEOUT)
 
 COMMON := $(RTL)/common/reset_sync.v $(RTL)/common/sync_bit.v $(RTL)/common/sync_pulse.v \
-          $(RTL)/common/gray_sync.v $(RTL)/common/async_fifo.v
+          $(RTL)/common/gray_sync.v $(RTL)/common/async_fifo.v $(RTL)/common/async_fifo_block.v
 
 BENCHES := pins secded async_fifo async_fifo_block counter_bank regs_lane clock_monitor command_decoder \
            timing_unit sample_loss fit_engine sorter sorter_replay spatial_finder neighbour_tx \

@@ -7,7 +7,7 @@ ROOT=$(cd "$HERE/../.." && pwd)
 RTL=$ROOT/rtl
 PLANT=$BUILD/plant
 VERILATOR="verilator --binary --timing --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-INITIALDLY -Wno-PINMISSING -Wno-ZERODLY"
-COMMON="$RTL/common/reset_sync.v $RTL/common/sync_bit.v $RTL/common/sync_pulse.v $RTL/common/gray_sync.v $RTL/common/async_fifo.v"
+COMMON="$RTL/common/reset_sync.v $RTL/common/sync_bit.v $RTL/common/sync_pulse.v $RTL/common/gray_sync.v $RTL/common/async_fifo.v $RTL/common/async_fifo_block.v"
 mkdir -p "$PLANT"
 missed=0
 

@@ -1,4 +1,4 @@
-// Spectra: increments, saturation, clear against increment of one bin, peak counters across a reset.
+// Spectra: increments, saturation, clear against increment of one bin, peak counters across a reset and their wrap.
 `timescale 1ns/1ps
 module tb_spectra;
 
@@ -205,6 +205,17 @@ initial begin
     end
     access(1'b0, bin_address(3, 500), value);
     note(value == 32'hFFFFFFFF, $sformatf("bin saturates at 2^32 - 1, reads %h", value));
+
+    // peak counters wrap at 2^32; channel 4 is lane 1, slot 1
+    dut.g_lane[1].u_lane.memory[12'hC00 + 1] = 32'hFFFFFFFE;
+    peaks[4] = 0;
+    for (b = 0; b < 3; b = b + 1) begin
+        set_energy[4] = 100;
+        present(24'd1 << 4, 9);
+    end
+    peaks[4] = 1;
+    access(1'b0, 16'h0180 + 4, value);
+    note(value == 32'd1, $sformatf("peak counter wraps to 1, reads %h", value));
 
     // a clear and an increment of one bin
     for (d = -10; d <= 10; d = d + 1)
