@@ -44,6 +44,45 @@ each, about 4 900 ticks a lane).
 | `reset_first_access` | each hold bit of `0x0002` (fit, sort, left lanes, right lanes, tick) during traffic: status 2 for a read and a write while held, release and an access to the domain in the same burst of requests, write and read back, traffic after the documented recovery |
 | `registers` | identification and defaults, write and read back in the eth, fit, lane and sort domains, block reads, missing registers, read-only writes, range errors, unknown operation, short request, ARP for the board and for another address, PRBS-7 on link 4 of board 1 with one bit error |
 
+## Results at 74195d8
+
+Seven of the eight scenarios pass on both boards. Run with `make unit tb` on
+a copy of commit `74195d8`, 15 cores shared with place and route; the 17
+unit benches passed first.
+
+| Scenario | Result | Simulated | Wall |
+|---|---|---|---|
+| `stub_loopback` | pass | 17 us | 1 s |
+| `basic` | pass | 838 us | 356 s |
+| `boundary` | pass | 807 us | 345 s |
+| `sorter_bin_collisions` | pass | 875 us | 394 s |
+| `lane_reset` | pass | 898 us | 394 s |
+| `sob_pending` | pass | 843 us | 365 s |
+| `windows` | pass | 795 us | 344 s |
+| `reset_first_access` | known failure: 12 primitives of board 1 flagged boundary unknown after its own left-lane hold | 1088 us | 461 s |
+| `registers` | pass | 326 us | 152 s |
+
+What changed since `0ac7883`, and why:
+
+- `boundary`: board 0's right neighbour receiver locked on a rotation of
+  the training frame (the old payload repeated every eight bits) and later
+  on a rotation that decoded as a clean `burst` frame, so the link was down
+  when the first boundary clusters were decided and they were flagged. No
+  rotation of either lane word of the new training payload decodes as a
+  clean frame, a `burst` frame now resets the watermark, and a frame with
+  unused payload bits set counts as uncorrectable.
+- `lane_reset`: the lost-data record of the sample links is built (Lost
+  sample frames in the specification). The scenario accepts one to six
+  records with a tick in a window, because the model has no acquisition
+  timing; the flag on the first primitive after each reset is exact.
+- `reset_first_access`: the scenario counted recovery from the hold and not
+  from the release, so its traffic fell into the sorter's clear; it now
+  releases at a planned tick. A cluster kept waiting through the sort hold
+  was taken in the clock the lane FIFO left reset and dropped as an
+  overflow; the FIFO now holds the merger off for that clock. What remains
+  is the neighbour receiver of board 1 locking at a wrong alignment on
+  board 0's idle frames after its own lane hold.
+
 ## Results at 0ac7883
 
 After the fixes below, five scenarios pass on both boards. Run with

@@ -3,7 +3,7 @@
 Verilator 5.046 (`--binary --timing`), Python 3.13 (`/usr/bin/python3`) for the
 vector generators and the bit-exact model. From the repository root:
 
-    make unit PYTHON=/usr/bin/python3                                  # all benches, 1 min 50 s to 2 min 16 s
+    make unit PYTHON=/usr/bin/python3                                  # all benches, about 2 min 40 s
     make -C tests/unit BUILD=$(pwd)/build/unit PYTHON=/usr/bin/python3 diagnose
     make -C tests/unit BUILD=$(pwd)/build/unit PYTHON=/usr/bin/python3 plant
 
@@ -16,7 +16,34 @@ time is Verilator compilation (5 to 27 s per bench); the simulations take
 under 1.5 s each. `diagnose` reruns the failing benches with one known fault
 set aside, and `plant` builds every bench with a planted fault.
 
-## Results
+## Results at 74195d8
+
+All 17 benches pass (`make unit` on a copy of commit `74195d8`). The checks
+per bench, from the last line of each log:
+
+| Bench | Checks | Bench | Checks |
+|---|---|---|---|
+| `pins` | 15 | `sample_loss` (three runs) | 181, 191, 191 |
+| `secded` | 16,192 | `fit_engine` | 33,602 |
+| `async_fifo` | 16,464 | `sorter` | 599 |
+| `async_fifo_block` | 16,464 | `sorter_replay` | 14 |
+| `counter_bank` | 104,275 | `spatial_finder` | 2,803 |
+| `regs_lane` | 4,614 | `neighbour_tx` | 10 |
+| `clock_monitor` | 46 | `boundary_merger` | 54 |
+| `command_decoder` | 2,611 | `spectra` | 32 |
+| `timing_unit` | 26 | | |
+
+New since the first runs: `async_fifo_block` (the block-RAM crossing FIFO
+under the `async_fifo` bench), `counter_bank` and `regs_lane` (the lane
+counters and their register reads against the register map),
+`sample_loss` (the lost sample frame record, 17 cases from the
+specification, driven through the aligner), and in `boundary_merger` the
+receiver's start of burst, unused payload bits, rows 12 to 15, training
+after data and the watermark reset by a burst frame. The generator notes one
+case where the model is behind the specification (a stale idle below the
+watermark, which the model accepts); the bench follows the specification.
+
+## Results of the first runs
 
 The results are for the RTL as it stood at the last run; several units were
 still changing.
