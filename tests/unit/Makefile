@@ -170,8 +170,10 @@ diagnose: command_decoder timing_unit clock_monitor boundary_merger
 	  $(RTL)/timing/clock_monitor.v $(COMMON)) && \
 	  $(RUN) --name clock_monitor_contract_parameters --log $(BUILD)/diag/clock_monitor.log -- \
 	  $(BUILD)/diag/clock_monitor/tb
-	sed -e 's/entry\[15:0\] >= energy/@@/' -e 's/entry\[15:0\] > energy/entry[15:0] >= energy/' \
-	  -e 's/@@/entry[15:0] > energy/' $(RTL)/cluster/boundary_merger.v > $(BUILD)/diag/boundary_merger.v
+	sed -e 's/\[15:0\] >= energy/@@/g' -e 's/\[15:0\] > energy/[15:0] >= energy/g' \
+	  -e 's/@@/[15:0] > energy/g' $(RTL)/cluster/boundary_merger.v > $(BUILD)/diag/boundary_merger.v
+	@! cmp -s $(RTL)/cluster/boundary_merger.v $(BUILD)/diag/boundary_merger.v || \
+	  { echo "diagnose: the tie rule pattern no longer matches boundary_merger.v"; exit 1; }
 	-$(call build,diag/boundary_merger,tb_boundary_merger,tb_boundary_merger.sv $(BUILD)/diag/boundary_merger.v \
 	  $(RTL)/cluster/merger_queue.v $(RTL)/cluster/neighbour_rx.v $(COMMON)) && \
 	  $(RUN) --name boundary_merger_tie_swapped --log $(BUILD)/diag/boundary_merger.log -- \
