@@ -1,7 +1,7 @@
 // Ethernet unit: RGMII MAC, ARP, UDP, primitive framer, register protocol and register bridges.
 module eth_top #(
     parameter REG_PORT = 16'd51728,
-    parameter BRIDGE_TIMEOUT = 256
+    parameter BRIDGE_TIMEOUT = 1024
 ) (
     input  wire         eth_clk,
     input  wire         eth_clk90,

@@ -1,6 +1,6 @@
 // Register access bridge from eth_clk to one other clock domain, with reset and timeout status.
 module reg_bridge #(
-    parameter TIMEOUT = 256     // eth_clk cycles, 2.048 us
+    parameter TIMEOUT = 1024    // eth_clk cycles, 8.2 us
 ) (
     input  wire        eth_clk,
     input  wire        eth_rst,
