@@ -1071,8 +1071,9 @@ Buffers
 =============================  ===============  ============================
 Buffer                         Depth            Reason
 =============================  ===============  ============================
-sample link buffer (per link)  256 frames,      link latency and skew up to
-                               1 DP16KD         the nominal latency register
+sample link buffer (per link)  32 frames,       link latency plus skew below
+                               2 DP16KD         32 ticks, half the range of
+                                                the 6-bit frame count
 neighbour transmit queue       32 candidates    contract; beyond it, marks
 neighbour receive FIFO         16 frames        one frame per two ticks
 merger hold (per side)         1024 candidates  4 per tick for ``Tm`` + 2
