@@ -379,7 +379,7 @@ The 49-bit data word is ``{payload[43:0], status[1:0], type[2:0]}``:
 ``type``     Name    Payload
 ===========  ======  ===========================================================
 0            idle    ``[15:0]`` watermark ``w``: every peak with tick ``<= w``
-                     has been sent
+                     has been sent; ``[43:28]`` a copy of ``w``
 1            peak    ``[3:0]`` row, ``[19:4]`` energy, ``[35:20]`` tick; every
                      peak with a lower tick has been sent
 2            mark    ``[15:0]`` first and ``[31:16]`` last tick of peaks
@@ -394,6 +394,9 @@ Until its first data a sender sends only ``train`` frames, all alike, and the
 far end acquires on them. The training payload is chosen so that no rotation
 of either lane word of a ``train`` frame, with any status, decodes as a clean
 code word, so a receiver can lock on training only at the true bit offset.
+The copy of the watermark in an ``idle`` frame travels on lane 1, whose bits
+would otherwise be the same in every ``idle`` frame. A lane 1 that is off by
+any number of bits therefore garbles the copy.
 
 ``status[0]`` is set while the sender's receive side of this link is aligned,
 and ``status[1]`` while the sender is in clock fallback. Ticks are the low 16
@@ -416,6 +419,42 @@ queue of 32 and the ``mark`` frame are part of normal operation under load.
 Frames of a direction are sent back to back, ``idle`` when nothing else is
 due, and a ``burst`` frame goes out in order at the sender's start of burst.
 
+Neighbour link acquisition
+--------------------------
+
+The receiver searches a common bit offset of 0 to 27 and an offset of lane 0
+against lane 1 of 0, +1, -1, +2 or -2 bits, the common offset first. Both
+lanes leave one serializer, so a skew of whole words between them is never
+searched. Every frame is judged against the hypothesis:
+
+- It counts towards the lock when it decodes clean and is a ``train`` frame
+  with the exact payload, or a data frame (``idle``, ``peak`` or ``mark``)
+  that passes the payload checks of the merger below and whose watermark (for
+  a peak frame its tick minus one) lies 1 to 255 ticks above that of the data
+  frame before it.
+- It counts neither way when it is a clean data frame at the same watermark,
+  the first clean data frame after training, or a clean ``burst`` frame
+  without payload. Sixteen such frames in a row end the hypothesis, so a
+  repeated word never locks.
+- Any other frame ends the hypothesis at once.
+
+Sixteen frames that count lock the link. While it is locked, four
+uncorrectable frames within 16 drop it, and the search starts again at the
+same alignment.
+
+A hypothesis costs three frames (6 ticks), two while the gearbox settles and
+one judged. The alignment of the last lock survives a reset of the lane domain
+and is tried first, so after a reset of its own lane domain a receiver locks
+again within 20 frames (40 ticks) on training or on idle frames that each
+carry a new watermark, and within 36 frames (72 ticks) when every idle frame
+is sent twice. A restart of the far end moves its frame boundary by whole
+lane clocks, which one pass over the 28 common offsets (168 ticks) finds, so
+such a link is back within about 250 ticks (6 us). A search from nothing
+tries at most 140 hypotheses (840 ticks, 21 us) before the one that locks.
+Each hypothesis that decodes a repeated word clean costs 16 frames more. A
+far end whose watermark stands still, because its own sample links deliver
+nothing, is not locked on until the watermark moves again.
+
 Boundary merger
 ---------------
 
@@ -437,10 +476,11 @@ down can otherwise meet a candidate decided after the link came back, and
 both boards would report unflagged. A frame whose tick lies below the
 watermark already received, and a frame of type 5 to 7, is treated as
 uncorrectable. So is a frame with a payload bit set that its type leaves
-unused (``idle`` above bit 15, ``peak`` above bit 35 or a row above 11,
-``mark`` above bit 31, any bit of ``burst``), because only a garbled or
-misaligned word can carry one. A ``train`` frame counts as uncorrectable too,
-because a sender that trains again has restarted and may have lost peaks.
+unused (``idle`` bits 16 to 27, ``peak`` above bit 35 or a row above 11,
+``mark`` above bit 31, any bit of ``burst``) and an ``idle`` frame whose copy
+differs from its watermark, because only a garbled or misaligned word can
+carry one. A ``train`` frame counts as uncorrectable too, because a sender
+that trains again has restarted and may have lost peaks.
 A ``burst`` frame resets the watermark. A ``burst`` frame that arrives before
 the board's own start of burst leaves the receiver without a base, and its
 frames count as uncorrectable until that start of burst.

@@ -21,6 +21,7 @@ TYPE_BURST = 3
 TYPE_TRAIN = 4
 TRAIN_PAYLOAD = 0xAB255451D1A
 PAYLOAD_USED = {TYPE_IDLE: 16, TYPE_PEAK: 36, TYPE_MARK: 32, TYPE_BURST: 0}    # higher payload bits are zero
+IDLE_COPY = 28      # an idle frame repeats its watermark from this payload bit, in the second lane
 
 STATUS_ALIGNED = 1
 STATUS_FALLBACK = 2
@@ -145,7 +146,7 @@ def build_neighbour_frame(frame_type, status, payload):
 
 
 def idle_payload(watermark):
-    return watermark & 0xFFFF
+    return (watermark & 0xFFFF) | ((watermark & 0xFFFF) << IDLE_COPY)
 
 
 def peak_payload(row, energy, tick):
@@ -170,7 +171,12 @@ class NeighbourFrame:
             return False
         if self.frame_type == TYPE_PEAK and self.row > 11:
             return False
-        return self.payload >> PAYLOAD_USED.get(self.frame_type, 44) == 0
+        payload = self.payload
+        if self.frame_type == TYPE_IDLE:
+            if payload >> IDLE_COPY != payload & 0xFFFF:
+                return False
+            payload &= (1 << IDLE_COPY) - 1
+        return payload >> PAYLOAD_USED.get(self.frame_type, 44) == 0
 
     @property
     def watermark(self):

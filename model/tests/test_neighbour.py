@@ -43,8 +43,8 @@ def test_transmitter_queue_drop_and_mark():
 def test_uncorrectable_frame_makes_a_range_unknown():
     receiver = NeighbourReceiver()
     timebase = TimeBase()
-    receiver.receive(links.build_neighbour_frame(links.TYPE_IDLE, 1, 50), 60, timebase)
-    bad = links.build_neighbour_frame(links.TYPE_IDLE, 1, 51) ^ 0b110000
+    receiver.receive(links.build_neighbour_frame(links.TYPE_IDLE, 1, links.idle_payload(50)), 60, timebase)
+    bad = links.build_neighbour_frame(links.TYPE_IDLE, 1, links.idle_payload(51)) ^ 0b110000
     receiver.receive(bad, 62, timebase)
     assert receiver.uncorrectable == 1 and receiver.open_unknown == 51
     receiver.receive(links.build_neighbour_frame(5, 1, 0), 64, timebase)      # reserved type
@@ -60,9 +60,9 @@ def test_extension_to_free_running_axis():
     timebase = TimeBase()
     timebase.start_of_burst(1_000_000)
     receiver.receive(links.build_neighbour_frame(links.TYPE_BURST, 1, 0), 1_000_020, timebase)
-    receiver.receive(links.build_neighbour_frame(links.TYPE_IDLE, 1, 0xFFFF), 1_000_022, timebase)
+    receiver.receive(links.build_neighbour_frame(links.TYPE_IDLE, 1, links.idle_payload(0xFFFF)), 1_000_022, timebase)
     assert receiver.watermark == 999_999
-    receiver.receive(links.build_neighbour_frame(links.TYPE_IDLE, 1, 70000 & 0xFFFF), 1_070_010, timebase)
+    receiver.receive(links.build_neighbour_frame(links.TYPE_IDLE, 1, links.idle_payload(70000 & 0xFFFF)), 1_070_010, timebase)
     assert receiver.watermark == 1_070_000
 
 
@@ -70,7 +70,7 @@ def test_merger_rules():
     receiver = NeighbourReceiver()
     timebase = TimeBase()
     receiver.receive(links.build_neighbour_frame(links.TYPE_PEAK, 1, links.peak_payload(4, 700, 100)), 105, timebase)
-    receiver.receive(links.build_neighbour_frame(links.TYPE_IDLE, 1, 120), 107, timebase)
+    receiver.receive(links.build_neighbour_frame(links.TYPE_IDLE, 1, links.idle_payload(120)), 107, timebase)
     left, right = Merger("left", ws=1), Merger("right", ws=1)
     # equal energy on row 4: the left side needs strictly more, the right side wins ties
     left.add(Candidate(4, 101, 700, 0), 108)
@@ -195,3 +195,33 @@ def test_peak_lost_while_the_link_was_down_flags_the_candidate():
     owners = {b: c for b, c in row.clusters}
     assert owners[0].flags == 0
     assert owners[1].flags == FLAG_UNKNOWN and owners[1].decided >= 1218
+
+
+def test_idle_frame_shows_a_shifted_second_lane():
+    # Idle frames repeat the watermark in lane 1. A receiver whose lane 1 is a
+    # bit or two off, or a whole frame behind, while lane 0 is right must see
+    # no good idle frame, or it would lock with lane 1 wrong and garble peaks.
+    mask = (1 << links.NEIGHBOUR_LANE_BITS) - 1
+    codes = [links.build_neighbour_frame(links.TYPE_IDLE, 1, links.idle_payload(w)) for w in range(1000, 1200, 2)]
+    assert all(links.parse_neighbour_frame(code).good for code in codes)
+    lane1 = [code >> links.NEIGHBOUR_LANE_BITS for code in codes]
+    stream = 0
+    for word in reversed(lane1):
+        stream = (stream << links.NEIGHBOUR_LANE_BITS) | word
+    for shift in (-2, -1, 1, 2, -28, 28):
+        good = []
+        for n in range(2, len(codes) - 2):
+            start = n * links.NEIGHBOUR_LANE_BITS + shift
+            word = (stream >> start) & mask
+            frame = links.parse_neighbour_frame((codes[n] & mask) | (word << links.NEIGHBOUR_LANE_BITS))
+            if frame.good:
+                good.append(n)
+        assert good == [], f"lane 1 shifted by {shift}: good idle frames {good[:8]}"
+
+
+def test_idle_copy_must_match():
+    code = links.build_neighbour_frame(links.TYPE_IDLE, 1, links.idle_payload(0x1234))
+    assert links.parse_neighbour_frame(code).good
+    for bit in (28, 35, 43):
+        code = links.build_neighbour_frame(links.TYPE_IDLE, 1, links.idle_payload(0x1234) ^ 1 << bit)
+        assert not links.parse_neighbour_frame(code).good

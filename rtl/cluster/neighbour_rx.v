@@ -53,13 +53,14 @@ always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) e_valid <= 1'b0;
     else         e_valid <= !rx_empty;
 
-// Payload bits that a frame type leaves unused are sent as zeros. A frame
-// with any of them set, or a peak of row 12 to 15, is a misaligned or
-// garbled word that happened to pass the code, and counts as uncorrectable.
+// Payload bits that a frame type leaves unused are sent as zeros, and an idle
+// frame repeats its watermark in payload bits 28 to 43. A frame that breaks
+// either rule, or a peak of row 12 to 15, is a misaligned or garbled word
+// that happened to pass the code, and counts as uncorrectable.
 reg rx_malformed;
 always @*
     case (rx_data[2:0])
-        TYPE_IDLE:  rx_malformed = |rx_data[48:21];
+        TYPE_IDLE:  rx_malformed = |rx_data[32:21] || rx_data[48:33] != rx_data[20:5];
         TYPE_PEAK:  rx_malformed = |rx_data[48:41] || rx_data[8:5] > 4'd11;
         TYPE_MARK:  rx_malformed = |rx_data[48:37];
         TYPE_BURST: rx_malformed = |rx_data[48:5];

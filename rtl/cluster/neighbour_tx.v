@@ -301,7 +301,7 @@ always @* begin
         end
     end else if (idle_allowed) begin
         word_write = 1'b1;
-        word = {28'd0, idle_mark, 2'b00, TYPE_IDLE};
+        word = {idle_mark, 12'd0, idle_mark, 2'b00, TYPE_IDLE};
         word_watermark = idle_mark;
     end
 end
@@ -483,6 +483,6 @@ always @(posedge lane_clk)
     if (train_lane || !idle_known)
         tx_idle_word <= {TRAIN_PAYLOAD, status, TYPE_TRAIN};
     else
-        tx_idle_word <= {28'd0, idle_watermark, status, TYPE_IDLE};
+        tx_idle_word <= {idle_watermark, 12'd0, idle_watermark, status, TYPE_IDLE};
 
 endmodule

@@ -1,4 +1,4 @@
-// Neighbour link receive lanes: gearbox, acquisition on clean typed frames, SECDED check, DELAYF centring and frame buffer.
+// Neighbour link receive lanes: gearbox, acquisition on training and rising watermarks, SECDED check, DELAYF centring and frame buffer.
 module neighbour_phy_rx #(
     parameter FIFO_ADDR = 4
 ) (
@@ -10,7 +10,7 @@ module neighbour_phy_rx #(
     output wire [1:0]   delay_direction,
     input  wire [1:0]   delay_cflag,
 
-    input  wire [7:0]   cfg_lock_frames,      // consecutive clean frames to lock, 1 to 255
+    input  wire [7:0]   cfg_lock_frames,      // frames that count towards the lock, 1 to 255
     input  wire [7:0]   cfg_loss_errors,      // uncorrectable frames in a window that drop the lock
     input  wire [15:0]  cfg_loss_window,      // window length in frames
     output wire [31:0]  status,
@@ -28,12 +28,14 @@ module neighbour_phy_rx #(
     output wire         frame_empty
 );
 
-// The search is the one of the sample link with 28-bit lane words: a skew of
-// 0 to 3 words per lane, then a common bit offset of 0 to 27, then a slip of
-// 0, +1 or -1 bit per lane. A hypothesis holds while frames decode clean with
-// a type of 0 to 4. Frame counts do not exist here, so the lock rests on the
-// code alone, which a misaligned word passes by chance once in about 200.
-// Types 5 to 7 count as uncorrectable.
+// A hypothesis is a common bit offset of 0 to 27 and an offset of lane 0
+// against lane 1 of 0, +1, -1, +2 or -2 bits. Both lanes leave one
+// serializer and are never a whole word apart, so the skew of a lane only
+// makes up for its offset wrapping below zero and is not searched. A
+// hypothesis locks on exact training frames, or on clean data frames whose
+// watermark rises in small steps. An idle frame repeats its watermark in the
+// second lane, so that lane is checked on idle frames as well. Types 5 to 7
+// count as uncorrectable.
 
 // GEARBOX
 reg  [9:0]  offsets = 10'd0;
@@ -177,6 +179,13 @@ localparam [1:0] HUNT   = 2'd0,
 
 reg [1:0] state = SETTLE;
 
+// The centring sees the lock one cycle late, which keeps the state decode
+// out of its clock enables.
+reg centre_locked = 1'b0;
+always @(posedge lane_clk or posedge lane_rst)
+    if (lane_rst) centre_locked <= 1'b0;
+    else          centre_locked <= state == LOCKED;
+
 wire [1:0] unused_train_valid;
 wire [7:0] unused_train_offset;
 wire [1:0] lane_sweeping;
@@ -188,7 +197,7 @@ lane_centre #(.LANES(2), .WIDTH(28), .TRAINING(0)) u_centre (
     .raw_lane        (raw_lane),
     .raw_word        (raw_word),
     .raw_strobe      (raw_strobe),
-    .locked          (state == LOCKED),
+    .locked          (centre_locked),
     .frame_strobe    (frame_valid),
     .bit_error       (lane_error),
     .delay_loadn     (delay_loadn),
@@ -203,39 +212,103 @@ lane_centre #(.LANES(2), .WIDTH(28), .TRAINING(0)) u_centre (
 );
 
 // HYPOTHESIS
-reg [4:0] base = 5'd0;
-reg [3:0] slip = 4'd0;
-reg [3:0] skew = 4'd0;
+// The last lock is kept through a reset of the lane domain and tried first,
+// because the word boundary of the gearbox and the DELAYF taps survive the
+// reset.
+reg [4:0] base     = 5'd0;
+reg [2:0] relative = 3'd0;   // 0, +1, -1, +2, -2 bits of lane 0 against lane 1
 
-function [4:0] lane_offset;
-    input [4:0] base_value;
-    input [1:0] slip_digit;
-    reg   [5:0] sum;
-    begin
-        sum = {1'b0, base_value} +
-              ((slip_digit == 2'd1) ? 6'd1 : (slip_digit == 2'd2) ? 6'd27 : 6'd0);
-        if (sum >= 6'd28)
-            sum = sum - 6'd28;
-        lane_offset = sum[4:0];
-    end
-endfunction
+wire [1:0] extra0 = (relative == 3'd1) ? 2'd1 : (relative == 3'd3) ? 2'd2 : 2'd0;
+wire [1:0] extra1 = (relative == 3'd2) ? 2'd1 : (relative == 3'd4) ? 2'd2 : 2'd0;
+wire [5:0] lane0  = {1'b0, base} - {4'd0, extra0};
+wire [5:0] lane1  = {1'b0, base} - {4'd0, extra1};
 
 always @(posedge lane_clk or posedge lane_rst)
     if (lane_rst) begin
         offsets <= 10'd0;
         skews   <= 4'd0;
     end else begin
-        skews        <= skew;
-        offsets[4:0] <= lane_offset(base, slip[1:0]);
-        offsets[9:5] <= lane_offset(base, slip[3:2]);
+        offsets[4:0] <= lane0[5] ? lane0[4:0] + 5'd28 : lane0[4:0];
+        offsets[9:5] <= lane1[5] ? lane1[4:0] + 5'd28 : lane1[4:0];
+        skews        <= {1'b0, lane1[5], 1'b0, lane0[5]};
     end
 
-wire [3:0] slip_next = (slip[1:0] != 2'd2) ? {slip[3:2], slip[1:0] + 2'd1} :
-                       (slip[3:2] != 2'd2) ? {slip[3:2] + 2'd1, 2'd0} : 4'd0;
+// EVIDENCE
+// A frame is judged two cycles after it leaves the decoder. Its level is the
+// watermark it gives: the idle watermark, the peak tick minus one or the last
+// tick of a mark.
+localparam [43:0] TRAIN_PAYLOAD = 44'hAB255451D1A;
+
+wire [2:0]  frame_type    = frame_word[2:0];
+wire [43:0] frame_payload = frame_word[48:5];
+
+reg        evidence_valid = 1'b0;
+reg        evidence_fit   = 1'b0;   // clean, and a legal word of its type
+reg        evidence_train = 1'b0;
+reg        evidence_data  = 1'b0;   // idle, peak or mark
+reg [15:0] evidence_level = 16'd0;
+
+always @(posedge lane_clk or posedge lane_rst)
+    if (lane_rst)
+        evidence_valid <= 1'b0;
+    else
+        evidence_valid <= frame_valid;
+
+always @(posedge lane_clk) begin
+    case (frame_type)
+        3'd0:    evidence_fit <= frame_payload[27:16] == 12'd0 && frame_payload[43:28] == frame_payload[15:0];
+        3'd1:    evidence_fit <= frame_payload[43:36] == 8'd0 && frame_payload[3:0] <= 4'd11;
+        3'd2:    evidence_fit <= frame_payload[43:32] == 12'd0;
+        3'd3:    evidence_fit <= frame_payload == 44'd0;
+        default: evidence_fit <= frame_payload == TRAIN_PAYLOAD;
+    endcase
+    if (frame_bad || frame_fixed)
+        evidence_fit <= 1'b0;
+    evidence_train <= frame_type == 3'd4;
+    evidence_data  <= frame_type <= 3'd2;
+    case (frame_type)
+        3'd1:    evidence_level <= frame_payload[35:20] - 16'd1;
+        3'd2:    evidence_level <= frame_payload[31:16];
+        default: evidence_level <= frame_payload[15:0];
+    endcase
+end
+
+// The step from the level before is taken in the next cycle, and only its
+// two cases are kept: no change, or a rise of 1 to 255.
+reg        judge_valid = 1'b0;
+reg        judge_fit   = 1'b0;
+reg        judge_train = 1'b0;
+reg        judge_data  = 1'b0;
+reg        judge_known = 1'b0;
+reg        judge_still = 1'b0;
+reg        judge_rise  = 1'b0;
+reg [15:0] level       = 16'd0;
+reg        level_known = 1'b0;
+wire [15:0] level_step = evidence_level - level;
+
+always @(posedge lane_clk or posedge lane_rst)
+    if (lane_rst)
+        judge_valid <= 1'b0;
+    else
+        judge_valid <= evidence_valid;
+
+always @(posedge lane_clk) begin
+    judge_fit   <= evidence_fit;
+    judge_train <= evidence_train;
+    judge_data  <= evidence_data;
+    judge_known <= level_known;
+    judge_still <= level_step == 16'd0;
+    judge_rise  <= level_step[15:8] == 8'd0 && level_step[7:0] != 8'd0;
+end
 
 // ACQUISITION AND CHECKING
-reg [2:0]  settle     = 3'd5;
+// Two frames are skipped after every change of hypothesis, and three after a
+// reset. The gearbox delivers whole words at the new offset only from about
+// 13 cycles after the decision, and words are cut every 7 cycles, so the
+// first two words after it may still be mixed.
+reg [1:0]  settle     = 2'd3;
 reg [7:0]  good_run   = 8'd0;
+reg [3:0]  patience   = 4'd0;
 reg [15:0] window     = 16'd0;
 reg [7:0]  bad_frames = 8'd0;
 
@@ -258,22 +331,49 @@ always @(posedge lane_clk) begin
     window_reached <= (window + 1'b1 >= cfg_loss_window);
 end
 
+// A frame that fits its hypothesis and rises, or an exact training frame,
+// counts towards the lock. A data frame at the level before, or the first
+// data frame after training or a burst frame, counts neither way, but 16
+// such frames in a row end the hypothesis, so a constant word never locks.
+// Anything else ends it at once.
+wire judge_count = judge_fit && (judge_train || (judge_data && judge_known && judge_rise));
+wire judge_wait  = judge_fit && !judge_train && !(judge_data && judge_known && !judge_still);
+wire judge_fail  = !judge_count && (!judge_wait || patience == 4'd15);
+
+wire next_hypothesis = judge_valid && state == HUNT && judge_fail;
+
+// A pass tries all 28 common offsets from the one it starts at, so a far
+// end that restarted is found in the first pass after the loss.
+reg [4:0] tried = 5'd0;
+
+always @(posedge lane_clk) begin
+    if (evidence_valid && state == HUNT && evidence_fit && evidence_data)
+        level <= evidence_level;
+    if (add_lock)
+        tried <= 5'd0;
+    if (next_hypothesis) begin
+        base  <= (base == 5'd27) ? 5'd0 : base + 5'd1;
+        tried <= (tried == 5'd27) ? 5'd0 : tried + 5'd1;
+        if (tried == 5'd27)
+            relative <= (relative == 3'd4) ? 3'd0 : relative + 3'd1;
+    end
+end
+
 always @(posedge lane_clk or posedge lane_rst)
     if (lane_rst) begin
-        state      <= SETTLE;
-        settle     <= 3'd5;
-        base       <= 5'd0;
-        slip       <= 4'd0;
-        skew       <= 4'd0;
-        good_run   <= 8'd0;
-        window     <= 16'd0;
-        bad_frames <= 8'd0;
-        push       <= 1'b0;
-        push_data  <= 52'd0;
-        add_fixed  <= 1'b0;
-        add_bad    <= 1'b0;
-        add_frame  <= 1'b0;
-        add_lock   <= 1'b0;
+        state       <= SETTLE;
+        settle      <= 2'd3;
+        good_run    <= 8'd0;
+        patience    <= 4'd0;
+        level_known <= 1'b0;
+        window      <= 16'd0;
+        bad_frames  <= 8'd0;
+        push        <= 1'b0;
+        add_fixed   <= 1'b0;
+        add_bad     <= 1'b0;
+        add_frame   <= 1'b0;
+        add_lock    <= 1'b0;
+        push_data   <= 52'd0;
     end else begin
         push      <= 1'b0;
         add_fixed <= 1'b0;
@@ -287,34 +387,35 @@ always @(posedge lane_clk or posedge lane_rst)
             push_data <= {state == LOCKED, frame_bad, frame_fixed, frame_word};
         end
 
-        if (frame_valid)
+        // level of the last fitting data frame, while hunting
+        if (evidence_valid && state == HUNT)
+            level_known <= evidence_fit && evidence_data;
+
+        if (judge_valid)
             case (state)
                 SETTLE: begin
-                    settle <= settle - 1'b1;
-                    if (settle == 3'd1)
+                    settle      <= settle - 2'd1;
+                    good_run    <= 8'd0;
+                    patience    <= 4'd0;
+                    level_known <= 1'b0;
+                    if (settle == 2'd1)
                         state <= HUNT;
                 end
 
                 HUNT: begin
-                    if (!frame_bad && !frame_fixed) begin
-                        good_run <= good_run + 1'b1;
+                    patience <= patience + 4'd1;
+                    if (judge_count) begin
+                        good_run <= good_run + 8'd1;
+                        patience <= 4'd0;
                         if (lock_reached) begin
                             state      <= LOCKED;
                             window     <= 16'd0;
                             bad_frames <= 8'd0;
                             add_lock   <= 1'b1;
                         end
-                    end else begin
-                        good_run <= 8'd0;
-                        state    <= SETTLE;
-                        skew     <= skew + 1'b1;
-                        settle   <= 3'd1;
-                        if (skew == 4'hF) begin
-                            settle <= 3'd5;
-                            base   <= (base == 5'd27) ? 5'd0 : base + 1'b1;
-                            if (base == 5'd27)
-                                slip <= slip_next;
-                        end
+                    end else if (judge_fail) begin
+                        state  <= SETTLE;
+                        settle <= 2'd2;
                     end
                 end
 
@@ -323,18 +424,17 @@ always @(posedge lane_clk or posedge lane_rst)
                     add_fixed <= frame_fixed;
                     add_bad   <= frame_bad;
 
-                    window <= window + 1'b1;
+                    window <= window + 16'd1;
                     if (window_reached) begin
                         window     <= 16'd0;
                         bad_frames <= 8'd0;
                     end
 
                     if (frame_bad) begin
-                        bad_frames <= bad_frames + 1'b1;
+                        bad_frames <= bad_frames + 8'd1;
                         if (loss_reached) begin
-                            state    <= SETTLE;
-                            settle   <= 3'd1;
-                            good_run <= 8'd0;
+                            state  <= SETTLE;
+                            settle <= 2'd2;
                         end
                     end
                 end
@@ -390,6 +490,6 @@ end
 
 // STATUS
 assign aligned = (state == LOCKED);
-assign status  = {18'd0, base, |slip, lane_sweeping, 3'd0, state, aligned};
+assign status  = {16'd0, relative, base, lane_sweeping, 3'd0, state, aligned};
 
 endmodule
