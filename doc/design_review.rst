@@ -84,9 +84,9 @@ Review of the plan
        entries are reported as lost data.
      - covered for the FIFO: unit bench ``async_fifo`` (writer at 300,
        reader at 290, each side reset alone, no stale entry, first transfer
-       after release). Open: top-level case ``reset_first_access`` fails on
-       boundary-unknown flags after the left-lane hold of board 1, whose
-       neighbour receiver locks at a wrong alignment on idle frames
+       after release) and top-level case ``reset_first_access`` (each domain
+       held during traffic, accesses while held and at the release, traffic
+       after the recovery, lost-data records and flags against the model)
    * - 6
      - Clearing the tick count at start of burst makes its Gray copy jump by
        many bits and moves the sorter ring, so pending clusters come out with

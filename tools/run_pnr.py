@@ -18,9 +18,12 @@ def summarise(report_path, log_path, out):
         target = figures.get("constraint")
         reached = figures.get("achieved")
         met = reached is not None and target is not None and reached >= target
-        if not met:
+        # 12 MHz is nextpnr's target for a clock that no constraint reached
+        if not met or abs(target - 12.0) < 1e-6:
             failed.append(clock)
         lines.append(f"| {clock} | {target:.2f} | {reached:.2f} | {'yes' if met else 'NO'} |")
+    if not report.get("fmax"):
+        failed.append("(no clock in the report)")
     lines += ["", "| Resource | Used | Available |", "|---|---|---|"]
     for name, figures in sorted(report.get("utilization", {}).items()):
         if figures.get("used"):
@@ -53,33 +56,46 @@ def main():
 
     folder = os.path.join(args.build, f"seed{args.seed}")
     os.makedirs(folder, exist_ok=True)
+    device = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8",
+              *[item for name in args.lpf for item in ("--lpf", name)],
+              # nextpnr stops before writing its outputs when a clock fails; the
+              # clocks are judged below from the report instead
+              "--timing-allow-fail"]
+
+    # PLACE
+    placed = os.path.join(folder, "placed.json")
+    place = [*device, "--json", args.json, "--seed", str(args.seed),
+             "--placer", args.placer, "--router", args.router,
+             *(["--parallel-refine", "--threads", "4"] if args.parallel_refine else []),
+             "--no-route", "--write", placed, "--log", os.path.join(folder, "place.log")]
+    start = time.time()
+    result = subprocess.run(place, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
+    print(f"placement: nextpnr exit {result.returncode} after {(time.time() - start) / 60:.1f} min")
+    if result.returncode != 0 or not os.path.exists(placed):
+        print("run_pnr: placement failed")
+        return 1
+    subprocess.run([sys.executable, os.path.join(HERE, "plot_placement.py"), placed,
+                    os.path.join(folder, "placement.png"),
+                    "--title", f"calo_top, heap placer seed {args.seed}"], check=False)
+
+    # ROUTE
+    # The placed netlist carries the placer's settings, the router among them.
     log = os.path.join(folder, "nextpnr.log")
     report = os.path.join(folder, "report.json")
-    command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8",
-               "--json", args.json, *[item for name in args.lpf for item in ("--lpf", name)],
-               "--seed", str(args.seed),
-               "--placer", args.placer, "--router", args.router,
-               "--report", report, "--detailed-timing-report",
-               # nextpnr stops before writing its outputs when a clock fails; the
-               # clocks are judged below from the report instead
-               "--timing-allow-fail",
-               *(["--parallel-refine", "--threads", "4"] if args.parallel_refine else []),
-               "--write", os.path.join(folder, "routed.json"),
-               "--textcfg", os.path.join(folder, "calo_top.config"), "--log", log]
+    route = [*device, "--json", placed, "--no-pack", "--no-place", "--router", args.router,
+             "--pre-route", os.path.join(HERE, "pnr_clocks.py"),
+             "--report", report, "--detailed-timing-report",
+             "--write", os.path.join(folder, "routed.json"),
+             "--textcfg", os.path.join(folder, "calo_top.config"), "--log", log]
     start = time.time()
-    result = subprocess.run(command, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
-    minutes = (time.time() - start) / 60
-    print(f"nextpnr exit {result.returncode} after {minutes:.1f} min, log {log}")
+    environment = dict(os.environ, PNR_CLOCK_LPF=os.pathsep.join(args.lpf))
+    result = subprocess.run(route, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT, env=environment)
+    print(f"routing: nextpnr exit {result.returncode} after {(time.time() - start) / 60:.1f} min, log {log}")
     if not os.path.exists(report):
         print("run_pnr: no timing report was written")
         return 1
     failed = summarise(report, log, os.path.join(folder, "summary.md"))
     print(open(os.path.join(folder, "summary.md")).read())
-    routed = os.path.join(folder, "routed.json")
-    if os.path.exists(routed):
-        subprocess.run([sys.executable, os.path.join(HERE, "plot_placement.py"), routed,
-                        os.path.join(folder, "placement.png"),
-                        "--title", f"calo_top, seed {args.seed}"], check=False)
     if result.returncode != 0 or failed:
         print("run_pnr: timing not met on " + (", ".join(failed) or "(nextpnr failed)"))
         return 1
