@@ -44,6 +44,31 @@ each, about 4 900 ticks a lane).
 | `reset_first_access` | each hold bit of `0x0002` (fit, sort, left lanes, right lanes, tick) during traffic: status 2 for a read and a write while held, release and an access to the domain in the same burst of requests, write and read back, traffic after the documented recovery |
 | `registers` | identification and defaults, write and read back in the eth, fit, lane and sort domains, block reads, missing registers, read-only writes, range errors, unknown operation, short request, ARP for the board and for another address, PRBS-7 on link 4 of board 1 with one bit error |
 
+## Results at 4e0a809
+
+All eight scenarios pass on both boards, in the run of `.ci/run` on a clean
+clone of `4e0a809` (15 min 11 s for the whole CI target, 15 cores shared
+with three place and route runs).
+
+| Scenario | Result | Simulated | Wall |
+|---|---|---|---|
+| `stub_loopback` | pass | 17 us | 2 s |
+| `basic` | pass | 838 us | 358 s |
+| `boundary` | pass | 807 us | 359 s |
+| `sorter_bin_collisions` | pass | 875 us | 380 s |
+| `lane_reset` | pass | 898 us | 391 s |
+| `sob_pending` | pass | 843 us | 365 s |
+| `windows` | pass | 795 us | 338 s |
+| `reset_first_access` | pass | 1088 us | 487 s |
+| `registers` | pass | 326 us | 204 s |
+
+`reset_first_access` passes since the neighbour receiver locks only on
+exact training frames or on data frames whose watermark advances, and an
+idle frame repeats its watermark on its second lane (Neighbour link
+acquisition in the specification). After board 1's own left-lane hold the
+receiver relocks in about 108 ticks, and 142 to 164 ticks after the far
+end's restart. `known_failures.txt` is empty.
+
 ## Results at 74195d8
 
 Seven of the eight scenarios pass on both boards. Run with `make unit tb` on
@@ -247,5 +272,5 @@ with the lane bit order reversed in the sender.
 - Latency at 10 M and 14.87 M primitives/s (finding 9) and the primitive queue limit.
 - Neighbour transmitter overflow and `mark` frames, uncorrectable neighbour frames.
 - Spectra contents and most counters beyond the ones named above.
-- A reset of the neighbour-facing lane domain (only the outer sides are reset, so the neighbour's merger is not disturbed).
+- A reset of the neighbour-facing lane domain is covered only by `reset_first_access`, which accepts boundary-unknown flags from the hold to the end of the recovery.
 - The first cycle after a reset: the bench reaches a domain over Ethernet, so its first access comes at least one request time (about 0.7 us) after the release.
