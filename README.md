@@ -34,7 +34,7 @@ Targets outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr SEED=3` | full place and route of the whole design: placement, then routing of the placed netlist (`ROUTER=router2` for the other router); report, summary and placement picture in `build/pnr/seed3/` |
+| `make pnr SEED=1` | full place and route of the whole design: placement, then routing of the placed netlist (`ROUTER=router2` for the other router); report, summary and placement picture in `build/pnr/seed1/` |
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
 | `make study` | the fit resolution study (`runs/resolution/`) |
 
@@ -46,7 +46,7 @@ committed files.
 Figures are from commit `4e0a809` for the tests and for synthesis and
 packing (one run of `.ci/run` on a clean clone), and from `23f66f9` for the
 place and route, unless a row says otherwise. The board is not closed: the
-one routed run misses `fit_clk` and both lane clocks.
+routed runs miss `fit_clk` and both lane clocks.
 
 ### Met
 
@@ -60,13 +60,13 @@ one routed run misses `fit_clk` and both lane clocks.
 | Two-board top-level testbench against the model: 8 of 8 scenarios pass on both boards | `runs/tb.md`: `basic`, `boundary` (exactly-once clusters across the boundary), `sorter_bin_collisions` (review finding 2), `lane_reset` (finding 3), `sob_pending` (finding 6), `windows` (finding 7), `reset_first_access` (finding 5), `registers` |
 | Fit engine alone above 160 MHz out of context (three seeds), eight engines 165 MHz | `runs/fit-ooc.md` |
 | Whole design synthesizes and packs for the LFE5U-85F | `make synth pack`: TRELLIS_COMB 68,301 of 83,640 (81 %), TRELLIS_FF 61,812 (73 %), DP16KD 179 of 208, MULT18X18D 24 of 156 |
-| Whole design placed and routed once | `runs/pnr.md`, `runs/pnr/placement.png`: `eth_clk`, `sort_clk`, `tick_clk` and the input clocks pass |
+| Whole design placed and routed | `runs/pnr.md`, `runs/pnr/placement.png`: two seeds routed; `eth_clk`, `sort_clk`, `tick_clk` and the input clocks pass |
 | Planted faults in RTL and constraints caught by the checks | `tests/mutation/table.csv`, `make mutation` (four caught, one listed as equivalent), `make -C tests/unit plant` |
-| CI | `.ci/run` passed in 15 min 11 s on a clean clone of `4e0a809` with an empty `HOME`, next to three place and route runs |
+| CI | `.ci/run` passed in 15 min 11 s on a clean clone of `4e0a809` and in 14 min 10 s on `40c7db1`, each with an empty `HOME` and next to place and route runs |
 
 ### Known issues
 
-1. **Timing not met.** The routed run (`23f66f9`, seed 3) reaches 78.9 MHz on `fit_clk` (target 120.24) and 104.9 and 104.7 MHz on the lane clocks (140.28). Its routing was not timing-driven for the promoted clocks, whose constraints were lost when the placed netlist was read back (fixed in `tools/run_pnr.py` since, not rerun to the end). The worst paths are register-access and reset paths (spectra request decode, lane register decode, the lane reset into the link buffers); the fixes are listed in `runs/pnr.md`. Only one seed has routed, and router2 diverged at every density tried.
+1. **Timing not met.** The timing-driven route of `23f66f9` (seed 1, router1) reaches 78.9 MHz on `fit_clk` (target 120.24), 74.8 and 113.0 MHz on the left and right lane clocks (140.28); `eth_clk` (140.6), `sort_clk` (95.8), `tick_clk` and the input clocks pass. The worst paths are the spectra register-request decode and the lane resets reaching the link buffers' write logic across the device; the fixes are listed in `runs/pnr.md`. A second route (seed 3) lost the constraints of the promoted clocks when its placed netlist was read back, which `tools/run_pnr.py` now corrects; that flow has not yet been run to the end. router2 diverged at every density tried.
 2. **Utilisation is above the estimates.** The requirements estimate 51,500 LUTs; the packed design needs 68,301 TRELLIS_COMB (81 %) and 179 of 208 DP16KD. The sorter (about 8,000 cells), the eight fit engines (about 12,300) and the six link receivers (about 10,600) are the largest. Moving the sorter's lane FIFOs to block RAM would save about 2,400 more cells for 24 DP16KD, which would leave 5 free; it is not applied.
 3. **Out-of-context margins not met everywhere** (target a third above the clock): `sample_link_rx` lane_clk 175.2 MHz on one seed of four against 187 (the others 188 to 191); `spectra` 125.0 and 123.8 MHz against 160; `boundary_merger` 152.6 MHz on one seed of three against 160; the sorter's fit_clk side 113 to 131 MHz against 160 before its FIFO write was registered (not timed since), and sort_clk 105.4 MHz on one seed of four against 107.
 4. **Unknown-range hole on the neighbour link** (review finding 27): a destroyed peak frame followed by an idle with the watermark just below it can give an unflagged wrong cluster. The fix needs the specification, model and RTL changed together.
