@@ -105,7 +105,7 @@ always @(negedge osc_clk) begin
     select_seen = select_osc;
 end
 
-// HELPERS
+// TASKS
 task automatic cycles(input longint n);
     repeat (n) @(posedge osc_clk);
 endtask
