@@ -66,7 +66,7 @@ routed runs miss `fit_clk` and both lane clocks.
 
 ### Known issues
 
-1. **Timing not met.** The timing-driven route of `23f66f9` (seed 1, router1) reaches 78.9 MHz on `fit_clk` (target 120.24), 74.8 and 113.0 MHz on the left and right lane clocks (140.28); `eth_clk` (140.6), `sort_clk` (95.8), `tick_clk` and the input clocks pass. The worst paths are the spectra register-request decode and the lane resets reaching the link buffers' write logic across the device; the fixes are listed in `runs/pnr.md`. A second route (seed 3) lost the constraints of the promoted clocks when its placed netlist was read back, which `tools/run_pnr.py` now corrects; that flow has not yet been run to the end. router2 diverged at every density tried.
+1. **Timing not met.** The timing-driven route of `23f66f9` (seed 1, router1) reaches 78.9 MHz on `fit_clk` (target 120.24), 74.8 and 113.0 MHz on the left and right lane clocks (140.28); `eth_clk` (140.6), `sort_clk` (95.8), `tick_clk` and the input clocks pass. The worst paths are the spectra register-request decode and the lane resets reaching the link buffers' write logic across the device; the fixes are listed in `runs/pnr.md`. A second placement (seed 3), routed by the two-step flow with the constraints restored on the promoted clocks, gives 77.4, 108.1 and 105.5 MHz with the same kinds of worst path. router2 diverged at every density tried.
 2. **Utilisation is above the estimates.** The requirements estimate 51,500 LUTs; the packed design needs 68,301 TRELLIS_COMB (81 %) and 179 of 208 DP16KD. The sorter (about 8,000 cells), the eight fit engines (about 12,300) and the six link receivers (about 10,600) are the largest. Moving the sorter's lane FIFOs to block RAM would save about 2,400 more cells for 24 DP16KD, which would leave 5 free; it is not applied.
 3. **Out-of-context margins not met everywhere** (target a third above the clock): `sample_link_rx` lane_clk 175.2 MHz on one seed of four against 187 (the others 188 to 191); `spectra` 125.0 and 123.8 MHz against 160; `boundary_merger` 152.6 MHz on one seed of three against 160; the sorter's fit_clk side 113 to 131 MHz against 160 before its FIFO write was registered (not timed since), and sort_clk 105.4 MHz on one seed of four against 107.
 4. **Unknown-range hole on the neighbour link** (review finding 27): a destroyed peak frame followed by an idle with the watermark just below it can give an unflagged wrong cluster. The fix needs the specification, model and RTL changed together.

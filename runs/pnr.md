@@ -38,6 +38,7 @@ and was not placed.
 | `23f66f9`, 81 % | heap, seed 2 | router2 | 17,459 at iteration 10, rising to 35,323 at iteration 18; stopped |
 | `23f66f9`, 81 % | heap, seed 1 | router1 | **routed**, timing-driven: 310,431 arcs in 7,389 s, 144 min for the whole run |
 | `23f66f9`, 81 % | heap, seed 3, placed alone | router1 | **routed** from the placed netlist: 310,455 arcs in 2,836 s, not timing-driven for the promoted clocks (below) |
+| `23f66f9`, 81 % | the same seed-3 placement | router1 | **routed** from the placed netlist with the constraints restored: 3,711 s |
 
 Every placement used the heap placer with the threaded refinement (at
 81 %, 8 to 9 minutes of analytic placement and 8 to 11 of refinement). router2
@@ -58,20 +59,20 @@ the nets before the global buffers, so every promoted clock net
 delays of a routing that was not timing-driven for those clocks.
 `tools/run_pnr.py` now places and routes in two steps, restores the
 constraints on the promoted nets before routing (`tools/pnr_clocks.py`),
-and fails a run in which a clock is left at 12 MHz. A timing-driven route of
-the seed-3 placement was still running when this record was written.
+and fails a run in which a clock is left at 12 MHz. The same seed-3
+placement was then routed again with the constraints restored.
 
-| Clock | Target MHz | Seed 1 placer estimate | Seed 1 routed | Seed 3 routed, not timing-driven | Met |
-|---|---|---|---|---|---|
-| `fit_clk` | 120.24 | 64.10 | 78.90 | 78.90 | no |
-| `lane_clk_left` | 140.28 | 54.97 | 74.83 | 104.92 | no |
-| `lane_clk_right` | 140.28 | 86.98 | 113.02 | 104.67 | no |
-| `eth_clk` | 125.00 | 109.19 | 140.55 | 133.96 | yes |
-| `sort_clk` | 80.16 | 94.83 | 95.80 | 97.10 | yes |
-| `tick_clk` | 40.08 | 92.26 | 90.37 | 88.43 | yes |
-| `rgmii_rxc` | 125.00 | 158.30 | 182.72 | 214.36 | yes |
-| `exp_clk` | 40.08 | 170.36 | 194.14 | 200.48 | yes |
-| `osc_clk` | 40.08 | 206.78 | 234.41 | 265.11 | yes |
+| Clock | Target MHz | Seed 1 placer estimate | Seed 1 routed | Seed 3 routed | Seed 3, not timing-driven | Met |
+|---|---|---|---|---|---|---|
+| `fit_clk` | 120.24 | 64.10 | 78.90 | 77.43 | 78.90 | no |
+| `lane_clk_left` | 140.28 | 54.97 | 74.83 | 108.06 | 104.92 | no |
+| `lane_clk_right` | 140.28 | 86.98 | 113.02 | 105.51 | 104.67 | no |
+| `eth_clk` | 125.00 | 109.19 | 140.55 | 132.86 | 133.96 | yes |
+| `sort_clk` | 80.16 | 94.83 | 95.80 | 97.26 | 97.10 | yes |
+| `tick_clk` | 40.08 | 92.26 | 90.37 | 89.63 | 88.43 | yes |
+| `rgmii_rxc` | 125.00 | 158.30 | 182.72 | 216.22 | 214.36 | yes |
+| `exp_clk` | 40.08 | 170.36 | 194.14 | 193.99 | 200.48 | yes |
+| `osc_clk` | 40.08 | 206.78 | 234.41 | 265.82 | 265.11 | yes |
 
 The placement of seed 1 is drawn in `runs/pnr/placement.png`, coloured by
 RTL unit (cells that synthesis left without a source, most LUTs, are grey).
@@ -93,9 +94,9 @@ lane_clk_right   8.85 ns, 6 logic levels
   the same path on the right side, into link[4].u_rx.u_buffer
 ```
 
-Seed 3 has the same `fit_clk` path (12.68 ns), the same reset path on
-`lane_clk_right` (9.55 ns, 7.71 ns of it routing) and on `lane_clk_left` a
-register decode (9.53 ns, 12 logic levels, `u_eth.u_bridge_lane_left.tgt_addr`
+Seed 3 (timing-driven route) has the same `fit_clk` path (12.91 ns), the
+same reset path on `lane_clk_right` (9.48 ns) and on `lane_clk_left` a
+register decode (9.25 ns, 12 logic levels, `u_eth.u_bridge_lane_left.tgt_addr`
 into the status register enable of `regs_lane`).
 
 - `fit_clk`: the spectra unit decodes a register request (spectrum range
@@ -118,6 +119,6 @@ into the status register enable of `regs_lane`).
 
 ## Not done
 
-- Two seeds routed, one of them timing-driven. No bitstream was written.
+- Two placements routed, both timing-driven in the end. No bitstream was written.
 - The routed delays of the clock crossings were not checked against the
   bounds of the specification.
