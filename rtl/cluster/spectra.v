@@ -24,25 +24,40 @@ module spectra (
 // bin this orders an increment and a clear of one bin that arrive together
 // increment first, so the bin reads zero afterwards. A write to a peak
 // counter reads it.
-wire        address_spectrum = (reg_address[15:12] != 4'd0) && (reg_address[15:12] < 4'd7);
-wire        address_counter  = (reg_address[15:5] == 11'h00C) && (reg_address[4:0] < 5'd24);
-wire [4:0]  channel          = address_counter ? reg_address[4:0] : reg_address[14:10] - 5'd4;
-
-// channel to lane and slot
-reg  [2:0]  channel_lane;
-reg  [1:0]  channel_slot;
-/* verilator lint_off UNUSEDSIGNAL */
-reg  [4:0]  channel_quotient;
-reg  [4:0]  channel_remainder;
-/* verilator lint_on UNUSEDSIGNAL */
-always @* begin
-    channel_quotient  = channel / 5'd3;
-    channel_remainder = channel % 5'd3;
-    channel_lane      = channel_quotient[2:0];
-    channel_slot      = channel_remainder[1:0];
-end
-
 reg         busy = 1'b0;
+reg         taken_valid = 1'b0;
+reg         taken_write = 1'b0;
+reg  [15:0] taken_address = 16'd0;
+
+// The request is decoded one cycle after it is taken. Channel c sits in lane
+// c / 3, slot c % 3, and the table is built at elaboration so that no
+// divider or subtractor is left on the path.
+/* verilator lint_off WIDTHEXPAND */
+/* verilator lint_off UNUSEDSIGNAL */
+function [4:0] place_of;
+    input [4:0] index;
+    input [4:0] first;          // index of channel 0
+    integer c, lane_c, slot_c;
+    begin
+        place_of = 5'd0;
+        for (c = 0; c < 24; c = c + 1) begin
+            lane_c = c / 3;
+            slot_c = c % 3;
+            if (index == first + c)
+                place_of = {lane_c[2:0], slot_c[1:0]};
+        end
+    end
+endfunction
+/* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on WIDTHEXPAND */
+
+wire        address_spectrum = (taken_address[15:12] != 4'd0) && (taken_address[15:12] < 4'd7);
+wire        address_counter  = (taken_address[15:5] == 11'h00C) && (taken_address[4:0] < 5'd24);
+wire [4:0]  place            = address_counter ? place_of(taken_address[4:0], 5'd0)
+                                               : place_of(taken_address[14:10], 5'd4);
+wire [2:0]  channel_lane     = place[4:2];
+wire [1:0]  channel_slot     = place[1:0];
+
 reg  [7:0]  req_pending = 8'd0;      // one bit for the lane of the request
 reg         req_clear = 1'b0;
 reg  [11:0] req_address = 12'd0;
@@ -51,26 +66,42 @@ wire [7:0]   lane_taken;
 wire [7:0]   lane_done;
 wire [255:0] lane_data;      // zero unless the lane is done
 
+// An address outside the spectra and the peak counters is answered at once
+// with zero, so the register port never waits on it.
+wire        request_void = taken_valid && !address_counter && !address_spectrum;
+
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) begin
         busy        <= 1'b0;
+        taken_valid <= 1'b0;
         req_pending <= 8'd0;
         reg_ack     <= 1'b0;
     end else begin
         reg_ack     <= 1'b0;
+        taken_valid <= 1'b0;
         req_pending <= req_pending & ~lane_taken;
 
-        if (reg_valid && !busy && (address_counter || address_spectrum)) begin
+        if (reg_valid && !busy) begin
             busy        <= 1'b1;
-            req_pending <= 8'd1 << channel_lane;
-            req_clear   <= reg_write && !address_counter;
-            req_address <= address_counter ? {2'b11, 8'd0, channel_slot} : {channel_slot, reg_address[9:0]};
+            taken_valid <= 1'b1;
         end
 
-        if (|lane_done) begin
+        if (taken_valid && !request_void) begin
+            req_pending <= 8'd1 << channel_lane;
+            req_clear   <= taken_write && !address_counter;
+            req_address <= address_counter ? {2'b11, 8'd0, channel_slot} : {channel_slot, taken_address[9:0]};
+        end
+
+        if (|lane_done || request_void) begin
             busy    <= 1'b0;
             reg_ack <= 1'b1;
         end
+    end
+
+always @(posedge fit_clk)
+    if (reg_valid && !busy) begin
+        taken_write   <= reg_write;
+        taken_address <= reg_address;
     end
 
 reg  [31:0] done_data;
@@ -82,7 +113,7 @@ always @* begin
 end
 
 always @(posedge fit_clk)
-    if (|lane_done)
+    if (|lane_done || request_void)
         reg_rdata <= done_data;
 
 // LANES

@@ -46,12 +46,27 @@ localparam [11:0] LINK_BASE      = (SIDE == 0) ? 12'h020 : 12'h023;
 localparam [11:0] NEIGHBOUR_PAGE = (SIDE == 0) ? 12'h026 : 12'h027;
 
 // DECODE
+// The bridge holds the address from its request to the answer, so the
+// decode is registered from it on every clock and the request is delayed by
+// one clock to meet it.
 wire [11:0] page   = addr[15:4];
-wire [3:0]  item   = addr[3:0];
 wire [11:0] offset = page - LINK_BASE;
-wire        link_hit = (offset < 12'd3);
-wire [1:0]  link = offset[1:0];
-wire        neighbour_hit = (page == NEIGHBOUR_PAGE);
+
+reg         taken = 1'b0;
+reg         link_hit = 1'b0;
+reg         neighbour_hit = 1'b0;
+reg  [1:0]  link = 2'd0;
+reg  [3:0]  item = 4'd0;
+reg         write = 1'b0;
+
+always @(posedge lane_clk) begin
+    taken         <= req && !lane_rst;
+    link_hit      <= offset < 12'd3;
+    neighbour_hit <= page == NEIGHBOUR_PAGE;
+    link          <= offset[1:0];
+    item          <= addr[3:0];
+    write         <= wr;
+end
 
 // The taps of five lanes need 35 bits, so lanes 0 to 3 are at item 12 and
 // lane 4 at item 13.
@@ -87,7 +102,7 @@ wire neighbour_counter = neighbour_hit && item >= 4'd1 && item <= 4'd4;
 wire [5:0] link_first  = {link, 3'b000} + {3'b000, link, 1'b0};     // 10 * link
 wire [5:0] counter_index = neighbour_hit ? 6'd29 + {2'b00, item} :
                            link_first + {2'b00, item} - ((item >= 4'd7) ? 6'd2 : 6'd1);
-wire       counter_read  = req && !lane_rst && !wr && (link_counter || neighbour_counter);
+wire       counter_read  = taken && !lane_rst && !write && (link_counter || neighbour_counter);
 wire       bank_done;
 wire [31:0] bank_value;
 
@@ -107,13 +122,13 @@ reg [2:0]  code;
 
 always @* begin
     value = 32'd0;
-    code  = wr ? ST_READONLY : ST_OK;
+    code  = write ? ST_READONLY : ST_OK;
     if (link_hit)
         case (item)
         4'd0:  value = link_status[32*link +: 32];
         4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd7, 4'd8, 4'd9, 4'd10, 4'd11: ;
         4'd6: begin
-            value = {31'd0, wr ? wdata[0] : prbs_enable[link]};
+            value = {31'd0, write ? wdata[0] : prbs_enable[link]};
             code  = ST_OK;
         end
         4'd12: value = {4'd0, taps[27:0]};
@@ -139,11 +154,11 @@ end
 // bridge answers it itself.
 always @(posedge lane_clk) begin
     ack <= 1'b0;
-    if (!lane_rst && ((req && !counter_read) || bank_done)) begin
+    if (!lane_rst && ((taken && !counter_read) || bank_done)) begin
         ack    <= 1'b1;
         rdata  <= value | bank_value;
         status <= code;
-        if (req && wr && link_hit && item == 4'd6)
+        if (taken && write && link_hit && item == 4'd6)
             prbs_enable[link] <= wdata[0];
     end
 end

@@ -58,6 +58,17 @@ reset_control #(.POR_LOG2(FAST_SIM ? 6 : 10)) u_resets (
     .lane_rst_left(lane_rst_left), .lane_rst_right(lane_rst_right),
     .eth_rst(eth_rst), .rx_rst(rx_rst));
 
+// LANE RESET TREE
+// Every sample link and each side's neighbour logic has a reset synchronizer
+// of its own, which is placed with the logic it releases. The side's reset
+// reaches them only on asynchronous set inputs, so no timed path crosses the
+// device from the side's synchronizer.
+wire [5:0] link_rst;
+wire       nb_rst_left, nb_rst_right;
+
+reset_sync u_nb_rst_left  (.clk(lane_clk_left),  .rst_in(lane_rst_left),  .rst_out(nb_rst_left));
+reset_sync u_nb_rst_right (.clk(lane_clk_right), .rst_in(lane_rst_right), .rst_out(nb_rst_right));
+
 // COMMAND LINE
 wire cmd_trigger_bit, cmd_serial_bit;
 
@@ -164,9 +175,14 @@ wire [5:0]   prbs_enable;
 
 generate
     for (g = 0; g < 6; g = g + 1) begin : link
+        reset_sync u_rst (
+            .clk(g < 3 ? lane_clk_left : lane_clk_right),
+            .rst_in(g < 3 ? lane_rst_left : lane_rst_right),
+            .rst_out(link_rst[g]));
+
         sample_link_rx u_rx (
             .lane_clk(g < 3 ? lane_clk_left : lane_clk_right),
-            .lane_rst(g < 3 ? lane_rst_left : lane_rst_right),
+            .lane_rst(link_rst[g]),
             .lane_data(lane_data[20*g +: 20]),
             .delay_loadn(delay_loadn[5*g +: 5]), .delay_move(delay_move[5*g +: 5]),
             .delay_direction(delay_direction[5*g +: 5]), .delay_cflag(delay_cflag[5*g +: 5]),
@@ -316,7 +332,7 @@ wire [51:0] nb_frame_left, nb_frame_right;
 wire        nb_empty_left, nb_empty_right, nb_pop_left, nb_pop_right;
 
 neighbour_phy_rx u_nb_phy_left (
-    .lane_clk(lane_clk_left), .lane_rst(lane_rst_left), .lane_data(nb_lane_data_left),
+    .lane_clk(lane_clk_left), .lane_rst(nb_rst_left), .lane_data(nb_lane_data_left),
     .delay_loadn(nb_loadn_left), .delay_move(nb_move_left), .delay_direction(nb_direction_left),
     .delay_cflag(nb_cflag_left),
     .cfg_lock_frames(8'd16), .cfg_loss_errors(8'd4), .cfg_loss_window(16'd16),
@@ -327,7 +343,7 @@ neighbour_phy_rx u_nb_phy_left (
     .frame_empty(nb_empty_left));
 
 neighbour_phy_rx u_nb_phy_right (
-    .lane_clk(lane_clk_right), .lane_rst(lane_rst_right), .lane_data(nb_lane_data_right),
+    .lane_clk(lane_clk_right), .lane_rst(nb_rst_right), .lane_data(nb_lane_data_right),
     .delay_loadn(nb_loadn_right), .delay_move(nb_move_right), .delay_direction(nb_direction_right),
     .delay_cflag(nb_cflag_right),
     .cfg_lock_frames(8'd16), .cfg_loss_errors(8'd4), .cfg_loss_window(16'd16),
@@ -347,7 +363,7 @@ neighbour_tx u_nb_tx_left (
     .cand_valid(left_valid), .cand_row(left_row), .cand_energy(left_energy),
     .cand_tick(left_tick), .cand_closed(left_closed),
     .sob_valid(fit_sob_valid), .sob_tick(fit_base), .peaks_dropped(tx_dropped_left),
-    .lane_clk(lane_clk_left), .lane_rst(lane_rst_left), .rx_aligned(nb_aligned_left),
+    .lane_clk(lane_clk_left), .lane_rst(nb_rst_left), .rx_aligned(nb_aligned_left),
     .fallback(fallback_flag), .tx_train(1'b0),
     .tx_rd_en(tx_read_left), .tx_rd_data(tx_word_left), .tx_rd_empty(tx_empty_left),
     .tx_idle_word(tx_idle_left));
@@ -357,18 +373,18 @@ neighbour_tx u_nb_tx_right (
     .cand_valid(right_valid), .cand_row(right_row), .cand_energy(right_energy),
     .cand_tick(right_tick), .cand_closed(right_closed),
     .sob_valid(fit_sob_valid), .sob_tick(fit_base), .peaks_dropped(tx_dropped_right),
-    .lane_clk(lane_clk_right), .lane_rst(lane_rst_right), .rx_aligned(nb_aligned_right),
+    .lane_clk(lane_clk_right), .lane_rst(nb_rst_right), .rx_aligned(nb_aligned_right),
     .fallback(fallback_flag), .tx_train(1'b0),
     .tx_rd_en(tx_read_right), .tx_rd_data(tx_word_right), .tx_rd_empty(tx_empty_right),
     .tx_idle_word(tx_idle_right));
 
 neighbour_serializer u_nb_ser_left (
-    .lane_clk(lane_clk_left), .lane_rst(lane_rst_left),
+    .lane_clk(lane_clk_left), .lane_rst(nb_rst_left),
     .word_read(tx_read_left), .word(tx_word_left), .word_empty(tx_empty_left),
     .idle_word(tx_idle_left), .lane_data(nb_tx_data_left));
 
 neighbour_serializer u_nb_ser_right (
-    .lane_clk(lane_clk_right), .lane_rst(lane_rst_right),
+    .lane_clk(lane_clk_right), .lane_rst(nb_rst_right),
     .word_read(tx_read_right), .word(tx_word_right), .word_empty(tx_empty_right),
     .idle_word(tx_idle_right), .lane_data(nb_tx_data_right));
 
