@@ -69,20 +69,42 @@ generate
 endgenerate
 
 // DECODE
-wire [4:0] channel    = addr[4:0];
-wire       channel_ok = (channel < 5'd24);
-wire       group_pedestal  = (addr[15:5] == 11'b0000_0001_000) && channel_ok;
-wire       group_threshold = (addr[15:5] == 11'b0000_0001_001) && channel_ok;
-wire       group_gain      = (addr[15:5] == 11'b0000_0001_010) && channel_ok;
-wire       group_misc      = (addr[15:4] == 12'h016) && (addr[3:0] <= 4'd5);
-wire       group_peaks     = (addr[15:5] == 11'b0000_0001_100) && channel_ok;
-wire       group_counters  = (addr[15:4] == 12'h01A) && (addr[3:0] <= 4'd10);
-wire       spectrum_addr   = (addr >= 16'h1000) && (addr < 16'h7000);
-wire       config_hit      = group_pedestal || group_threshold || group_gain || group_misc;
+// The bridge holds the address and data from its request to the answer, so
+// the decode is registered from them on every clock and the request is
+// delayed by one clock to meet it.
+wire       channel_in_range = (addr[4:0] < 5'd24);
+
+reg        taken = 1'b0;
+reg        write = 1'b0;
+reg [15:0] address = 16'd0;
+reg [23:0] channel_hit = 24'd0;      // one-hot channel of the address
+reg        group_pedestal = 1'b0;
+reg        group_threshold = 1'b0;
+reg        group_gain = 1'b0;
+reg        group_misc = 1'b0;
+reg        group_peaks = 1'b0;
+reg        group_counters = 1'b0;
+reg        spectrum_addr = 1'b0;
+
+always @(posedge fit_clk) begin
+    taken           <= req && !fit_rst;
+    write           <= wr;
+    address         <= addr;
+    channel_hit     <= channel_in_range ? 24'd1 << addr[4:0] : 24'd0;
+    group_pedestal  <= (addr[15:5] == 11'b0000_0001_000) && channel_in_range;
+    group_threshold <= (addr[15:5] == 11'b0000_0001_001) && channel_in_range;
+    group_gain      <= (addr[15:5] == 11'b0000_0001_010) && channel_in_range;
+    group_misc      <= (addr[15:4] == 12'h016) && (addr[3:0] <= 4'd5);
+    group_peaks     <= (addr[15:5] == 11'b0000_0001_100) && channel_in_range;
+    group_counters  <= (addr[15:4] == 12'h01A) && (addr[3:0] <= 4'd10);
+    spectrum_addr   <= (addr >= 16'h1000) && (addr < 16'h7000);
+end
+
+wire       config_hit = group_pedestal || group_threshold || group_gain || group_misc;
 
 // Peak counters are read through the spectra port, and a write there clears
 // a spectrum bin.
-wire       to_spectra = spectrum_addr || (group_peaks && !wr);
+wire       to_spectra = spectrum_addr || (group_peaks && !write);
 
 // Configuration is read from the master copies in eth_clk, so the shadows
 // have no read path here. A write answers with the value it stored.
@@ -95,7 +117,7 @@ always @*
     else if (group_gain)
         stored = {16'd0, wdata[15:0]};
     else
-        case (addr[2:0])
+        case (address[2:0])
         3'd0:    stored = {24'd0, wdata[7:0]};
         3'd1:    stored = {30'd0, wdata[1:0]};
         3'd2:    stored = {16'd0, wdata[15:0]};
@@ -107,7 +129,7 @@ always @*
 reg [31:0] counter;
 
 always @*
-    case (addr[3:0])
+    case (address[3:0])
     4'h0:    counter = clusters_count;
     4'h1:    counter = tx_dropped_count[31:0];
     4'h2:    counter = tx_dropped_count[63:32];
@@ -136,27 +158,31 @@ always @(posedge fit_clk) begin
             rdata         <= spectrum_clear ? 32'd0 : spectrum_rdata;
             status        <= ST_OK;
         end
-    end else if (req) begin
+    end else if (taken) begin
         if (to_spectra) begin
             spectrum_wait    <= 1'b1;
             spectrum_req     <= 1'b1;
-            spectrum_clear   <= wr;
-            spectrum_address <= addr;
+            spectrum_clear   <= write;
+            spectrum_address <= address;
         end else begin
             ack    <= 1'b1;
-            rdata  <= config_hit ? (wr ? stored : 32'd0) : counter;
+            rdata  <= config_hit ? (write ? stored : 32'd0) : counter;
             status <= config_hit ? ST_OK
-                    : (group_counters || group_peaks) ? (wr ? ST_READONLY : ST_OK) : ST_NONE;
+                    : (group_counters || group_peaks) ? (write ? ST_READONLY : ST_OK) : ST_NONE;
         end
     end
 end
 
+integer k;
+
 always @(posedge fit_clk)
-    if (req && wr && !fit_rst && !spectrum_wait) begin
-        if (group_pedestal)  pedestal_r[channel]  <= wdata[13:0];
-        if (group_threshold) threshold_r[channel] <= wdata[13:0];
-        if (group_gain)      gain_r[channel]      <= wdata[15:0];
-        case (addr)
+    if (taken && write && !fit_rst && !spectrum_wait) begin
+        for (k = 0; k < 24; k = k + 1) begin
+            if (group_pedestal && channel_hit[k])  pedestal_r[k]  <= wdata[13:0];
+            if (group_threshold && channel_hit[k]) threshold_r[k] <= wdata[13:0];
+            if (group_gain && channel_hit[k])      gain_r[k]      <= wdata[15:0];
+        end
+        case (address)
         16'h0160: alpha          <= wdata[7:0];
         16'h0161: ws             <= wdata[1:0];
         16'h0162: tm             <= wdata[15:0];

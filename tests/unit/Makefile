@@ -15,7 +15,7 @@ RUN       := $(PYTHON) $(CURDIR)/run_bench.py --timeout $(BENCH_TIMEOUT)
 COMMON := $(RTL)/common/reset_sync.v $(RTL)/common/sync_bit.v $(RTL)/common/sync_pulse.v \
           $(RTL)/common/gray_sync.v $(RTL)/common/async_fifo.v $(RTL)/common/async_fifo_block.v
 
-BENCHES := pins secded async_fifo async_fifo_block counter_bank regs_lane clock_monitor command_decoder \
+BENCHES := pins secded async_fifo async_fifo_block gray_sync counter_bank regs_lane clock_monitor command_decoder \
            timing_unit sample_loss fit_engine sorter sorter_replay spatial_finder neighbour_tx \
            boundary_merger spectra
 
@@ -62,6 +62,12 @@ async_fifo_block: | $(BUILD)
 	   $(call build,async_fifo_block,tb_async_fifo,$(BUILD)/tb_async_fifo_block.sv $(RTL)/common/async_fifo_block.v \
 	     $(RTL)/common/reset_sync.v) && \
 	   $(RUN) --name async_fifo_block --log $(BUILD)/async_fifo_block.log -- $(BUILD)/async_fifo_block/tb \
+	 ) $(VERDICT)
+
+# GRAY COUNTER CROSSING
+gray_sync: | $(BUILD)
+	@( $(call build,gray_sync,tb_gray_sync,tb_gray_sync.sv $(RTL)/common/gray_sync.v) && \
+	   $(RUN) --name gray_sync --log $(BUILD)/gray_sync.log -- $(BUILD)/gray_sync/tb \
 	 ) $(VERDICT)
 
 # COUNTER BANK
