@@ -38,20 +38,31 @@ assign word_chain[QUO_WIDTH-1:0] = num[QUO_WIDTH-1:0];
 genvar i;
 generate
     for (i = 0; i < QUO_WIDTH; i = i + 1) begin : step
-        wire [REM_WIDTH-1:0] rem_in  = rem_chain[i*REM_WIDTH +: REM_WIDTH];
+        /* verilator lint_off UNUSEDSIGNAL */
+        wire [REM_WIDTH-1:0] rem_in  = rem_chain[i*REM_WIDTH +: REM_WIDTH];  // sign read by stage 0 only
+        /* verilator lint_on UNUSEDSIGNAL */
         wire [DEN_WIDTH-1:0] den_in  = den_chain[i*DEN_WIDTH +: DEN_WIDTH];
         wire [QUO_WIDTH-1:0] word_in = word_chain[i*QUO_WIDTH +: QUO_WIDTH];
 
-        wire                 negative = rem_in[REM_WIDTH-1];
-        wire [REM_WIDTH-1:0] shifted  = {rem_in[REM_WIDTH-2:0], word_in[QUO_WIDTH-1]};
+        wire [REM_WIDTH-1:0] shifted = {rem_in[REM_WIDTH-2:0], word_in[QUO_WIDTH-1]};
         wire [REM_WIDTH-1:0] next;
+        wire                 sub;
+
+        // After stage 0 the select is the quotient bit of the stage before,
+        // which is the inverted sign of the remainder. Taken from the flip-flop
+        // it needs no inverter in front of the carry chain.
+        if (i == 0) begin : first
+            assign sub = ~rem_in[REM_WIDTH-1];
+        end else begin : later
+            assign sub = word_in[0];
+        end
 
         fit_addsub #(
             .WIDTH (REM_WIDTH)
         ) u_addsub (
             .a   (shifted),
             .b   ({1'b0, den_in}),
-            .sub (~negative),
+            .sub (sub),
             .sum (next)
         );
 

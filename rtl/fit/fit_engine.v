@@ -30,18 +30,19 @@ module fit_engine #(
 
 // Cycles from set_valid to the slot 0 result. Slots 1 and 2 follow on the
 // next two cycles.
-localparam LATENCY = 52;
+localparam LATENCY = 56;
 
-localparam XV_STAGES = 12;
-localparam R_STAGES  = 31;
-localparam S_STAGES  = 16;
+localparam XV_STAGES  = 12;
+localparam R_STAGES   = 31;
+localparam S_STAGES   = 16;
+localparam MUL_STAGES = 3;   // fit_multiply
 
 // pipeline stage numbers of the register sets below
 localparam ST_CAND  = 3;
 localparam ST_XV    = ST_CAND + XV_STAGES;
-localparam ST_PROD  = ST_XV + 1;
+localparam ST_PROD  = ST_XV + MUL_STAGES;
 localparam ST_YMAX  = ST_PROD + 1;
-localparam ST_SCALE = ST_YMAX + 1;
+localparam ST_SCALE = ST_YMAX + MUL_STAGES;
 localparam ST_ROOT  = ST_SCALE + 2 * S_STAGES;
 localparam ST_LAST  = ST_ROOT;
 
@@ -66,31 +67,37 @@ always @(posedge fit_clk)
     alpha_scale <= 9'd256 - {1'b0, alpha};
 
 // SET CAPTURE
-reg [2:0]  slot_phase = 3'b000;  // one-hot, slot read from the history
-reg [41:0] in_sample  = 42'd0;
-reg [2:0]  in_live    = 3'b000;
-reg [47:0] in_tick    = 48'd0;
+// The sample and live bits of a set shift down one slot per cycle, so the
+// slot being read is always in the low bits and needs no multiplexer.
+reg [2:0]  slot_phase  = 3'b000;  // one-hot, slot read from the history
+reg        slot_active = 1'b0;
+reg [41:0] in_sample   = 42'd0;
+reg [2:0]  in_live     = 3'b000;
+reg [47:0] in_tick     = 48'd0;
 
 always @(posedge fit_clk or posedge fit_rst)
-    if (fit_rst)
-        slot_phase <= 3'b000;
-    else
-        slot_phase <= {slot_phase[1:0], set_valid};
+    if (fit_rst) begin
+        slot_phase  <= 3'b000;
+        slot_active <= 1'b0;
+    end else begin
+        slot_phase  <= {slot_phase[1:0], set_valid};
+        slot_active <= set_valid | slot_phase[0] | slot_phase[1];
+    end
 
 always @(posedge fit_clk)
     if (set_valid) begin
         in_sample <= set_sample;
         in_live   <= set_live;
         in_tick   <= set_tick;
+    end else begin
+        in_sample <= {in_sample[41:28], in_sample[41:14]};
+        in_live   <= {in_live[2], in_live[2:1]};
     end
 
-wire       slot_active = |slot_phase;
-wire [1:0] slot_now    = {slot_phase[2], slot_phase[1]};
+wire [1:0] slot_now = {slot_phase[2], slot_phase[1]};
 
-wire [13:0] sample_new = slot_phase[0] ? in_sample[13:0]  :
-                         slot_phase[1] ? in_sample[27:14] : in_sample[41:28];
-wire        live_new   = slot_phase[0] ? in_live[0] :
-                         slot_phase[1] ? in_live[1] : in_live[2];
+wire [13:0] sample_new = in_sample[13:0];
+wire        live_new   = in_live[0];
 wire [13:0] ped_now    = slot_phase[0] ? pedestal[13:0]  :
                          slot_phase[1] ? pedestal[27:14] : pedestal[41:28];
 wire [13:0] thr_now    = slot_phase[0] ? threshold[13:0]  :
@@ -98,13 +105,15 @@ wire [13:0] thr_now    = slot_phase[0] ? threshold[13:0]  :
 
 // SAMPLE HISTORY
 // Three older samples per slot in distributed RAM, oldest in the top bits.
-// The live bits sit in flip-flops so that a reset can clear them.
+// The live bits sit in flip-flops so that a reset can clear them. They form
+// a ring of three slot entries that turns once per slot cycle, so the entry
+// of the slot being read is always in the low bits. Slot cycles come in
+// whole sets, and a reset that cuts a set short also clears the ring.
 (* ram_style = "distributed" *) reg [41:0] history [0:3];
 reg [8:0] live_history = 9'd0;
 
 wire [41:0] history_old = history[slot_now];
-wire [2:0]  live_old    = slot_phase[0] ? live_history[2:0] :
-                          slot_phase[1] ? live_history[5:3] : live_history[8:6];
+wire [2:0]  live_old    = live_history[2:0];
 
 always @(posedge fit_clk)
     if (slot_active)
@@ -113,11 +122,8 @@ always @(posedge fit_clk)
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst)
         live_history <= 9'd0;
-    else begin
-        if (slot_phase[0]) live_history[2:0] <= {live_history[1:0], live_new};
-        if (slot_phase[1]) live_history[5:3] <= {live_history[4:3], live_new};
-        if (slot_phase[2]) live_history[8:6] <= {live_history[7:6], live_new};
-    end
+    else if (slot_active)
+        live_history <= {live_old[1:0], live_new, live_history[8:3]};
 
 // VALID CHAIN
 reg [ST_LAST:1] stage_valid = {ST_LAST{1'b0}};
@@ -146,28 +152,27 @@ always @(posedge fit_clk) begin
 end
 
 // STAGE 2: DIFFERENCES
-// The pedestal cancels in P and Q, so both stay within 15 bits signed and
-// D of a candidate within 15 bits unsigned.
-reg [1:0]  b_slot = 2'd0;
-reg        b_live = 1'b0, b_rise = 1'b0;
-reg [14:0] b_p = 15'd0, b_q = 15'd0, b_d2 = 15'd0;
+// The pedestal cancels in P and Q, so for a candidate both fit 14 bits
+// unsigned and D 15 bits. The shape compares use the raw samples here, so
+// stage 3 is left with the threshold compare alone.
+reg [1:0]  b_slot  = 2'd0;
+reg        b_shape = 1'b0;  // live, d0 < d1 < d2 >= d3
+reg [13:0] b_p = 14'd0, b_q = 14'd0;
+reg [14:0] b_d2 = 15'd0;
 reg [13:0] b_thr = 14'd0;
 
 always @(posedge fit_clk) begin
-    b_slot <= a_slot;
-    b_live <= a_live;
-    b_rise <= a_x0 < a_x1;
-    b_p    <= {1'b0, a_x2} - {1'b0, a_x1};
-    b_q    <= {1'b0, a_x2} - {1'b0, a_x3};
-    b_d2   <= {1'b0, a_x2} - {1'b0, a_ped};
-    b_thr  <= a_thr;
+    b_slot  <= a_slot;
+    b_shape <= a_live & (a_x0 < a_x1) & (a_x1 < a_x2) & (a_x3 <= a_x2);
+    b_p     <= a_x2 - a_x1;
+    b_q     <= a_x2 - a_x3;
+    b_d2    <= {1'b0, a_x2} - {1'b0, a_ped};
+    b_thr   <= a_thr;
 end
 
 // STAGE 3: CANDIDATE
-wire        p_positive = ~b_p[14] & (|b_p[13:0]);
-wire        q_nonnegative = ~b_q[14];
-wire        d2_above   = ~b_d2[14] & (b_d2[13:0] > b_thr);
-wire [14:0] b_diff     = {1'b0, b_p[13:0]} - {1'b0, b_q[13:0]};
+wire        d2_above = ~b_d2[14] & (b_d2[13:0] > b_thr);
+wire [14:0] b_diff   = {1'b0, b_p} - {1'b0, b_q};
 
 reg [1:0]  c_slot = 2'd0;
 reg        c_peak = 1'b0, c_sign = 1'b0;
@@ -176,17 +181,17 @@ reg [13:0] c_absb = 14'd0, c_d2 = 14'd0;
 
 always @(posedge fit_clk) begin
     c_slot <= b_slot;
-    c_peak <= b_live & b_rise & p_positive & q_nonnegative & d2_above;
-    c_den  <= {1'b0, b_p[13:0]} + {1'b0, b_q[13:0]};
+    c_peak <= b_shape & d2_above;
+    c_den  <= {1'b0, b_p} + {1'b0, b_q};
     c_sign <= b_diff[14];
-    c_absb <= b_diff[14] ? (b_q[13:0] - b_p[13:0]) : b_diff[13:0];
+    c_absb <= b_diff[14] ? (b_q - b_p) : b_diff[13:0];
     c_d2   <= b_d2[13:0];
 end
 
 // VERTEX DIVIDER
 // |B| <= D, so the quotient of (|B| << 11) / D has 12 bits.
 wire [11:0] xv_quo;
-wire [14:0] xv_den;
+wire [14:0] xv_den_unused;
 wire [23:0] xv_newest_unused;
 
 fit_divider #(
@@ -198,44 +203,66 @@ fit_divider #(
     .num     ({c_absb, 11'd0}),
     .den     (c_den),
     .quo     (xv_quo),
-    .den_out (xv_den),
+    .den_out (xv_den_unused),
     .newest  (xv_newest_unused)
 );
 
-wire [1:0]  xv_slot;
-wire        xv_peak, xv_sign;
-wire [13:0] xv_absb, xv_d2;
+// The multiplier operands leave their delay line with the quotient, and
+// the fields that are next needed after the product leave theirs with it.
+wire        xv_sign;
+wire [13:0] xv_absb;
+
+fit_delay #(
+    .WIDTH   (15),
+    .DEPTH   (XV_STAGES),
+    .USE_RAM (1)
+) u_xv_operand (
+    .clk (fit_clk),
+    .d   ({c_sign, c_absb}),
+    .q   ({xv_sign, xv_absb})
+);
+
+wire [1:0]  m_slot;
+wire        m_peak;
+wire [14:0] m_den;
+wire [13:0] m_d2;
 
 fit_delay #(
     .WIDTH   (32),
-    .DEPTH   (XV_STAGES),
+    .DEPTH   (XV_STAGES + MUL_STAGES),
     .USE_RAM (1)
 ) u_xv_side (
     .clk (fit_clk),
-    .d   ({c_slot, c_peak, c_sign, c_absb, c_d2}),
-    .q   ({xv_slot, xv_peak, xv_sign, xv_absb, xv_d2})
+    .d   ({c_slot, c_peak, c_den, c_d2}),
+    .q   ({m_slot, m_peak, m_den, m_d2})
 );
 
 // STAGE PROD: B * xv
 // The product is never negative, so it is formed from the magnitudes.
-wire [25:0] bxv_product = xv_absb * xv_quo;
-wire [12:0] xv          = xv_sign ? -{1'b0, xv_quo} : {1'b0, xv_quo};
+wire [25:0] bxv_product;
+wire [12:0] xv = xv_sign ? -{1'b0, xv_quo} : {1'b0, xv_quo};
+wire [13:0] m_bxv = bxv_product[25:12];  // (B * xv) >> 12
+wire [8:0]  m_xvs;                       // xv >> 4
 
-reg [1:0]  m_slot = 2'd0;
-reg        m_peak = 1'b0;
-reg [13:0] m_bxv  = 14'd0;  // (B * xv) >> 12
-reg [8:0]  m_xvs  = 9'd0;   // xv >> 4
-reg [14:0] m_den  = 15'd0;
-reg [13:0] m_d2   = 14'd0;
+fit_multiply #(
+    .A_WIDTH (14),
+    .B_WIDTH (12)
+) u_bxv (
+    .clk (fit_clk),
+    .a   (xv_absb),
+    .b   (xv_quo),
+    .p   (bxv_product)
+);
 
-always @(posedge fit_clk) begin
-    m_slot <= xv_slot;
-    m_peak <= xv_peak;
-    m_bxv  <= bxv_product[25:12];
-    m_xvs  <= xv[12:4];
-    m_den  <= xv_den;
-    m_d2   <= xv_d2;
-end
+fit_delay #(
+    .WIDTH   (9),
+    .DEPTH   (MUL_STAGES),
+    .USE_RAM (0)
+) u_xvs_side (
+    .clk (fit_clk),
+    .d   (xv[12:4]),
+    .q   (m_xvs)
+);
 
 // STAGE YMAX
 reg [1:0]  y_slot = 2'd0;
@@ -256,24 +283,45 @@ always @(posedge fit_clk) begin
 end
 
 // STAGE SCALE: gain and crossing products
-wire [32:0] energy_product = y_gain * y_ymax;
-wire [25:0] scaled_product = alpha_scale * y_ymax;
+wire [32:0] energy_product;
+wire [25:0] scaled_product;
+wire [18:0] g_energy = energy_product[32:14];  // (gain * ymax) >> 14
+wire [24:0] g_scaled = scaled_product[24:0];   // (256 - alpha) * ymax, below 2^25
 
-reg [1:0]  g_slot   = 2'd0;
-reg        g_peak   = 1'b0;
-reg [8:0]  g_xvs    = 9'd0;
-reg [18:0] g_energy = 19'd0;  // (gain * ymax) >> 14
-reg [24:0] g_scaled = 25'd0;  // (256 - alpha) * ymax, below 2^25
-reg [14:0] g_den    = 15'd0;
+fit_multiply #(
+    .A_WIDTH (16),
+    .B_WIDTH (17)
+) u_energy (
+    .clk (fit_clk),
+    .a   (y_gain),
+    .b   (y_ymax),
+    .p   (energy_product)
+);
 
-always @(posedge fit_clk) begin
-    g_slot   <= y_slot;
-    g_peak   <= y_peak;
-    g_xvs    <= y_xvs;
-    g_energy <= energy_product[32:14];
-    g_scaled <= scaled_product[24:0];
-    g_den    <= y_den;
-end
+fit_multiply #(
+    .A_WIDTH (9),
+    .B_WIDTH (17)
+) u_scaled (
+    .clk (fit_clk),
+    .a   (alpha_scale),
+    .b   (y_ymax),
+    .p   (scaled_product)
+);
+
+wire [1:0]  g_slot;
+wire        g_peak;
+wire [8:0]  g_xvs;
+wire [14:0] g_den;
+
+fit_delay #(
+    .WIDTH   (27),
+    .DEPTH   (MUL_STAGES),
+    .USE_RAM (0)
+) u_scale_side (
+    .clk (fit_clk),
+    .d   ({y_slot, y_peak, y_xvs, y_den}),
+    .q   ({g_slot, g_peak, g_xvs, g_den})
+);
 
 // ENERGY AND LATE SIDEBAND
 reg [1:0]  e_slot   = 2'd0;
@@ -354,24 +402,30 @@ fit_sqrt #(
 );
 
 // TICK QUEUE
-// One entry per set, written as the tick of d2 in the set's last slot cycle
-// and read by its slot 0 result. An entry lives TICK_SPAN cycles and sets
-// are at least three cycles apart, which sizes the queue. At 16 entries the
-// write of a set and the read of the set 16 earlier can fall on one edge,
-// where the read sees the old word.
-localparam TICK_SPAN  = ST_LAST - 2;
+// One entry per set, written as the tick of d2 in the set's last slot cycle.
+// The entry at the read pointer is fetched into tick_next on every cycle and
+// the pointer moves on with the slot 1 result, so res_tick follows tick_next
+// without an enable and holds the set's tick for all three of its results.
+// The last fetch of an entry comes TICK_SPAN cycles after its write and sets
+// are at least three cycles apart, which sizes the queue. If TICK_SPAN is
+// three times the depth, the write of a set and the last fetch of the set
+// TICK_DEPTH earlier can fall on one edge, where the fetch sees the old word.
+localparam TICK_SPAN  = ST_LAST - 1;
 localparam TICK_DEPTH = (TICK_SPAN <= 48) ? 16 : 32;
 localparam TICK_ADDR  = $clog2(TICK_DEPTH);
 
 (* ram_style = "distributed" *) reg [47:0] tick_queue [0:TICK_DEPTH-1];
-reg [TICK_ADDR-1:0] tick_wr = {TICK_ADDR{1'b0}};
-reg [TICK_ADDR-1:0] tick_rd = {TICK_ADDR{1'b0}};
+reg [TICK_ADDR-1:0] tick_wr   = {TICK_ADDR{1'b0}};
+reg [TICK_ADDR-1:0] tick_rd   = {TICK_ADDR{1'b0}};
+reg [47:0]          tick_next = 48'd0;
 
-wire tick_pop = stage_valid[ST_LAST] & (late_slot == 2'd0);
+wire tick_pop = stage_valid[ST_LAST] & (late_slot == 2'd1);
 
-always @(posedge fit_clk)
+always @(posedge fit_clk) begin
     if (slot_phase[2])
         tick_queue[tick_wr] <= in_tick - 48'd1;
+    tick_next <= tick_queue[tick_rd];
+end
 
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) begin
@@ -396,8 +450,7 @@ always @(posedge fit_clk) begin
     res_peak   <= stage_valid[ST_LAST] & late_peak;
     res_energy <= late_peak ? late_energy : 16'd0;
     res_onset  <= late_peak ? onset : 17'd0;
-    if (tick_pop)
-        res_tick <= tick_queue[tick_rd];
+    res_tick   <= tick_next;
 end
 
 endmodule

@@ -40,13 +40,22 @@ generate
         wire         negative = rem_in[j+1];
         wire [j+2:0] shifted  = {rem_in[j:0], pair};
         wire [j+2:0] next;
+        wire         sub;
+
+        // After stage 0 the select is the last root bit, which is the
+        // inverted sign of the remainder and needs no inverter.
+        if (j == 0) begin : first_select
+            assign sub = ~negative;
+        end else begin : later_select
+            assign sub = root_in[0];
+        end
 
         fit_addsub #(
             .WIDTH (j+3)
         ) u_addsub (
             .a   (shifted),
             .b   ({root_in, negative, 1'b1}),
-            .sub (~negative),
+            .sub (sub),
             .sum (next)
         );
 

@@ -1,15 +1,18 @@
 ROOT   := $(abspath ../..)
 BUILD  := $(ROOT)/build/fit
 RTL    := $(ROOT)/rtl/fit
-SOURCES = $(RTL)/fit_engine.v $(RTL)/fit_divider.v $(RTL)/fit_sqrt.v $(RTL)/fit_delay.v $(RTL)/fit_addsub.v
+SOURCES = $(RTL)/fit_engine.v $(RTL)/fit_divider.v $(RTL)/fit_sqrt.v $(RTL)/fit_delay.v $(RTL)/fit_addsub.v \
+          $(RTL)/fit_multiply.v
+MULT_MODEL := $(ROOT)/sim/ecp5/MULT18X18D.v
 SEED   ?= 1
 FREQ   ?= 160
 SETS   ?= 200000
+LEVEL_LIMIT ?= 3.0
 export TMPDIR := /tmp
 
 LATENCY = $(shell sed -n 's/^localparam LATENCY *= *\([0-9]*\);.*/\1/p' $(RTL)/fit_engine.v)
 
-.PHONY: lint selfcheck equiv netlist synth pnr synth8 pnr8
+.PHONY: lint selfcheck cells equiv netlist synth levels pnr synth8 pnr8
 
 lint:
 	verilator --lint-only -Wall -Wno-PROCASSINIT --top-module fit_engine $(SOURCES)
@@ -27,10 +30,13 @@ synth:
 	    synth_ecp5 -nowidelut -top fit_engine -json $(BUILD)/fit_engine.json; \
 	    tee -o $(BUILD)/synth_stat.txt stat"
 
+levels:
+	python3 levels.py $(BUILD)/fit_engine.json --limit $(LEVEL_LIMIT)
+
 pnr:
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
 	    --json $(BUILD)/fit_engine.json --freq $(FREQ) --seed $(SEED) \
-	    --report $(BUILD)/pnr_seed$(SEED).json -l $(BUILD)/pnr_seed$(SEED).log
+	    --report $(BUILD)/pnr_seed$(SEED).json --detailed-timing-report -l $(BUILD)/pnr_seed$(SEED).log
 
 synth8:
 	mkdir -p $(BUILD)
@@ -41,7 +47,7 @@ synth8:
 pnr8:
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
 	    --json $(BUILD)/fit_engines8.json --freq $(FREQ) --seed $(SEED) \
-	    --report $(BUILD)/pnr8_seed$(SEED).json -l $(BUILD)/pnr8_seed$(SEED).log
+	    --report $(BUILD)/pnr8_seed$(SEED).json --detailed-timing-report -l $(BUILD)/pnr8_seed$(SEED).log
 
 # The add-subtract cell is instantiated for synthesis and behavioural in
 # simulation. Prove both forms equal for every width the fit uses.
@@ -67,14 +73,26 @@ equiv:
 	    echo "width $$width equal"; \
 	done
 
-# Self-check on the synthesized netlist, with the multipliers left in LUTs
-# because yosys has no simulation model of MULT18X18D.
+# Self-check of the forms that synthesis sees: carry cells from the yosys
+# models and MULT18X18D from sim/ecp5.
+cells:
+	test -n "$(LATENCY)"
+	mkdir -p $(BUILD)/cells
+	printf '`include "common_sim.vh"\n`include "ccu2c_sim.vh"\n' > $(BUILD)/cells/cells.v
+	verilator --cc --exe --build -O2 -Wno-fatal -Wno-lint -Wno-style -DSYNTHESIS --top-module fit_engine \
+	    -I$(CELLS_DIR) -CFLAGS "-O2 -DLATENCY=$(LATENCY)" --Mdir $(BUILD)/cells/obj \
+	    $(SOURCES) $(MULT_MODEL) $(BUILD)/cells/cells.v fit_selfcheck.cpp -o fit_selfcheck
+	$(BUILD)/cells/obj/fit_selfcheck $(SETS)
+
+# Self-check on the synthesized netlist. The multipliers are MULT18X18D
+# instances and run on the model in sim/ecp5.
 netlist:
+	test -n "$(LATENCY)"
 	mkdir -p $(BUILD)/netlist
 	yosys -q -l $(BUILD)/netlist/synth.log -p "read_verilog $(SOURCES); \
-	    synth_ecp5 -nowidelut -nodsp -top fit_engine; write_verilog -noattr $(BUILD)/netlist/fit_engine_netlist.v"
+	    synth_ecp5 -nowidelut -top fit_engine; write_verilog -noattr $(BUILD)/netlist/fit_engine_netlist.v"
 	printf '`include "common_sim.vh"\n`include "ccu2c_sim.vh"\n' > $(BUILD)/netlist/cells.v
 	verilator --cc --exe --build -O1 -Wno-fatal -Wno-lint -Wno-style --top-module fit_engine \
 	    -I$(CELLS_DIR) -CFLAGS "-O1 -DLATENCY=$(LATENCY)" --Mdir $(BUILD)/netlist/obj \
-	    $(BUILD)/netlist/fit_engine_netlist.v $(BUILD)/netlist/cells.v fit_selfcheck.cpp -o fit_selfcheck
+	    $(BUILD)/netlist/fit_engine_netlist.v $(MULT_MODEL) $(BUILD)/netlist/cells.v fit_selfcheck.cpp -o fit_selfcheck
 	$(BUILD)/netlist/obj/fit_selfcheck $(SETS)
