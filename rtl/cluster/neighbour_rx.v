@@ -47,30 +47,55 @@ assign rx_rd_en = !rx_empty;
 
 reg         e_valid = 1'b0;
 reg  [48:0] e_data = 49'd0;
-reg         e_bad = 1'b0;
-
-always @(posedge fit_clk or posedge fit_rst)
-    if (fit_rst) e_valid <= 1'b0;
-    else         e_valid <= !rx_empty;
+reg         e_broken = 1'b0;        // uncorrectable, unaligned or of type 5 to 7
+reg  [3:0]  e_flaw = 4'd0;          // payload rule broken, per type: burst, mark, peak, idle
+reg         e_burst = 1'b0;
+reg  [15:0] e_first = 16'd0;
+reg  [15:0] e_last = 16'd0;
 
 // Payload bits that a frame type leaves unused are sent as zeros, and an idle
 // frame repeats its watermark in payload bits 28 to 43. A frame that breaks
 // either rule, or a peak of row 12 to 15, is a misaligned or garbled word
-// that happened to pass the code, and counts as uncorrectable.
+// that happened to pass the code, and counts as uncorrectable. The rules are
+// checked per type on the FIFO output and selected by type a cycle later.
+wire [2:0] rx_type    = rx_data[2:0];
+wire       rx_broken  = rx_uncorrectable || !rx_aligned || rx_type > TYPE_TRAIN;
+wire       idle_flaw  = |rx_data[32:21] || rx_data[48:33] != rx_data[20:5];
+wire       peak_flaw  = |rx_data[48:41] || rx_data[8:5] > 4'd11;
+wire       mark_flaw  = |rx_data[48:37];
+wire       burst_flaw = |rx_data[48:5];
+
+always @(posedge fit_clk or posedge fit_rst)
+    if (fit_rst) begin
+        e_valid <= 1'b0;
+        e_burst <= 1'b0;
+    end else begin
+        e_valid <= !rx_empty;
+        e_burst <= !rx_empty && !rx_broken && rx_type == TYPE_BURST && !burst_flaw;
+    end
+
+always @(posedge fit_clk) begin
+    e_data   <= rx_data;
+    e_broken <= rx_broken;
+    e_flaw   <= {burst_flaw, mark_flaw, peak_flaw, idle_flaw};
+end
+
+wire [2:0] e_type = e_data[2:0];
+/* verilator lint_off UNUSEDSIGNAL */
+wire [43:0] payload = e_data[48:5];
+/* verilator lint_on UNUSEDSIGNAL */
+
 reg rx_malformed;
 always @*
-    case (rx_data[2:0])
-        TYPE_IDLE:  rx_malformed = |rx_data[32:21] || rx_data[48:33] != rx_data[20:5];
-        TYPE_PEAK:  rx_malformed = |rx_data[48:41] || rx_data[8:5] > 4'd11;
-        TYPE_MARK:  rx_malformed = |rx_data[48:37];
-        TYPE_BURST: rx_malformed = |rx_data[48:5];
+    case (e_type)
+        TYPE_IDLE:  rx_malformed = e_flaw[0];
+        TYPE_PEAK:  rx_malformed = e_flaw[1];
+        TYPE_MARK:  rx_malformed = e_flaw[2];
+        TYPE_BURST: rx_malformed = e_flaw[3];
         default:    rx_malformed = 1'b0;
     endcase
 
-always @(posedge fit_clk) begin
-    e_data <= rx_data;
-    e_bad  <= rx_uncorrectable || !rx_aligned || rx_data[2:0] > TYPE_TRAIN || rx_malformed;
-end
+wire e_bad = e_broken || rx_malformed;
 
 // BASE
 // The base follows the burst frames. A burst frame that arrives before the
@@ -81,11 +106,8 @@ reg  [15:0] own_base = 16'd0;
 reg         own_new = 1'b0;
 reg         base_wait = 1'b0;
 
-wire [2:0]  e_type = e_data[2:0];
-/* verilator lint_off UNUSEDSIGNAL */
-wire [43:0] payload = e_data[48:5];
-/* verilator lint_on UNUSEDSIGNAL */
-wire        e_burst = e_valid && !e_bad && e_type == TYPE_BURST;
+wire [15:0] base_next = sob_valid && (base_wait || e_burst) ? sob_tick[15:0] :
+                        e_burst && own_new                  ? own_base : base;
 
 // The bases survive a reset of fit_clk, because they change only with a
 // start of burst.
@@ -94,38 +116,46 @@ always @(posedge fit_clk or posedge fit_rst)
         own_new   <= 1'b0;
         base_wait <= 1'b0;
     end else begin
+        base <= base_next;
         if (sob_valid) begin
             own_base <= sob_tick[15:0];
             own_new  <= 1'b1;
         end
         if (sob_valid && base_wait) begin
-            base      <= sob_tick[15:0];
             base_wait <= 1'b0;
             own_new   <= 1'b0;
         end else if (e_burst) begin
-            if (own_new && !sob_valid) begin
-                base    <= own_base;
+            if (sob_valid || own_new)
                 own_new <= 1'b0;
-            end else if (sob_valid) begin
-                base    <= sob_tick[15:0];
-                own_new <= 1'b0;
-            end else begin
+            else
                 base_wait <= 1'b1;
-            end
         end
     end
+
+// Frame ticks are extended on entry with the base that the frame will see,
+// so the comparisons with the watermark can start a cycle early.
+wire [15:0] rx_first = rx_type == TYPE_PEAK ? rx_data[40:25] : rx_data[20:5];
+wire [15:0] rx_last  = rx_type == TYPE_PEAK ? rx_data[40:25] :
+                       rx_type == TYPE_MARK ? rx_data[36:21] : rx_data[20:5];
+
+always @(posedge fit_clk) begin
+    e_first <= base_next + rx_first;      // idle w, peak tick, mark first
+    e_last  <= base_next + rx_last;       // idle w, peak tick, mark last
+end
 
 // FRAME STAGE
 reg         f_valid = 1'b0;
 reg         f_bad = 1'b0;
+reg         f_data = 1'b0;
 reg  [2:0]  f_type = 3'd0;
 /* verilator lint_off UNUSEDSIGNAL */
 reg  [1:0]  f_status = 2'd0;        // [0] is the far end's receive alignment, which this side does not use
 /* verilator lint_on UNUSEDSIGNAL */
 reg  [3:0]  f_row = 4'd0;
 reg  [15:0] f_energy = 16'd0;
-reg  [15:0] f_first = 16'd0;     // idle w, peak tick, mark first
-reg  [15:0] f_last = 16'd0;      // idle w, peak tick, mark last
+reg  [15:0] f_first = 16'd0;
+reg  [15:0] f_last = 16'd0;
+reg  [15:0] frame_watermark = 16'd0;
 
 reg         f_burst = 1'b0;         // a burst frame, with or without a base
 
@@ -139,53 +169,51 @@ always @(posedge fit_clk or posedge fit_rst)
     end
 
 always @(posedge fit_clk) begin
-    f_bad    <= e_bad || base_wait || (e_burst && !own_new && !sob_valid);
-    f_type   <= e_type;
-    f_status <= e_data[4:3];
-    f_row    <= payload[3:0];
-    f_energy <= payload[19:4];
-    case (e_type)
-        TYPE_PEAK: begin
-            f_first <= base + payload[35:20];
-            f_last  <= base + payload[35:20];
-        end
-        TYPE_MARK: begin
-            f_first <= base + payload[15:0];
-            f_last  <= base + payload[31:16];
-        end
-        default: begin
-            f_first <= base + payload[15:0];
-            f_last  <= base + payload[15:0];
-        end
-    endcase
+    f_bad           <= e_bad || base_wait || (e_burst && !own_new && !sob_valid);
+    f_data          <= e_type == TYPE_IDLE || e_type == TYPE_PEAK || e_type == TYPE_MARK;
+    f_type          <= e_type;
+    f_status        <= e_data[4:3];
+    f_row           <= payload[3:0];
+    f_energy        <= payload[19:4];
+    f_first         <= e_first;
+    f_last          <= e_last;
+    frame_watermark <= e_type == TYPE_PEAK ? e_last - 16'd1 : e_last;
 end
 
+// BELOW THE WATERMARK
 // A good data frame never lies below the watermark. One that does is counted
-// and handled like an uncorrectable frame.
-wire        f_data = f_type == TYPE_IDLE || f_type == TYPE_PEAK || f_type == TYPE_MARK;
-wire [15:0] first_above = f_first - watermark;
+// and handled like an uncorrectable frame. An idle frame may repeat the
+// watermark, a peak or mark frame may not.
+// Each frame is compared on entry with the watermark and with the one that
+// the frame ahead may set, and the outcome of that frame picks the result,
+// so no subtraction sits in the watermark loop.
+reg  watermark_taken = 1'b0;    // the frame ahead set the watermark
+reg  below_kept = 1'b0;         // below the watermark held now
+reg  below_taken = 1'b0;        // below the watermark of the frame ahead
+
 /* verilator lint_off UNUSEDSIGNAL */
-wire [15:0] last_above  = f_last - watermark;
+wire [15:0] kept_above  = e_first - watermark;
+wire [15:0] taken_above = e_first - frame_watermark;
 /* verilator lint_on UNUSEDSIGNAL */
-wire        last_below  = last_above[15];
-wire        f_below = watermark_valid && (f_type == TYPE_IDLE ? last_below :
-                                          ($signed(first_above) <= 0));
-wire        f_good = f_valid && !f_bad && f_data && !f_below;
-wire        f_lost = f_valid && (f_bad || (f_data && f_below) || f_type == TYPE_TRAIN);
+wire        e_idle      = e_type == TYPE_IDLE;
+
+always @(posedge fit_clk) begin
+    below_kept  <= kept_above[15] || (!e_idle && e_first == watermark);
+    below_taken <= taken_above[15] || (!e_idle && e_first == frame_watermark);
+end
+
+wire f_below = watermark_valid && (watermark_taken ? below_taken : below_kept);
+wire f_good  = f_valid && !f_bad && f_data && !f_below;
+wire f_lost  = f_valid && (f_bad || (f_data && f_below) || f_type == TYPE_TRAIN);
 
 // STATE
 // gap_pending is set by anything that may have hidden a frame, and the next
 // good frame closes the unknown range from the last watermark plus one.
 reg         gap_pending = 1'b1;
-reg  [15:0] frame_watermark;
 reg  [15:0] new_first;
 reg         add_range;
 
 always @* begin
-    case (f_type)
-        TYPE_PEAK: frame_watermark = f_last - 16'd1;
-        default:   frame_watermark = f_last;
-    endcase
     add_range = f_good && (gap_pending || f_type == TYPE_MARK);
     if (f_type == TYPE_MARK && !gap_pending)
         new_first = f_first;
@@ -195,10 +223,15 @@ always @* begin
         new_first = f_first - 16'd16383;
 end
 
-// Frames below the watermark are a scaler and survive the domain reset.
-always @(posedge fit_clk)
-    if (f_valid && !f_bad && f_data && f_below)
+// Frames below the watermark are a scaler and survive the domain reset. The
+// count is registered once before the wide increment, so it lands a cycle late.
+reg below_seen = 1'b0;
+
+always @(posedge fit_clk) begin
+    below_seen <= f_valid && !f_bad && f_data && f_below;
+    if (below_seen)
         frames_below <= frames_below + 32'd1;
+end
 
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) begin
@@ -206,9 +239,11 @@ always @(posedge fit_clk or posedge fit_rst)
         remote_fallback <= 1'b0;
         watermark_valid <= 1'b0;
         watermark       <= 16'd0;
+        watermark_taken <= 1'b0;
         gap_pending     <= 1'b1;
     end else begin
-        link_up <= aligned_fit;
+        link_up         <= aligned_fit;
+        watermark_taken <= f_good;
 
         if (!aligned_fit || f_lost)
             gap_pending <= 1'b1;

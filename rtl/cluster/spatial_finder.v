@@ -37,7 +37,7 @@ wire        in_valid = res_valid[0];
 wire [1:0]  in_slot  = res_slot[1:0];
 wire [47:0] in_tick  = res_tick[47:0];
 
-integer e, u, p;
+integer p;
 
 // INPUT STAGE
 reg         q_valid = 1'b0;
@@ -46,32 +46,41 @@ reg  [47:0] q_tick = 48'd0;
 reg  [7:0]  q_peak = 8'd0;
 reg [127:0] q_energy = 128'd0;
 
+// The peak bits are cleared with the valid bits, so a peak bit is never set
+// without its valid bit and the pair decisions need no valid term.
 always @(posedge fit_clk or posedge fit_rst)
-    if (fit_rst) q_valid <= 1'b0;
-    else         q_valid <= in_valid;
+    if (fit_rst) begin
+        q_valid <= 1'b0;
+        q_peak  <= 8'd0;
+    end else begin
+        q_valid <= in_valid;
+        q_peak  <= res_peak & {8{in_valid}};
+    end
 
 always @(posedge fit_clk) begin
     q_slot   <= in_slot;
     q_tick   <= in_tick;
-    q_peak   <= res_peak & {8{in_valid}};
     q_energy <= res_energy;
 end
 
 // TICK DISTANCES
-// Gaps between consecutive result sets saturate at 4, which is outside every
-// window. The distance to the set j back is the sum of the last j gaps. The
-// gap is found on the input, a cycle ahead of its use, for timing.
+// The ticks skipped between consecutive result sets saturate at 3, so a set
+// further back is outside every window. The tick comparisons are made on the
+// input, a cycle ahead of their use, for timing.
 reg  [47:0] last_tick_1 = 48'd0;
 reg  [47:0] last_tick_2 = 48'd0;
 reg  [47:0] last_tick_3 = 48'd0;
 reg         last_known = 1'b0;
-reg  [2:0]  gap_1 = 3'd4;
+reg  [2:0]  q_step = 3'd0;          // bit j-1: the set is j ticks after the last one
 
 always @(posedge fit_clk)
-    gap_1 <= !last_known              ? 3'd4 :
-             (in_tick == last_tick_1) ? 3'd1 :
-             (in_tick == last_tick_2) ? 3'd2 :
-             (in_tick == last_tick_3) ? 3'd3 : 3'd4;
+    q_step <= {last_known && in_tick == last_tick_3,
+               last_known && in_tick == last_tick_2,
+               last_known && in_tick == last_tick_1};
+
+wire [1:0] skip_1 = q_step[0] ? 2'd0 :
+                    q_step[1] ? 2'd1 :
+                    q_step[2] ? 2'd2 : 2'd3;
 
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst)
@@ -88,57 +97,94 @@ always @(posedge fit_clk)
 
 // COMPARE STAGE INPUTS
 reg         r_valid = 1'b0;
+reg         r_set_end = 1'b0;      // r_valid and slot 2
 reg  [1:0]  r_slot = 2'd0;
 reg  [47:0] r_tick = 48'd0;
 reg  [7:0]  r_peak = 8'd0;
 reg [127:0] r_energy = 128'd0;
-reg  [2:0]  r_gap_1 = 3'd4;
-reg  [2:0]  r_gap_2 = 3'd4;
-reg  [2:0]  r_gap_3 = 3'd4;
+reg  [1:0]  r_skip_1 = 2'd3;
+reg  [1:0]  r_skip_2 = 2'd3;
+reg  [1:0]  r_skip_3 = 2'd3;
 
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) begin
-        r_valid <= 1'b0;
-        r_gap_2 <= 3'd4;
-        r_gap_3 <= 3'd4;
+        r_valid   <= 1'b0;
+        r_set_end <= 1'b0;
+        r_peak    <= 8'd0;
+        r_skip_2  <= 2'd3;
+        r_skip_3  <= 2'd3;
     end else begin
-        r_valid <= q_valid;
-        if (r_valid && r_slot == 2'd2) begin
-            r_gap_2 <= r_gap_1;
-            r_gap_3 <= r_gap_2;
+        r_valid   <= q_valid;
+        r_set_end <= q_valid && q_slot == 2'd2;
+        r_peak    <= q_peak;
+        if (r_set_end) begin
+            r_skip_2 <= r_skip_1;
+            r_skip_3 <= r_skip_2;
         end
-    end
-
-// Operand selects of the comparators, one register per lane to keep the
-// fan-out off the compare path; keep stops them being merged.
-(* keep *) reg [7:0] r_up_across = 8'd0;      // lane e compares with lane e-1
-(* keep *) reg [7:0] r_down_across = 8'd0;    // lane e compares with lane e+1
-
-always @(posedge fit_clk)
-    for (e = 0; e < 8; e = e + 1) begin
-        r_up_across[e]   <= q_slot == 2'd0 && (e % 4) != 0;
-        r_down_across[e] <= q_slot == 2'd2 && (e % 4) != 3;
     end
 
 always @(posedge fit_clk) begin
     r_slot   <= q_slot;
     r_tick   <= q_tick;
-    r_peak   <= q_peak;
     r_energy <= q_energy;
-    r_gap_1  <= gap_1;
+    r_skip_1 <= skip_1;
 end
 
-// The window is worked out from the gaps that the compare stage will hold
-// and registered with it.
-wire [2:0] gap_2_next = (r_valid && r_slot == 2'd2) ? r_gap_1 : r_gap_2;
-wire [2:0] gap_3_next = (r_valid && r_slot == 2'd2) ? r_gap_2 : r_gap_3;
-wire [3:0] dist_1 = {1'b0, gap_1};
-wire [3:0] dist_2 = dist_1 + {1'b0, gap_2_next};
-wire [3:0] dist_3 = dist_2 + {1'b0, gap_3_next};
+// Replicated enables and operand selects, each register with a few dozen
+// loads at most. Every copy has its own always block marked keep, because
+// yosys merges equal registers otherwise, even registers marked keep.
+reg [95:0] line_shift = 96'd0;     // bit 12*lane + position - 1
+reg [3:0]  tick_shift = 4'd0;      // one per set tick
+reg [31:0] r_up_across = 32'd0;    // comparator 4*e+u: lane e against lane e-1
+reg [31:0] r_down_across = 32'd0;  // comparator 4*e+u: lane e against lane e+1
+
+genvar gc;
+generate
+    for (gc = 0; gc < 96; gc = gc + 1) begin : g_line_shift
+        (* keep *)
+        always @(posedge fit_clk or posedge fit_rst)
+            if (fit_rst) line_shift[gc] <= 1'b0;
+            else         line_shift[gc] <= q_valid;
+    end
+
+    for (gc = 0; gc < 4; gc = gc + 1) begin : g_tick_shift
+        (* keep *)
+        always @(posedge fit_clk or posedge fit_rst)
+            if (fit_rst) tick_shift[gc] <= 1'b0;
+            else         tick_shift[gc] <= q_valid && q_slot == 2'd2;
+    end
+
+    for (gc = 0; gc < 32; gc = gc + 1) begin : g_across
+        (* keep *)
+        always @(posedge fit_clk) begin
+            r_up_across[gc]   <= q_slot == 2'd0 && (gc / 4) % 4 != 0;
+            r_down_across[gc] <= q_slot == 2'd2 && (gc / 4) % 4 != 3;
+        end
+    end
+endgenerate
+
+// WINDOW
+// The window is worked out from the skips that the compare stage will hold
+// and registered with it. A window is three ticks at most, so the few sums
+// that fit are decoded rather than added, once for each shift outcome.
+function [2:0] reach;       // sets 1 to 3 back within width ticks
+    input [1:0] width;
+    input [1:0] first;
+    input [1:0] second;
+    input [1:0] third;
+    begin
+        reach[0] = first < width;
+        reach[1] = (width == 2'd2 && first == 2'd0 && second == 2'd0) ||
+                   (width == 2'd3 && (first == 2'd0 ? second <= 2'd1 : first == 2'd1 && second == 2'd0));
+        reach[2] = width == 2'd3 && first == 2'd0 && second == 2'd0 && third == 2'd0;
+    end
+endfunction
+
 reg  [3:0] r_window = 4'b0001;      // set j back lies within ws ticks
 
 always @(posedge fit_clk)
-    r_window <= {dist_3 <= {2'b00, ws}, dist_2 <= {2'b00, ws}, dist_1 <= {2'b00, ws}, 1'b1};
+    r_window <= {r_set_end ? reach(ws, skip_1, r_skip_1, r_skip_2) :
+                             reach(ws, skip_1, r_skip_2, r_skip_3), 1'b1};
 
 // RESULT LINES
 // Each lane keeps its last twelve results in arrival order. With the current
@@ -214,22 +260,23 @@ reg        up_peak     [0:31];
 reg [15:0] down_energy [0:31];
 reg        down_peak   [0:31];
 
+integer ce, cu;
 always @* begin
-    for (e = 0; e < 8; e = e + 1)
-        for (u = 0; u < 4; u = u + 1) begin
-            if (r_up_across[e]) begin
-                up_energy[4*e+u] = tap_energy[3*u+1][16*(e-1) +: 16];
-                up_peak[4*e+u]   = tap_peak[3*u+1][e-1];
+    for (ce = 0; ce < 8; ce = ce + 1)
+        for (cu = 0; cu < 4; cu = cu + 1) begin
+            if (r_up_across[4*ce+cu] && ce % 4 != 0) begin
+                up_energy[4*ce+cu] = tap_energy[3*cu+1][16*(ce-1) +: 16];
+                up_peak[4*ce+cu]   = tap_peak[3*cu+1][ce-1];
             end else begin
-                up_energy[4*e+u] = tap_energy[3*u+1][16*e +: 16];
-                up_peak[4*e+u]   = tap_peak[3*u+1][e];
+                up_energy[4*ce+cu] = tap_energy[3*cu+1][16*ce +: 16];
+                up_peak[4*ce+cu]   = tap_peak[3*cu+1][ce];
             end
-            if (r_down_across[e]) begin
-                down_energy[4*e+u] = tap_energy[3*u+2][16*(e+1) +: 16];
-                down_peak[4*e+u]   = tap_peak[3*u+2][e+1];
+            if (r_down_across[4*ce+cu] && ce % 4 != 3) begin
+                down_energy[4*ce+cu] = tap_energy[3*cu+2][16*(ce+1) +: 16];
+                down_peak[4*ce+cu]   = tap_peak[3*cu+2][ce+1];
             end else begin
-                down_energy[4*e+u] = tap_energy[3*u+2][16*e +: 16];
-                down_peak[4*e+u]   = tap_peak[3*u+2][e];
+                down_energy[4*ce+cu] = tap_energy[3*cu+2][16*ce +: 16];
+                down_peak[4*ce+cu]   = tap_peak[3*cu+2][ce];
             end
         end
 end
@@ -241,104 +288,126 @@ reg [31:0] down_held;     // own energy >= down neighbour
 reg [31:0] across_pair;
 reg [31:0] across_win;    // own energy wins against the other column
 
+integer pe, pu;
 always @* begin
-    for (e = 0; e < 8; e = e + 1)
-        for (u = 0; u < 4; u = u + 1) begin
+    for (pe = 0; pe < 8; pe = pe + 1)
+        for (pu = 0; pu < 4; pu = pu + 1) begin
             if (slot_first)
-                up_pair[4*e+u] = (e % 4) != 0 && u < 3 && r_window[u+1];
+                up_pair[4*pe+pu] = pe % 4 != 0 && pu < 3 && r_window[pu+1];
             else
-                up_pair[4*e+u] = r_window[u];
-            up_pair[4*e+u] = up_pair[4*e+u] && r_peak[e] && up_peak[4*e+u];
+                up_pair[4*pe+pu] = r_window[pu];
+            up_pair[4*pe+pu] = up_pair[4*pe+pu] && r_peak[pe] && up_peak[4*pe+pu];
 
             if (slot_last)
-                down_pair[4*e+u] = (e % 4) != 3 && r_window[u];
+                down_pair[4*pe+pu] = pe % 4 != 3 && r_window[pu];
             else
-                down_pair[4*e+u] = u < 3 && r_window[u+1];
-            down_pair[4*e+u] = down_pair[4*e+u] && r_peak[e] && down_peak[4*e+u];
+                down_pair[4*pe+pu] = pu < 3 && r_window[pu+1];
+            down_pair[4*pe+pu] = down_pair[4*pe+pu] && r_peak[pe] && down_peak[4*pe+pu];
 
             // the same-set pair across the columns is judged once, by column 0
-            across_pair[4*e+u] = r_window[u] && !(e >= 4 && u == 0) && r_peak[e] && tap_peak[3*u][e ^ 4];
+            across_pair[4*pe+pu] = r_window[pu] && !(pe >= 4 && pu == 0) && r_peak[pe] && tap_peak[3*pu][pe ^ 4];
 
-            up_beaten[4*e+u] = r_energy[16*e +: 16] > up_energy[4*e+u];
-            down_held[4*e+u] = r_energy[16*e +: 16] >= down_energy[4*e+u];
-            if (e < 4)
-                across_win[4*e+u] = r_energy[16*e +: 16] >= tap_energy[3*u][16*(e+4) +: 16];
+            // Strict comparisons are written as less-than, because yosys
+            // builds greater-than from a carry chain and an equality tree.
+            up_beaten[4*pe+pu] = up_energy[4*pe+pu] < r_energy[16*pe +: 16];
+            down_held[4*pe+pu] = r_energy[16*pe +: 16] >= down_energy[4*pe+pu];
+            if (pe < 4)
+                across_win[4*pe+pu] = r_energy[16*pe +: 16] >= tap_energy[3*pu][16*(pe+4) +: 16];
             else
-                across_win[4*e+u] = r_energy[16*e +: 16] > tap_energy[3*u][16*(e-4) +: 16];
+                across_win[4*pe+pu] = tap_energy[3*pu][16*(pe-4) +: 16] < r_energy[16*pe +: 16];
         end
 end
 
 // The outcomes are applied one cycle later, when every entry has moved on by
 // one position, to keep the comparators and the update in separate cycles.
+// Pair and energy outcome are registered apart, so each comparator ends at a
+// register, and they are combined on the way into the lines.
 reg        s_valid = 1'b0;
 reg        s_slot_first = 1'b0;
 reg        s_slot_last = 1'b0;
-reg [31:0] s_up_lost = 32'd0;      // own candidate lost against up neighbour
-reg [31:0] s_up_hit = 32'd0;       // up neighbour lost against own candidate
-reg [31:0] s_down_lost = 32'd0;
-reg [31:0] s_down_hit = 32'd0;
-reg [31:0] s_across_lost = 32'd0;
-reg [31:0] s_across_hit = 32'd0;
+reg [31:0] s_up_pair = 32'd0;
+reg [31:0] s_up_beaten = 32'd0;
+reg [31:0] s_down_pair = 32'd0;
+reg [31:0] s_down_held = 32'd0;
+reg [31:0] s_across_pair = 32'd0;
+reg [31:0] s_across_win = 32'd0;
 
+// A pair is only found on a valid result, and the pairs are cleared with
+// s_valid, so they need no valid term of their own.
 always @(posedge fit_clk or posedge fit_rst)
-    if (fit_rst) s_valid <= 1'b0;
-    else         s_valid <= r_valid;
+    if (fit_rst) begin
+        s_valid       <= 1'b0;
+        s_up_pair     <= 32'd0;
+        s_down_pair   <= 32'd0;
+        s_across_pair <= 32'd0;
+    end else begin
+        s_valid       <= r_valid;
+        s_up_pair     <= up_pair;
+        s_down_pair   <= down_pair;
+        s_across_pair <= across_pair;
+    end
 
 always @(posedge fit_clk) begin
-    s_slot_first  <= slot_first;
-    s_slot_last   <= slot_last;
-    s_up_lost     <= up_pair & ~up_beaten;
-    s_up_hit      <= up_pair & up_beaten;
-    s_down_lost   <= down_pair & ~down_held;
-    s_down_hit    <= down_pair & down_held;
-    s_across_lost <= across_pair & ~across_win;
-    s_across_hit  <= across_pair & across_win;
+    s_slot_first <= slot_first;
+    s_slot_last  <= slot_last;
+    s_up_beaten  <= up_beaten;
+    s_down_held  <= down_held;
+    s_across_win <= across_win;
 end
+
+wire [31:0] s_up_lost     = s_up_pair & ~s_up_beaten;      // own candidate lost against up neighbour
+wire [31:0] s_up_hit      = s_up_pair & s_up_beaten;       // up neighbour lost against own candidate
+wire [31:0] s_down_lost   = s_down_pair & ~s_down_held;
+wire [31:0] s_down_hit    = s_down_pair & s_down_held;
+wire [31:0] s_across_lost = s_across_pair & ~s_across_win;
+wire [31:0] s_across_hit  = s_across_pair & s_across_win;
 
 // PAIR OUTCOMES
 // beaten[q][lane] marks the entry now at position q of a lane as beaten.
 reg [7:0] beaten [0:12];
 
+integer be, bu, bp;
 always @* begin
-    for (p = 0; p < 13; p = p + 1)
-        beaten[p] = 8'd0;
+    for (bp = 0; bp < 13; bp = bp + 1)
+        beaten[bp] = 8'd0;
 
-    if (s_valid)
-        for (e = 0; e < 8; e = e + 1)
-            for (u = 0; u < 4; u = u + 1) begin
-                if (s_up_lost[4*e+u] || s_down_lost[4*e+u] || s_across_lost[4*e+u])
-                    beaten[1][e] = 1'b1;
+    for (be = 0; be < 8; be = be + 1)
+        for (bu = 0; bu < 4; bu = bu + 1) begin
+            if (s_up_lost[4*be+bu] || s_down_lost[4*be+bu] || s_across_lost[4*be+bu])
+                beaten[1][be] = 1'b1;
 
-                if (s_up_hit[4*e+u]) begin
-                    if (s_slot_first) beaten[3*u+2][e-1] = 1'b1;
-                    else              beaten[3*u+2][e] = 1'b1;
-                end
-
-                if (s_down_hit[4*e+u]) begin
-                    if (s_slot_last) beaten[3*u+3][e+1] = 1'b1;
-                    else             beaten[3*u+3][e] = 1'b1;
-                end
-
-                if (s_across_hit[4*e+u])
-                    beaten[3*u+1][e ^ 4] = 1'b1;
+            if (s_up_hit[4*be+bu]) begin
+                if (s_slot_first && be % 4 != 0) beaten[3*bu+2][be-1] = 1'b1;
+                else                             beaten[3*bu+2][be] = 1'b1;
             end
+
+            if (s_down_hit[4*be+bu]) begin
+                if (s_slot_last && be % 4 != 3) beaten[3*bu+3][be+1] = 1'b1;
+                else                            beaten[3*bu+3][be] = 1'b1;
+            end
+
+            if (s_across_hit[4*be+bu])
+                beaten[3*bu+1][be ^ 4] = 1'b1;
+        end
 end
 
 // LINE SHIFT
+integer le, lp;
 always @(posedge fit_clk)
-    if (r_valid) begin
-        line_peak[1]   <= r_peak;
-        line_lost[1]   <= 8'd0;
-        line_energy[1] <= r_energy;
-        for (p = 2; p < 13; p = p + 1) begin
-            line_peak[p]   <= line_peak[p-1];
-            line_lost[p]   <= line_lost[p-1] | beaten[p-1];
-            line_energy[p] <= line_energy[p-1];
-        end
-    end else begin
-        for (p = 1; p < 13; p = p + 1)
-            line_lost[p] <= line_lost[p] | beaten[p];
-    end
+    for (le = 0; le < 8; le = le + 1)
+        for (lp = 1; lp < 13; lp = lp + 1)
+            if (line_shift[12*le+lp-1]) begin
+                if (lp == 1) begin
+                    line_peak[1][le]             <= r_peak[le];
+                    line_lost[1][le]             <= 1'b0;
+                    line_energy[1][16*le +: 16] <= r_energy[16*le +: 16];
+                end else begin
+                    line_peak[lp][le]             <= line_peak[lp-1][le];
+                    line_lost[lp][le]             <= line_lost[lp-1][le] | beaten[lp-1][le];
+                    line_energy[lp][16*le +: 16] <= line_energy[lp-1][16*le +: 16];
+                end
+            end else
+                line_lost[lp][le] <= line_lost[lp][le] | beaten[lp][le];
 
 // SET TICKS
 reg [47:0] set_tick_1 = 48'd0;
@@ -346,13 +415,12 @@ reg [47:0] set_tick_2 = 48'd0;
 reg [47:0] set_tick_3 = 48'd0;
 reg [47:0] set_tick_4 = 48'd0;
 
-always @(posedge fit_clk)
-    if (r_valid && slot_last) begin
-        set_tick_1 <= r_tick;
-        set_tick_2 <= set_tick_1;
-        set_tick_3 <= set_tick_2;
-        set_tick_4 <= set_tick_3;
-    end
+always @(posedge fit_clk) begin
+    if (tick_shift[0]) set_tick_1 <= r_tick;
+    if (tick_shift[1]) set_tick_2 <= set_tick_1;
+    if (tick_shift[2]) set_tick_3 <= set_tick_2;
+    if (tick_shift[3]) set_tick_4 <= set_tick_3;
+end
 
 // MAXIMA
 // One cycle after a shift, position 12 holds slot s+1 of the set four back
@@ -370,6 +438,7 @@ always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) max_valid <= 8'd0;
     else         max_valid <= {8{s_valid}} & line_peak[12] & ~final_lost;
 
+integer e;
 always @(posedge fit_clk)
     for (e = 0; e < 8; e = e + 1) begin
         max_channel[5*e +: 5] <= 5'd3 * e[4:0] + {3'd0, out_slot};
@@ -395,10 +464,11 @@ always @(posedge fit_clk or posedge fit_rst)
         right_closed <= r_valid && slot_last;
     end
 
+integer n;
 always @(posedge fit_clk) begin
-    for (e = 0; e < 4; e = e + 1) begin
-        left_row[4*e +: 4]  <= 4'd3 * e[3:0] + {2'd0, r_slot};
-        right_row[4*e +: 4] <= 4'd3 * e[3:0] + {2'd0, r_slot};
+    for (n = 0; n < 4; n = n + 1) begin
+        left_row[4*n +: 4]  <= 4'd3 * n[3:0] + {2'd0, r_slot};
+        right_row[4*n +: 4] <= 4'd3 * n[3:0] + {2'd0, r_slot};
     end
     left_energy  <= r_energy[63:0];
     right_energy <= r_energy[127:64];
