@@ -112,19 +112,34 @@ assign wr_count = wr_bin - rd_bin_at_wr;
 assign wr_full  = wr_reset_any || full_q;
 
 // READ SIDE
-wire [ADDR:0] rd_bin_next = rd_bin + 1'b1;
-
 (* async_reg = "true" *) reg [ADDR:0] wr_gray_meta = 0;
 (* async_reg = "true" *) reg [ADDR:0] wr_gray_sync = 0;
 
 reg  [ADDR:0] wr_bin_at_rd = 0;
-reg           empty_q = 1'b1;
+reg           empty_q      = 1'b1;
 
+// The empty flag is preset by either reset and held set until both are
+// released, so it shows the reset without a gate and alone guards the pop.
 assign rd_count = wr_bin_at_rd - rd_bin;
-assign rd_empty = rd_reset_any || empty_q;
+assign rd_empty = empty_q;
 
-wire pop = rd_en && !rd_empty;
-wire [ADDR:0] rd_bin_after = pop ? rd_bin_next : rd_bin;
+wire pop = rd_en && !empty_q;
+
+// The next two read pointers are kept in registers, in binary and in Gray
+// code, so that rd_en only selects between registers. The written pointer is
+// compared a clock ahead with all three read pointers, and the pop picks the
+// result for the empty flag.
+reg  [ADDR:0] rd_bin_next        = 1;
+reg  [ADDR:0] rd_bin_after_next  = 2;
+reg  [ADDR:0] rd_gray_next       = 1;
+reg  [ADDR:0] rd_gray_after_next = 3;
+reg           popped             = 1'b0;
+reg  [2:0]    meets              = 3'b001;    // written pointer equals rd_bin, next, after next
+
+wire [ADDR:0]   rd_bin_later  = rd_bin_after_next + 1'b1;
+wire            at_write      = popped ? meets[1] : meets[0];
+wire            at_write_next = popped ? meets[2] : meets[1];
+wire [ADDR-1:0] read_address  = pop ? rd_bin_next[ADDR-1:0] : rd_bin[ADDR-1:0];
 
 // The block RAM is read at the pointer that the clock edge is about to set,
 // so its output latch holds the head entry from that edge on, as a
@@ -136,26 +151,38 @@ wire [ADDR:0] rd_bin_after = pop ? rd_bin_next : rd_bin;
 reg [WIDTH-1:0] head = {WIDTH{1'b0}};
 
 always @(posedge rd_clk)
-    head <= mem[rd_bin_after[ADDR-1:0]];
+    head <= mem[read_address];
 
 assign rd_data = head;
 
 always @(posedge rd_clk or posedge rd_reset_any)
     if (rd_reset_any) begin
-        rd_bin       <= 0;
-        rd_gray      <= 0;
-        wr_gray_meta <= 0;
-        wr_gray_sync <= 0;
-        wr_bin_at_rd <= 0;
-        empty_q      <= 1'b1;
+        rd_bin             <= 0;
+        rd_bin_next        <= 1;
+        rd_bin_after_next  <= 2;
+        rd_gray            <= 0;
+        rd_gray_next       <= 1;
+        rd_gray_after_next <= 3;
+        wr_gray_meta       <= 0;
+        wr_gray_sync       <= 0;
+        wr_bin_at_rd       <= 0;
+        popped             <= 1'b0;
+        meets              <= 3'b001;
+        empty_q            <= 1'b1;
     end else begin
         wr_gray_meta <= wr_gray;
         wr_gray_sync <= wr_gray_meta;
         wr_bin_at_rd <= gray2bin(wr_gray_sync);
-        empty_q      <= (wr_bin_at_rd == rd_bin_after);
+        meets        <= {wr_gray_sync == rd_gray_after_next, wr_gray_sync == rd_gray_next, wr_gray_sync == rd_gray};
+        popped       <= pop;
+        empty_q      <= pop ? at_write_next : at_write;
         if (pop) begin
-            rd_bin  <= rd_bin_next;
-            rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+            rd_bin             <= rd_bin_next;
+            rd_bin_next        <= rd_bin_after_next;
+            rd_bin_after_next  <= rd_bin_later;
+            rd_gray            <= rd_gray_next;
+            rd_gray_next       <= rd_gray_after_next;
+            rd_gray_after_next <= rd_bin_later ^ (rd_bin_later >> 1);
         end
     end
 

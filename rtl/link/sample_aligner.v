@@ -32,22 +32,32 @@ module sample_aligner (
 // compared modulo 64 within half a cycle, so links more than 31 frames apart
 // are not ordered correctly.
 
-wire [5:0] aligned;
+wire [5:0] aligned_early;
 
 sync_bit #(.WIDTH(6), .INIT(0)) u_aligned (
     .clk (fit_clk),
     .d   (link_aligned),
-    .q   (aligned)
+    .q   (aligned_early)
 );
 
+// The lock is used one clock after the synchronizer, so that the drop of an
+// unlocked link can be registered in the compare cycle from the value that
+// the decide cycle sees.
+reg [5:0] aligned = 6'd0;
+
+always @(posedge fit_clk)
+    aligned <= aligned_early;
+
 // ROUND PHASE
-reg [1:0] phase = 2'd0;
+// The phase is one-hot, so that each bit drives the enables of its cycle
+// without a decode.
+reg [2:0] phase = 3'b001;
 
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst)
-        phase <= 2'd0;
+        phase <= 3'b001;
     else
-        phase <= (phase == 2'd2) ? 2'd0 : phase + 1'b1;
+        phase <= {phase[1:0], phase[2]};
 
 // REFERENCE TICK
 // The tick and latency are combined every cycle and sampled once per round,
@@ -126,7 +136,7 @@ reg [5:0]  occupied  = 6'd0;
 integer i;
 
 always @(posedge fit_clk)
-    if (phase == 2'd0)
+    if (phase[0])
         for (i = 0; i < 6; i = i + 1)
             head[i] <= link_data[64*i +: 64];
 
@@ -134,13 +144,29 @@ always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) begin
         available <= 6'd0;
         occupied  <= 6'd0;
-    end else if (phase == 2'd0) begin
+    end else if (phase[0]) begin
         available <= ~link_empty & aligned;
         occupied  <= ~link_empty;
     end
 
+// Membership does not change between the decide cycles, so the joined links
+// that have a head, and whether every joined link has one, are registered
+// with the heads. The second is set in the compare cycle only.
+reg  [5:0] joined   = 6'd0;
+reg  [5:0] member   = 6'd0;
+reg        complete = 1'b0;
+
+always @(posedge fit_clk or posedge fit_rst)
+    if (fit_rst) begin
+        member   <= 6'd0;
+        complete <= 1'b0;
+    end else begin
+        if (phase[0])
+            member <= joined & ~link_empty & aligned;
+        complete <= phase[0] && (joined != 6'd0) && ((joined & (link_empty | ~aligned)) == 6'd0);
+    end
+
 // COMPARE
-reg  [5:0] joined = 6'd0;
 reg  [5:0] reference_count;
 reg        reference_restart;
 reg  [47:0] reference_tick = 48'd0;
@@ -156,7 +182,7 @@ reg         set_real       = 1'b0;
 reg [5:0] reference_link = 6'd0;
 
 always @(posedge fit_clk)
-    if (phase == 2'd0)
+    if (phase[0])
         reference_link <= joined & (~joined + 6'd1);
 
 always @* begin
@@ -175,8 +201,9 @@ end
 // and the emit strobe that enables the set is a register itself.
 wire [5:0] behind_now;              // head is older than some joined head
 wire [5:0] same_now;                // head has the count of some joined head
-reg  [5:0] behind_joined = 6'd0;
+reg  [5:0] drop_ready    = 6'd0;    // links dropped in the decide cycle unless taken
 reg  [5:0] take_ready    = 6'd0;    // links taken if the set is emitted
+reg  [5:0] live_ready    = 6'd0;    // taken links with live samples
 reg        emit          = 1'b0;
 
 genvar a, b;
@@ -189,8 +216,8 @@ generate
             wire [5:0] difference = head[b][61:56] - head[a][61:56];
             /* verilator lint_on UNUSEDSIGNAL */
             wire       same     = (head[b][61:56] == head[a][61:56]);
-            assign older[b] = joined[b] && available[b] && !same && !difference[5];
-            assign equal[b] = joined[b] && available[b] && same;
+            assign older[b] = member[b] && !same && !difference[5];
+            assign equal[b] = member[b] && same;
         end
         assign behind_now[a] = |older;
         assign same_now[a]   = |equal;
@@ -215,29 +242,47 @@ always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst)
         emit <= 1'b0;
     else
-        emit <= (phase == 2'd1) && (joined != 6'd0) && ((joined & ~available) == 6'd0) && (&ordered);
+        emit <= complete && (&ordered);
+
+// A copy of emit without reset enables the sample register, which keeps the
+// fanout of emit down. The two differ only before the first clock of a
+// reset, while the sample register is already held.
+reg emit_sample = 1'b0;
 
 always @(posedge fit_clk)
-    if (phase == 2'd1) begin
-        behind_joined <= behind_now;
-        take_ready    <= joined | (available & same_now);
+    emit_sample <= complete && (&ordered);
+
+reg [5:0] live_heads;
+
+always @* begin
+    for (i = 0; i < 6; i = i + 1)
+        live_heads[i] = head[i][63];
+end
+
+always @(posedge fit_clk)
+    if (phase[1]) begin
+        take_ready <= joined | (available & same_now);
+        live_ready <= (joined | (available & same_now)) & live_heads;
     end
 
-reg [5:0] live_ready;
+always @(posedge fit_clk or posedge fit_rst)
+    if (fit_rst)
+        drop_ready <= 6'd0;
+    else
+        drop_ready <= phase[1] ? (available & behind_now) | (occupied & ~aligned_early) : 6'd0;
+
 reg [5:0] restart_heads;
 
 always @* begin
-    for (i = 0; i < 6; i = i + 1) begin
-        live_ready[i]    = take_ready[i] && head[i][63];
+    for (i = 0; i < 6; i = i + 1)
         restart_heads[i] = live_ready[i] && head[i][62];
-    end
 end
 
 // The set tick is congruent to count + base modulo 64, so its low bits are
 // that sum. The high bits are those of the reference, one up or one down,
 // chosen in the decide cycle from the sign and borrow of the offset.
 always @(posedge fit_clk)
-    if (phase == 2'd0)
+    if (phase[0])
         reference_tick <= reference_now;
 
 // Once the axis is known, a set whose count follows the last one is simply
@@ -248,22 +293,39 @@ always @(posedge fit_clk)
 // the first start of burst the senders' counts are unrelated to the board's
 // axis, so that first correction is normally a step, and the few sets
 // between the restart and the base's arrival carry the old placement.
-reg [5:0] last_count   = 6'd0;
-reg       continue_run = 1'b0;
-reg       continued    = 1'b0;     // the set on the output went on from the last one
-reg [5:0] set_links    = 6'd0;     // links that delivered an entry to the set on the output
-reg       on_axis      = 1'b0;     // the set on the output is placed from a burst base
-reg       axis_before  = 1'b0;     // so was the set before it
+reg [5:0] next_count        = 6'd1;     // count that follows the last set
+reg       round_restart     = 1'b0;     // a joined live head restarts the count
+reg       restart_continues = 1'b0;
+reg       count_continues   = 1'b0;
+reg       continued         = 1'b0;     // the set on the output went on from the last one
+reg [5:0] set_links         = 6'd0;     // links that delivered an entry to the set on the output
+reg       on_axis           = 1'b0;     // the set on the output is placed from a burst base
+reg       axis_before       = 1'b0;     // so was the set before it
 
-wire [5:0] base_chosen = (reference_restart || use_current) ? base_current[5:0] : base_previous;
+// Both candidate sums are formed before the base is chosen, and the count
+// that follows is compared on every head before the reference is selected.
+// Whether the run goes on is registered in its two cases and chosen in the
+// decide cycle.
+wire       base_chosen   = reference_restart || use_current;
+wire [5:0] low_current   = reference_count + base_current[5:0];
+wire [5:0] low_previous  = reference_count + base_previous;
+wire [5:0] count_follows;
+
+generate
+    for (a = 0; a < 6; a = a + 1) begin : g_follow
+        assign count_follows[a] = reference_link[a] && ((head[a][61:56] ^ next_count) == 6'd0);
+    end
+endgenerate
 
 always @(posedge fit_clk)
-    if (phase == 2'd1) begin
-        set_low        <= reference_count + base_chosen;
-        set_real       <= (reference_restart || use_current) ? current_real : previous_real;
-        continue_run   <= tick_known && (reference_restart ? !base_recent : reference_count == last_count + 6'd1);
-        reference_up   <= reference_tick[47:6] + 1'b1;
-        reference_down <= reference_tick[47:6] - 1'b1;
+    if (phase[1]) begin
+        set_low           <= base_chosen ? low_current : low_previous;
+        set_real          <= base_chosen ? current_real : previous_real;
+        round_restart     <= reference_restart;
+        restart_continues <= tick_known && !base_recent;
+        count_continues   <= tick_known && (count_follows != 6'd0);
+        reference_up      <= reference_tick[47:6] + 1'b1;
+        reference_down    <= reference_tick[47:6] - 1'b1;
     end
 
 /* verilator lint_off UNUSEDSIGNAL */
@@ -276,22 +338,29 @@ wire [41:0] set_high          = (!offset_negative && offset_borrow) ? reference_
                                                                       reference_tick[47:6];
 
 // DECIDE
-reg [5:0] take;
-reg [5:0] drop;
-reg [2:0] drops;
+wire continue_run = round_restart ? restart_continues : count_continues;
+
+// The pop is one gate from registers, because it travels to every link
+// buffer and there selects the block RAM read address.
+wire [5:0] take = emit ? take_ready : 6'd0;
+reg  [5:0] dropped = 6'd0;
+reg  [2:0] drops;
 
 always @* begin
-    take = emit ? take_ready : 6'd0;
-    drop = (phase == 2'd2) ? ((available & behind_joined) | (occupied & ~aligned)) & ~take : 6'd0;
-
     drops = 3'd0;
     for (i = 0; i < 6; i = i + 1)
-        drops = drops + {2'b00, drop[i]};
+        drops = drops + {2'b00, dropped[i]};
 
     emit_restart = emit && (restart_heads != 6'd0);
 end
 
-assign link_pop     = take | drop;
+always @(posedge fit_clk or posedge fit_rst)
+    if (fit_rst)
+        dropped <= 6'd0;
+    else
+        dropped <= drop_ready & ~take;
+
+assign link_pop     = take | drop_ready;
 assign joined_links = joined;
 
 // MEMBERSHIP
@@ -302,7 +371,7 @@ always @(posedge fit_clk or posedge fit_rst)
         joined <= 6'd0;
         for (i = 0; i < 6; i = i + 1)
             waited[i] <= 8'd0;
-    end else if (phase == 2'd2) begin
+    end else if (phase[2]) begin
         if (joined == 6'd0) begin
             joined <= available;
         end else begin
@@ -343,26 +412,46 @@ always @(posedge fit_clk or posedge fit_rst)
 
 // A correction waits until a set is emitted with it, so it cannot be
 // overwritten by a set that was emitted in the clock it arrived.
+// The shift is held at zero while no correction waits, so the expected tick
+// is added to a register without a select.
 reg        pending_valid = 1'b0;
-reg [5:0]  pending_shift = 6'd0;
+reg [5:0]  shift_applied = 6'd0;
 reg        pending_used  = 1'b0;
 
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) begin
         pending_valid <= 1'b0;
-        pending_shift <= 6'd0;
+        shift_applied <= 6'd0;
         pending_used  <= 1'b0;
     end else begin
         pending_used <= emit && pending_valid;
         if (apply_correction) begin
             pending_valid <= 1'b1;
-            pending_shift <= correction;
-        end else if (set_valid && pending_used)
+            shift_applied <= correction;
+        end else if (set_valid && pending_used) begin
             pending_valid <= 1'b0;
+            shift_applied <= 6'd0;
+        end
     end
 
-wire [47:0] expected_corrected = tick_expected +
-                                 (pending_valid ? {{42{pending_shift[5]}}, pending_shift} : 48'd0);
+// The corrected tick is the expected one moved by at most 32, so its high
+// bits are those of the expected tick, one up or one down. Both neighbours
+// are registered a clock after the expected tick changes, which is still
+// ahead of the next emit.
+reg [41:0] expected_up   = 42'd0;
+reg [41:0] expected_down = 42'd0;
+
+always @(posedge fit_clk) begin
+    expected_up   <= tick_expected[47:6] + 1'b1;
+    expected_down <= tick_expected[47:6] - 1'b1;
+end
+
+wire [6:0]  expected_sum   = {1'b0, tick_expected[5:0]} + {1'b0, shift_applied};
+wire        shift_negative = shift_applied[5];
+wire [41:0] expected_high  = (expected_sum[6] && !shift_negative) ? expected_up :
+                             (!expected_sum[6] && shift_negative) ? expected_down :
+                                                                    tick_expected[47:6];
+wire [47:0] expected_corrected = {expected_high, expected_sum[5:0]};
 
 // OUTPUT
 always @(posedge fit_clk or posedge fit_rst)
@@ -371,8 +460,7 @@ always @(posedge fit_clk or posedge fit_rst)
         set_tick    <= 48'd0;
         set_live    <= 6'd0;
         set_restart <= 1'b0;
-        set_sample  <= 336'd0;
-        last_count  <= 6'd0;
+        next_count  <= 6'd1;
         continued   <= 1'b0;
         set_links   <= 6'd0;
         on_axis     <= 1'b0;
@@ -380,7 +468,7 @@ always @(posedge fit_clk or posedge fit_rst)
     end else begin
         set_valid <= emit;
         if (emit) begin
-            last_count  <= reference_count;
+            next_count  <= reference_count + 6'd1;
             continued   <= continue_run;
             on_axis     <= continue_run ? (on_axis || pending_valid) : set_real;
             axis_before <= on_axis;
@@ -388,30 +476,33 @@ always @(posedge fit_clk or posedge fit_rst)
             set_tick    <= continue_run ? expected_corrected : {set_high, set_low};
             set_restart <= (restart_heads != 6'd0);
             set_live    <= live_ready;
-            for (i = 0; i < 6; i = i + 1)
-                set_sample[56*i +: 56] <= live_ready[i] ? head[i][55:0] : 56'd0;
         end
     end
 
-// COUNTERS
-reg [2:0]  drops_held    = 3'd0;
+always @(posedge fit_clk or posedge fit_rst)
+    if (fit_rst)
+        set_sample <= 336'd0;
+    else if (emit_sample)
+        for (i = 0; i < 6; i = i + 1)
+            set_sample[56*i +: 56] <= live_ready[i] ? head[i][55:0] : 56'd0;
 
-reg        tick_step     = 1'b0;
+// COUNTERS
+// A tick step is compared in three parts and counted a clock later.
+reg        tick_checked  = 1'b0;
+reg [2:0]  tick_differs  = 3'd0;
 
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) begin
-        drops_held    <= 3'd0;
         tick_expected <= 48'd0;
         tick_known    <= 1'b0;
-        tick_step     <= 1'b0;
+        tick_checked  <= 1'b0;
         idle_cycles   <= 7'd0;
     end else begin
-        drops_held <= drops;
-        tick_step  <= 1'b0;
+        tick_checked <= 1'b0;
         if (set_valid) begin
             tick_expected <= set_tick + 1'b1;
             tick_known    <= 1'b1;
-            tick_step     <= tick_known && set_tick != tick_expected;
+            tick_checked  <= tick_known;
             idle_cycles   <= 7'd0;
         end else if (idle_cycles != 7'd127)
             idle_cycles <= idle_cycles + 7'd1;
@@ -421,7 +512,20 @@ always @(posedge fit_clk or posedge fit_rst)
             tick_known <= 1'b0;
     end
 
+always @(posedge fit_clk)
+    if (set_valid)
+        for (i = 0; i < 3; i = i + 1)
+            tick_differs[i] <= set_tick[16*i +: 16] != tick_expected[16*i +: 16];
+
 // Counters keep their values through a reset of the domain.
+reg [2:0] drops_held = 3'd0;
+reg       tick_step  = 1'b0;
+
+always @(posedge fit_clk) begin
+    drops_held <= drops;
+    tick_step  <= tick_checked && (tick_differs != 3'd0);
+end
+
 initial begin
     count_dropped    = 32'd0;
     count_tick_steps = 32'd0;

@@ -47,19 +47,26 @@ always @(posedge fit_clk)
 
 reg        counted  = 1'b0;
 reg        missing  = 1'b0;           // the set itself lost a tick
+reg        adding   = 1'b0;           // the set adds lost ticks
 reg [15:0] gap      = 16'd0;
 
-always @(posedge fit_clk or posedge fit_rst)
-    if (fit_rst)
-        counted <= 1'b0;
-    else
-        counted <= checked;
+// Missing and gap are cleared in a cycle without a checked set, so the count
+// can add them on every clock without an enable.
+wire        gap_open  = gap_before && !distance[47];
+wire        gap_large = (distance[46:16] != 31'd0);
+wire [15:0] gap_value = !gap_open ? 16'd0 : gap_large ? 16'hFFFF : distance[15:0];
 
-always @(posedge fit_clk)
-    if (checked) begin
-        missing <= absent;
-        gap     <= (!gap_before || distance[47]) ? 16'd0 :
-                   (distance[46:16] != 31'd0)   ? 16'hFFFF : distance[15:0];
+always @(posedge fit_clk or posedge fit_rst)
+    if (fit_rst) begin
+        counted <= 1'b0;
+        missing <= 1'b0;
+        adding  <= 1'b0;
+        gap     <= 16'd0;
+    end else begin
+        counted <= checked;
+        missing <= checked && absent;
+        adding  <= checked && (absent || (gap_open && distance[46:0] != 47'd0));
+        gap     <= checked ? gap_value : 16'd0;
     end
 
 // PENDING RECORD
@@ -69,42 +76,57 @@ reg        pending = 1'b0;
 reg [15:0] count   = 16'd0;
 reg [47:0] first   = 48'd0;
 reg [11:0] age     = 12'd0;
+reg        aged    = 1'b0;            // age has reached 1024
+reg        expired = 1'b0;            // age has reached 4095
 reg        calm    = 1'b1;            // the last set was whole
+reg        opened  = 1'b0;
 
-wire adding = counted && (missing || gap != 16'd0);
-wire due    = pending && !record_full && ((calm && age[11:10] != 2'd0) || (&age));
+wire due = pending && !record_full && ((calm && aged) || expired);
 
-// The lost tick of the set itself enters as the carry of the sum.
-wire [15:0] carried  = (pending && !due) ? count : 16'd0;
+// The sum with the pending count and the sum without it are formed side by
+// side, so only the final select waits for due. The lost tick of the set
+// itself enters as the carry of both sums.
 /* verilator lint_off UNUSEDSIGNAL */
-wire [17:0] sum      = {1'b0, carried, 1'b1} + {1'b0, gap, missing};
+wire [17:0] sum_kept  = {1'b0, count, 1'b1} + {1'b0, gap, missing};
+wire [17:0] sum_fresh = {1'b0, 16'd0, 1'b1} + {1'b0, gap, missing};
 /* verilator lint_on UNUSEDSIGNAL */
-wire [15:0] combined = sum[17] ? 16'hFFFF : sum[16:1];
+wire [15:0] kept      = sum_kept[17]  ? 16'hFFFF : sum_kept[16:1];
+wire [15:0] fresh     = sum_fresh[17] ? 16'hFFFF : sum_fresh[16:1];
 
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) begin
         pending <= 1'b0;
         count   <= 16'd0;
         age     <= 12'd0;
+        aged    <= 1'b0;
+        expired <= 1'b0;
         calm    <= 1'b1;
+        opened  <= 1'b0;
     end else begin
         if (counted)
             calm <= !missing;
-        if (adding)
-            count <= combined;
+        count  <= (pending && !due) ? kept : fresh;
+        opened <= adding && (due || !pending);
         if (due) begin
             pending <= adding;
             age     <= 12'd0;
+            aged    <= 1'b0;
+            expired <= 1'b0;
         end else begin
             if (adding)
                 pending <= 1'b1;
-            if (pending && !(&age))
-                age <= age + 12'd1;
+            if (pending && !expired) begin
+                age     <= age + 12'd1;
+                aged    <= aged || (age[9:0] == 10'h3FF);
+                expired <= (age == 12'hFFE);
+            end
         end
     end
 
+// The first tick is taken a clock after the record opens. The expected tick
+// is still that of the set, because sets are at least three cycles apart.
 always @(posedge fit_clk)
-    if (adding && (due || !pending))
+    if (opened)
         first <= expected;
 
 // BURST-RELATIVE TICK
