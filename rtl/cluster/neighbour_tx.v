@@ -50,6 +50,8 @@ reg  [15:0] a_tick = 16'd0;
 reg         a_closed = 1'b0;
 reg         a_new = 1'b0;
 reg         a_stale = 1'b0;
+reg         a_same_tick = 1'b0;     // a_tick equals c_tick
+reg         a_same_range = 1'b0;    // a_tick equals range_tick
 
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) begin
@@ -72,17 +74,15 @@ end
 // COMPACTION
 // The candidates of a cycle are packed to the front, so the queue stage only
 // has to take the first few of them.
-reg  [2:0]  c_count = 3'd0;
 reg  [79:0] c_peak = 80'd0;        // {energy, row} per packed candidate
 reg  [15:0] c_tick = 16'd0;
 reg         c_closed = 1'b0;
-reg         c_new = 1'b0;
-reg         c_stale = 1'b0;         // c_new was judged against a replaced base
-reg         c_relative_stale = 1'b0; // the relative ticks below use a replaced base
 reg  [15:0] c_relative_current = 16'd0;
-reg  [15:0] c_relative_previous = 16'd0;
+reg  [15:0] c_relative_previous = 16'd0; // relative to base_previous as it stands at this stage
+reg         c_new_burst = 1'b0;     // a tick of the new burst, judged against the current base
+reg  [3:0]  c_more = 4'd0;          // packed candidates above 0, 1, 2 and 3
 
-reg  [2:0]  pack_count;
+wire [2:0]  pack_count = {2'd0, a_valid[0]} + {2'd0, a_valid[1]} + {2'd0, a_valid[2]} + {2'd0, a_valid[3]};
 reg  [79:0] pack_peak;
 reg  [1:0]  pack_rank [0:3];
 
@@ -90,7 +90,6 @@ always @* begin
     pack_rank[0] = 2'd0;
     for (i = 1; i < 4; i = i + 1)
         pack_rank[i] = pack_rank[i-1] + {1'b0, a_valid[i-1]};
-    pack_count = {2'd0, a_valid[0]} + {2'd0, a_valid[1]} + {2'd0, a_valid[2]} + {2'd0, a_valid[3]};
 
     pack_peak = 80'd0;
     for (b = 0; b < 4; b = b + 1)
@@ -99,46 +98,54 @@ always @* begin
                 pack_peak[20*b +: 20] = pack_peak[20*b +: 20] | {a_energy[16*i +: 16], a_row[4*i +: 4]};
 end
 
+// The burst decision and the thermometer of the count are taken one stage
+// early, so the admission below starts from registers only.
+wire new_burst_next = a_new && !a_stale && !sob_valid && (a_valid != 4'd0 || a_closed);
+
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) begin
-        c_count  <= 3'd0;
-        c_closed <= 1'b0;
-        c_stale  <= 1'b0;
+        c_more      <= 4'd0;
+        c_closed    <= 1'b0;
+        c_new_burst <= 1'b0;
     end else begin
-        c_count  <= pack_count;
-        c_closed <= a_closed;
-        c_stale  <= a_stale || sob_valid;
-        c_relative_stale <= sob_valid;
+        c_more      <= {pack_count > 3'd3, pack_count > 3'd2, pack_count > 3'd1, pack_count != 3'd0};
+        c_closed    <= a_closed;
+        c_new_burst <= new_burst_next;
     end
 
 always @(posedge fit_clk) begin
     c_peak <= pack_peak;
     c_tick <= a_tick;
-    c_new  <= a_new;
     c_relative_current  <= a_tick - base_current[15:0];
-    c_relative_previous <= a_tick - base_previous;
+    c_relative_previous <= a_tick - (sob_valid ? base_current[15:0] : base_previous);
 end
 
-wire        new_burst = c_new && !c_stale && (c_count != 3'd0 || c_closed);
-wire [15:0] relative_previous = c_relative_stale ? c_relative_current : c_relative_previous;
-wire [15:0] peak_tick = new_burst ? c_relative_current : relative_previous;
+wire [15:0] peak_tick = c_new_burst ? c_relative_current : c_relative_previous;
 
 // QUEUE
 // Thirty-two entries in four banks, so the four candidates of a cycle land in
 // four different banks. An entry can carry a mark and a burst frame ahead of
-// its peak, emitted in that order.
-reg  [5:0]  count = 6'd0;
+// its peak, emitted in that order. Bit 71 says that the entry is a single
+// word, which fills the last bit of the LUT RAM.
 reg  [4:0]  write_pointer = 5'd0;
-reg  [4:0]  read_pointer = 5'd0;
+// The read position is held as a one-hot bank and a row per bank. The row
+// copies are kept apart, each driving the read address of one bank only.
+reg  [3:0]  read_bank = 4'b0001;
+(* keep *) reg [11:0] read_rows = 12'd0;
 
-reg  [70:0] bank0 [0:7];
-reg  [70:0] bank1 [0:7];
-reg  [70:0] bank2 [0:7];
-reg  [70:0] bank3 [0:7];
+reg  [71:0] bank0 [0:7];
+reg  [71:0] bank1 [0:7];
+reg  [71:0] bank2 [0:7];
+reg  [71:0] bank3 [0:7];
 
-reg  [5:0]  space = 6'd32;          // 32 - count, kept as a register for timing
-reg  [2:0]  space_few = 3'd4;       // space, saturated at four
-wire [5:0]  space_next;
+// The free space is kept as a thermometer, bit j set while more than j
+// entries are free, so it moves by a shift instead of through a carry chain.
+// It leaves out the entry that the pop of the last cycle freed, which is
+// added back here, so the late pop steers one register and not all 32.
+reg  [31:0] free_above = 32'hFFFF_FFFF;
+reg         popped = 1'b0;
+wire [3:0]  space_more = popped ? {free_above[2:0], 1'b1} : free_above[3:0];
+wire        queue_empty = popped ? free_above[30] && !free_above[31] : free_above[31];
 
 // DROP RANGE
 // A range stays open, and takes every candidate of its last tick, until that
@@ -150,86 +157,117 @@ reg  [15:0] range_first = 16'd0;
 reg  [15:0] range_last = 16'd0;
 reg  [15:0] range_tick = 16'd0;     // tick of the last drop, free-running low bits
 reg         range_done = 1'b0;      // range_tick is closed
-
 reg         c_range_tick = 1'b0;    // c_tick equals range_tick
-wire        range_holds = range_open && !range_done && c_range_tick;
+reg         range_holds = 1'b0;     // range_open, not range_done, and c_range_tick
 
 // BURST ORDER
 reg         new_seen = 1'b0;        // a tick at or after base_current has been presented
+reg         burst_due = 1'b0;       // burst_pending, and new_seen or c_new_burst
+reg         start_due = 1'b0;       // an entry is due without a candidate
 
 // ADMISSION
-reg  [2:0]  items;
-reg  [2:0]  drops;
-reg         standalone;
-reg  [70:0] item [0:3];
-reg         first_mark;
-reg         first_burst;
+// Every term below comes from registers, so the count taken this cycle is
+// two LUTs deep: the smaller of the candidate count and the free space, none
+// while the range holds, and one entry alone for a pending mark or burst
+// frame. The kept nets here and below stop synthesis from folding them into
+// their loads, which otherwise gives deeper paths.
+(* keep *) wire [3:0] items_more;   // items above 0, 1, 2 and 3
+assign items_more[0]   = space_more[0] && !range_holds && (c_more[0] || start_due);
+assign items_more[3:1] = space_more[3:1] & c_more[3:1] & {3{!range_holds}};
 
+wire        items_any = items_more[0];
+wire [2:0]  items = {items_more[3], items_more[1] && !items_more[3],
+                     (items_more[0] && !items_more[1]) || (items_more[2] && !items_more[3])};
+
+// Candidate k of the packed cycle is dropped when the queue has no place
+// for it or the range holds.
+(* keep *) wire [3:0] drop_flags = c_more & (~space_more | {4{range_holds}});
+wire        drops_any = drop_flags != 4'd0;
+wire [2:0]  drops = {2'd0, drop_flags[0]} + {2'd0, drop_flags[1]} + {2'd0, drop_flags[2]} + {2'd0, drop_flags[3]};
+
+reg  [71:0] item [0:3];
 always @* begin
-    if (range_holds)
-        items = 3'd0;
-    else if (c_count > space_few)
-        items = space_few;
-    else
-        items = c_count;
-    drops = c_count - items;
-
-    first_mark  = range_open;
-    first_burst = burst_pending && (new_burst || new_seen);
-    standalone  = c_count == 3'd0 && space_few != 3'd0 && !range_holds &&
-                  (range_open || (burst_pending && (new_seen || new_burst)));
-
     for (i = 0; i < 4; i = i + 1)
-        item[i] = {1'b0, range_first, range_last, 1'b0, 1'b1, peak_tick, c_peak[20*i +: 20]};
-    item[0][70] = first_mark;
-    item[0][37] = first_burst;
-    if (standalone) begin
-        items = 3'd1;
-        item[0][36] = 1'b0;
-    end
+        item[i] = {2'b10, range_first, range_last, 1'b0, 1'b1, peak_tick, c_peak[20*i +: 20]};
+    item[0][70] = range_open;
+    item[0][37] = burst_due;
+    item[0][36] = c_more[0];
+    item[0][71] = range_open ? !burst_due && !c_more[0] : burst_due != c_more[0];
 end
 
 // A range opened now follows the burst frame if this cycle queues it.
-wire burst_later = burst_pending && !(items != 3'd0 && first_burst);
+wire burst_later = burst_pending && !(items_any && burst_due);
 
-// Entry k of the cycle goes to queue position write_pointer + k.
-reg [1:0] bank_item [0:3];
-reg [3:0] bank_write;
+// QUEUE WRITE
+// Entry k of the cycle goes to queue position write_pointer + k. The write
+// is registered and lands a cycle later, so the admission does not drive the
+// write enables of the LUT RAM. An entry that becomes the head in that cycle
+// is taken from the write register instead of the RAM.
+reg  [3:0]  write_enable = 4'd0;
+reg  [2:0]  write_row [0:3];
+reg  [71:0] write_entry [0:3];
+reg  [3:0]  write_head = 4'd0;      // write_entry is the head entry of this cycle
 
-always @*
-    for (b = 0; b < 4; b = b + 1) begin
-        bank_item[b]  = b[1:0] - write_pointer[1:0];
-        bank_write[b] = {1'b0, bank_item[b]} < items;
-    end
+wire        pop;
+// A pop never follows a pop, because the head is used a cycle after it
+// moves, so popped is clear whenever pop is set.
+wire        head_next_empty = pop ? free_above[30] && !free_above[31] : queue_empty;
 
-wire [4:0] bank_row_pointer [0:3];
+// bank b holds a position of the next row when write_pointer[1:0] is above b
+wire [3:0] write_wraps = {1'b0, write_pointer[1:0] == 2'd3, write_pointer[1], write_pointer[1:0] != 2'd0};
+
 genvar gb;
 generate
-    for (gb = 0; gb < 4; gb = gb + 1) begin : g_bank_row
-        assign bank_row_pointer[gb] = write_pointer + {3'd0, bank_item[gb]};
+    for (gb = 0; gb < 4; gb = gb + 1) begin : g_write
+        wire [1:0] slot = gb[1:0] - write_pointer[1:0];
+        wire [2:0] row  = write_pointer[4:2] + {2'd0, write_wraps[gb]};
+
+        always @(posedge fit_clk) begin
+            write_enable[gb] <= items_more[slot];
+            write_row[gb]    <= row;
+            write_entry[gb]  <= item[slot];
+            write_head[gb]   <= slot == 2'd0 && items_any && head_next_empty;
+        end
     end
 endgenerate
 
 always @(posedge fit_clk) begin
-    if (bank_write[0]) bank0[bank_row_pointer[0][4:2]] <= item[bank_item[0]];
-    if (bank_write[1]) bank1[bank_row_pointer[1][4:2]] <= item[bank_item[1]];
-    if (bank_write[2]) bank2[bank_row_pointer[2][4:2]] <= item[bank_item[2]];
-    if (bank_write[3]) bank3[bank_row_pointer[3][4:2]] <= item[bank_item[3]];
+    if (write_enable[0]) bank0[write_row[0]] <= write_entry[0];
+    if (write_enable[1]) bank1[write_row[1]] <= write_entry[1];
+    if (write_enable[2]) bank2[write_row[2]] <= write_entry[2];
+    if (write_enable[3]) bank3[write_row[3]] <= write_entry[3];
 end
 
 // HEAD OF QUEUE
 // The head entry is read into a register, and it is used from the cycle
-// after, once the read pointer has stood still for a cycle. The link takes
+// after, once the read position has stood still for a cycle. The link takes
 // a word every six cycles or so, so the output side needs no more.
-reg [70:0] head = 71'd0;
-reg        head_ready = 1'b0;
-always @(posedge fit_clk)
-    case (read_pointer[1:0])
-        2'd0:    head <= bank0[read_pointer[4:2]];
-        2'd1:    head <= bank1[read_pointer[4:2]];
-        2'd2:    head <= bank2[read_pointer[4:2]];
-        default: head <= bank3[read_pointer[4:2]];
-    endcase
+reg  [70:0] head = 71'd0;
+reg         head_ready = 1'b0;
+wire [71:0] bank_head [0:3];
+
+assign bank_head[0] = write_head[0] ? write_entry[0] : bank0[read_rows[2:0]];
+assign bank_head[1] = write_head[1] ? write_entry[1] : bank1[read_rows[5:3]];
+assign bank_head[2] = write_head[2] ? write_entry[2] : bank2[read_rows[8:6]];
+assign bank_head[3] = write_head[3] ? write_entry[3] : bank3[read_rows[11:9]];
+
+wire [71:0] head_next = ({72{read_bank[0]}} & bank_head[0]) | ({72{read_bank[1]}} & bank_head[1]) |
+                        ({72{read_bank[2]}} & bank_head[2]) | ({72{read_bank[3]}} & bank_head[3]);
+
+// head_final says that the head word is the last of its entry. It is set
+// ahead from the single bit of the entry being read, and from the word
+// order while a word of the entry goes out.
+reg         head_final = 1'b0;
+reg         head_after;             // the word after this one is the entry's last
+(* keep *) wire head_write;
+
+always @(posedge fit_clk) begin
+    head <= head_next[70:0];
+    if (!head_ready)
+        head_final <= head_next[71];
+    else if (head_write)
+        head_final <= head_after;
+end
 
 wire        head_mark  = head[70];
 wire [15:0] head_first = head[69:54];
@@ -247,6 +285,14 @@ reg         closed_known = 1'b0;
 reg  [15:0] last_watermark = 16'hFFFF;
 reg         last_known = 1'b0;
 
+// The word written last updates last_watermark a cycle late, from
+// registers, so the FIFO room does not drive its enables. The comparison
+// below can see the old value in that cycle, but its result is then unused,
+// because fifo_idle stays clear for two cycles after every word.
+reg         wrote_head = 1'b0;
+reg         wrote_idle = 1'b0;
+reg  [15:0] head_watermark_late = 16'd0;
+
 wire        fifo_full;
 wire [2:0]  fifo_count;
 /* verilator lint_off UNUSEDSIGNAL */
@@ -258,12 +304,12 @@ wire [48:0] fifo_data;
 // The idle watermark and the empty FIFO are taken from registers for
 // timing. idle_steady says that the watermark did not move on the last
 // edge, so idle_mark still holds its value.
-wire [15:0] watermark = closed_tick - (burst_pending ? base_previous : base_current[15:0]);
+reg  [15:0] watermark = 16'd0;      // closed_tick in the base of the frames queued last
 reg  [15:0] idle_mark = 16'd0;
 reg         idle_steady = 1'b0;
 reg         idle_differs = 1'b0;    // idle_mark differs from last_watermark while fifo_idle holds
 reg         fifo_idle = 1'b0;
-wire        idle_allowed = count == 6'd0 && !range_open && closed_known && !(burst_pending && closed_new) &&
+wire        idle_allowed = queue_empty && !range_open && closed_known && !(burst_pending && closed_new) &&
                            fifo_idle && idle_steady && (!last_known || idle_differs);
 
 // WRITE TO THE CROSSING
@@ -274,43 +320,49 @@ reg         fifo_write = 1'b0;
 reg  [48:0] fifo_word = 49'd0;
 wire        fifo_room = !fifo_full && (!fifo_write || fifo_count < 3'd3);
 
-reg         word_write;
-reg  [48:0] word;
-reg         pop;
-reg  [15:0] word_watermark;
+// The head word and its watermark depend on registers only. The FIFO room
+// decides late whether they are taken.
+reg  [48:0] head_word;
+reg  [15:0] head_watermark;
 
-always @* begin
-    word_write = 1'b0;
-    word = 49'd0;
-    pop = 1'b0;
-    word_watermark = last_watermark;
-    if (head_ready && fifo_room) begin
-        word_write = 1'b1;
-        if (head_mark && !mark_done) begin
-            word = {12'd0, head_last, head_first, 2'b00, TYPE_MARK};
-            word_watermark = head_last;
-            pop = !head_burst && !head_peak;
-        end else if (head_burst && !burst_done) begin
-            word = {44'd0, 2'b00, TYPE_BURST};
-            word_watermark = 16'hFFFF;
-            pop = !head_peak;
-        end else begin
-            word = {8'd0, head[35:0], 2'b00, TYPE_PEAK};
-            word_watermark = head_tick - 16'd1;
-            pop = 1'b1;
-        end
-    end else if (idle_allowed) begin
-        word_write = 1'b1;
-        word = {idle_mark, 12'd0, idle_mark, 2'b00, TYPE_IDLE};
-        word_watermark = idle_mark;
+always @*
+    if (head_mark && !mark_done) begin
+        head_word      = {12'd0, head_last, head_first, 2'b00, TYPE_MARK};
+        head_watermark = head_last;
+        head_after     = !head_burst || !head_peak;
+    end else if (head_burst && !burst_done) begin
+        head_word      = {44'd0, 2'b00, TYPE_BURST};
+        head_watermark = 16'hFFFF;
+        head_after     = 1'b1;
+    end else begin
+        head_word      = {8'd0, head[35:0], 2'b00, TYPE_PEAK};
+        head_watermark = head_tick - 16'd1;
+        head_after     = 1'b1;
     end
-end
 
-// The saturated space is worked out on three bits: with eight or more free
-// it stays at four whatever this cycle takes.
-assign space_next = space - {3'd0, items} + {5'd0, pop};
-wire [3:0] space_small = {1'b0, space[2:0]} - {1'b0, items} + {3'd0, pop};
-wire [2:0] few_next    = space[5:3] != 3'd0 || space_small > 4'd4 ? 3'd4 : space_small[2:0];
+wire [48:0] idle_word  = {idle_mark, 12'd0, idle_mark, 2'b00, TYPE_IDLE};
+assign      head_write = head_ready && fifo_room;
+wire        word_write = head_write || idle_allowed;
+assign      pop        = head_write && head_final;
+
+// SPACE
+// The thermometer after this cycle's entries, shifted down by items, and
+// the same with the entry that the last pop freed.
+wire [36:0] free_padded = {4'd0, free_above, 1'b1};
+wire [31:0] free_take;
+wire [31:0] free_give;
+
+genvar gf;
+generate
+    for (gf = 0; gf < 32; gf = gf + 1) begin : g_free
+        assign free_take[gf] = free_padded[gf+1] && (!items_more[0] || free_padded[gf+2]) &&
+                               (!items_more[1] || free_padded[gf+3]) && (!items_more[2] || free_padded[gf+4]) &&
+                               (!items_more[3] || free_padded[gf+5]);
+        assign free_give[gf] = free_padded[gf] && (!items_more[0] || free_padded[gf+1]) &&
+                               (!items_more[1] || free_padded[gf+2]) && (!items_more[2] || free_padded[gf+3]) &&
+                               (!items_more[3] || free_padded[gf+4]);
+    end
+endgenerate
 
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst)
@@ -318,32 +370,99 @@ always @(posedge fit_clk or posedge fit_rst)
     else
         fifo_write <= word_write;
 
+// A head entry and an idle word never compete, because idle words need an
+// empty queue, so the word needs no qualification by the FIFO room.
 always @(posedge fit_clk)
-    fifo_word <= word;
+    fifo_word <= head_ready ? head_word : idle_word;
 
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) begin
         idle_steady <= 1'b0;
         fifo_idle   <= 1'b0;
     end else begin
-        idle_steady <= !c_closed && !sob_valid && !(items != 3'd0 && first_burst);
-        fifo_idle   <= fifo_count == 3'd0 && !fifo_full && !word_write && !fifo_write;
+        idle_steady <= !c_closed && !sob_valid && !(items_any && burst_due);
+        fifo_idle   <= fifo_count == 3'd0 && !fifo_full && !fifo_write && !head_ready && !idle_allowed;
     end
 
+// The comparison is made per nibble, to keep it three LUTs deep.
+(* keep *) wire [3:0] nibbles_differ;
+genvar gw;
+generate
+    for (gw = 0; gw < 4; gw = gw + 1) begin : g_watermark_nibble
+        assign nibbles_differ[gw] = watermark[4*gw +: 4] != last_watermark[4*gw +: 4];
+    end
+endgenerate
+
 always @(posedge fit_clk) begin
-    idle_mark    <= watermark;
-    idle_differs <= watermark != last_watermark;
+    idle_mark           <= watermark;
+    head_watermark_late <= head_watermark;
+    idle_differs        <= nibbles_differ != 4'd0;
 end
+
+// NEXT STATE OF THE ADMISSION FLAGS
+// Both tick comparisons are made a stage early on the incoming tick. The
+// range tick left behind is chosen after the comparisons, because drops_any
+// comes late. Comparing per nibble keeps each comparison three LUTs deep.
+(* keep *) wire [3:0] tick_nibbles;
+(* keep *) wire [3:0] drop_nibbles;
+(* keep *) wire [3:0] range_nibbles;
+genvar gn;
+generate
+    for (gn = 0; gn < 4; gn = gn + 1) begin : g_nibble
+        assign tick_nibbles[gn]  = cand_tick[4*gn +: 4] == a_tick[4*gn +: 4];
+        assign drop_nibbles[gn]  = cand_tick[4*gn +: 4] == c_tick[4*gn +: 4];
+        assign range_nibbles[gn] = cand_tick[4*gn +: 4] == range_tick[4*gn +: 4];
+    end
+endgenerate
+
+always @(posedge fit_clk) begin
+    a_same_tick  <= &tick_nibbles;
+    a_same_range <= drops_any ? &drop_nibbles : &range_nibbles;
+end
+
+// The hold flag is worked out for both outcomes of drops_any. A drop
+// reopens the range on c_tick, so only the tick comparison and c_closed
+// remain.
+wire done_kept  = range_done || (c_more[0] && !c_range_tick) || (c_closed && c_range_tick);
+wire holds_next = drops_any ? !c_closed && a_same_tick
+                            : range_open && !items_any && !done_kept && a_same_range;
+
+(* keep *) wire burst_pending_next = sob_valid || (burst_pending && !(items_any && burst_due));
+wire new_seen_next      = !sob_valid && (new_seen || c_new_burst);
+wire burst_due_next     = burst_pending_next && (new_seen_next || new_burst_next);
+wire range_open_next    = (drops_any && (!range_open || items_any)) || (range_open && !items_any);
+wire range_done_next    = drops_any ? c_closed : done_kept;
+
+// the next cycle's candidates against the range tick left behind
+wire c_range_tick_next  = drops_any ? a_same_tick : a_same_range;
+
+always @(posedge fit_clk)
+    c_range_tick <= c_range_tick_next;
+
+// The watermark is registered from the next values of its terms, so its
+// subtraction and the comparison with last_watermark fall in different
+// cycles. It is taken against both bases, and the late burst decision picks
+// one. A start of burst turns the current base into the one that the next
+// frames use. The value can be stale in the first cycle after a reset,
+// which is harmless because closed_known and idle_steady hold idle words
+// off for longer.
+wire [15:0] closed_tick_next = c_closed ? c_tick : closed_tick;
+wire [15:0] closed_previous  = closed_tick_next - base_previous;
+wire [15:0] closed_current   = closed_tick_next - base_current[15:0];
+wire        keep_previous    = !sob_valid && burst_pending && !(items_any && burst_due);
+
+always @(posedge fit_clk)
+    watermark <= keep_previous ? closed_previous : closed_current;
 
 // STATE
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) begin
-        count          <= 6'd0;
-        space          <= 6'd32;
-        space_few      <= 3'd4;
+        free_above     <= 32'hFFFF_FFFF;
+        popped         <= 1'b0;
         head_ready     <= 1'b0;
         write_pointer  <= 5'd0;
-        read_pointer   <= 5'd0;
+        read_bank      <= 4'b0001;
+        read_rows      <= 12'd0;
         mark_done      <= 1'b0;
         burst_done     <= 1'b0;
         range_open     <= 1'b0;
@@ -352,61 +471,66 @@ always @(posedge fit_clk or posedge fit_rst)
         range_last     <= 16'd0;
         range_tick     <= 16'd0;
         range_done     <= 1'b0;
+        range_holds    <= 1'b0;
         burst_pending  <= 1'b0;
         new_seen       <= 1'b0;
+        burst_due      <= 1'b0;
+        start_due      <= 1'b0;
         closed_tick    <= 16'd0;
         closed_new     <= 1'b0;
         closed_known   <= 1'b0;
         last_watermark <= 16'hFFFF;
         last_known     <= 1'b0;
+        wrote_head     <= 1'b0;
+        wrote_idle     <= 1'b0;
     end else begin
-        count         <= count + {3'd0, items} - {5'd0, pop};
-        space         <= space_next;
-        space_few     <= few_next;
-        head_ready    <= count != 6'd0 && !pop;
+        free_above    <= popped ? free_give : free_take;
+        popped        <= pop;
+        head_ready    <= !queue_empty && !pop;
         write_pointer <= write_pointer + {2'd0, items};
 
+        // a word of the head entry goes out, the last one pops it
         if (pop) begin
-            read_pointer <= read_pointer + 5'd1;
-            mark_done    <= 1'b0;
-            burst_done   <= 1'b0;
-        end else if (word_write && head_ready) begin
-            if (head_mark && !mark_done) mark_done <= 1'b1;
-            else                         burst_done <= 1'b1;
+            read_bank <= {read_bank[2:0], read_bank[3]};
+            for (i = 0; i < 4; i = i + 1)
+                read_rows[3*i +: 3] <= read_rows[3*i +: 3] + {2'd0, read_bank[3]};
+        end
+        if (head_write) begin
+            mark_done  <= !head_final && (mark_done || head_mark);
+            burst_done <= !head_final && (burst_done || (mark_done || !head_mark));
         end
 
-        if (word_write) begin
-            last_watermark <= word_watermark;
+        wrote_head <= head_write;
+        wrote_idle <= idle_allowed;
+        if (wrote_head) begin
+            last_watermark <= head_watermark_late;
+            last_known     <= 1'b1;
+        end else if (wrote_idle) begin
+            last_watermark <= idle_mark;
             last_known     <= 1'b1;
         end
 
-        // drop range, closed by the first entry written after it
-        if (items != 3'd0)
-            range_open <= 1'b0;
-        if (c_count != 3'd0 && c_tick != range_tick)
-            range_done <= 1'b1;
-        if (c_closed && c_tick == range_tick)
-            range_done <= 1'b1;
-        if (drops != 3'd0) begin
-            range_tick    <= c_tick;
-            range_done    <= c_closed;
-            range_last    <= range_previous ? relative_previous : c_relative_current;
-            if (!range_open || items != 3'd0) begin
-                range_open     <= 1'b1;
+        range_open  <= range_open_next;
+        range_done  <= range_done_next;
+        range_holds <= holds_next;
+        if (drops_any) begin
+            range_tick <= c_tick;
+            range_last <= range_previous ? c_relative_previous : c_relative_current;
+            if (!range_open || items_any) begin
                 range_previous <= burst_later;
-                range_first    <= burst_later ? relative_previous : c_relative_current;
-                range_last     <= burst_later ? relative_previous : c_relative_current;
+                range_first    <= burst_later ? c_relative_previous : c_relative_current;
+                range_last     <= burst_later ? c_relative_previous : c_relative_current;
             end
         end
 
-        if (new_burst)
-            new_seen <= 1'b1;
-        if (items != 3'd0 && first_burst)
-            burst_pending <= 1'b0;
+        burst_pending <= burst_pending_next;
+        new_seen      <= new_seen_next;
+        burst_due     <= burst_due_next;
+        start_due     <= range_open_next || burst_due_next;
 
         if (c_closed) begin
             closed_tick  <= c_tick;
-            closed_new   <= new_burst;
+            closed_new   <= c_new_burst;
             closed_known <= 1'b1;
         end
 
@@ -414,33 +538,33 @@ always @(posedge fit_clk or posedge fit_rst)
         if (sob_valid) begin
             base_previous  <= base_current[15:0];
             base_current   <= sob_tick;
-            burst_pending  <= 1'b1;
-            new_seen       <= 1'b0;
             range_previous <= 1'b1;
         end
     end
 
-// Dropped peaks are a scaler and survive the domain reset.
-always @(posedge fit_clk)
-    peaks_dropped <= peaks_dropped + {29'd0, drops};
-
-// The next cycle's candidates are compared with the range tick that this
-// cycle leaves behind.
-always @(posedge fit_clk)
-    c_range_tick <= a_tick == (drops != 3'd0 ? c_tick : range_tick);
+// Dropped peaks are a scaler and survive the domain reset. The count of a
+// cycle is added one cycle later, so the carry chain starts at a register.
+reg [2:0] drops_late = 3'd0;
+always @(posedge fit_clk) begin
+    drops_late    <= drops;
+    peaks_dropped <= peaks_dropped + {29'd0, drops_late};
+end
 
 // CROSSING TO THE LANE CLOCK
 wire        fifo_empty;
+wire        fallback_lane, train_lane;
 // The FIFO uses its reset flag as an asynchronous reset. Here it is sampled
 // by lane_clk, which is safe because its release is synchronous to lane_clk.
 /* verilator lint_off SYNCASYNCNET */
 wire        fifo_rd_in_reset;
 /* verilator lint_on SYNCASYNCNET */
 
+// The FIFO gates the read with its own empty flag, so the read enable
+// leaves fifo_empty out.
 async_fifo #(.WIDTH(49), .ADDR(2)) u_fifo (
     .wr_clk(fit_clk), .wr_rst(fit_rst), .wr_en(fifo_write), .wr_data(fifo_word),
     .wr_full(fifo_full), .wr_count(fifo_count), .wr_in_reset(fifo_wr_in_reset),
-    .rd_clk(lane_clk), .rd_rst(lane_rst), .rd_en(tx_rd_en && !tx_rd_empty), .rd_data(fifo_data),
+    .rd_clk(lane_clk), .rd_rst(lane_rst), .rd_en(tx_rd_en && !train_lane), .rd_data(fifo_data),
     .rd_empty(fifo_empty), .rd_count(fifo_rd_count), .rd_in_reset(fifo_rd_in_reset)
 );
 
@@ -449,8 +573,6 @@ async_fifo #(.WIDTH(49), .ADDR(2)) u_fifo (
 // the watermark of the last frame taken from the FIFO, so it is always in the
 // base that the far end has been told about, and training frames go out until
 // the first frame after a reset.
-wire fallback_lane, train_lane;
-
 sync_bit #(.WIDTH(1), .INIT(1'b0)) u_fallback (.clk(lane_clk), .d(fallback), .q(fallback_lane));
 sync_bit #(.WIDTH(1), .INIT(1'b0)) u_train    (.clk(lane_clk), .d(tx_train), .q(train_lane));
 
