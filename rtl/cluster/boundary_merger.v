@@ -47,23 +47,32 @@ module boundary_merger #(
 wire fallback_fit;
 sync_bit #(.WIDTH(1), .INIT(1'b0)) u_fallback (.clk(fit_clk), .d(fallback), .q(fallback_fit));
 
-wire [15:0] now_low  = now_tick[15:0];
-wire [15:0] deadline = now_low + tm;     // a candidate times out once now reaches this tick
-reg  [15:0] idle_low = 16'd0;            // an idle lane passes the ranges that end before this tick
+reg  neighbour_absent = 1'b0;           // no_neighbour, registered
 
 always @(posedge fit_clk)
-    idle_low <= now_low - 16'd64;
+    neighbour_absent <= no_neighbour;
+
+wire [15:0] now_low  = now_tick[15:0];
+wire [15:0] deadline = now_low + tm;     // a candidate times out once now reaches this tick
+wire [15:0] idle_low = now_low - 16'd64; // an idle lane passes the ranges that end before this tick
 
 // The cluster tick is rebuilt from now_tick two cycles after bit 16 is
-// compared, so the upper bits are delayed to match.
+// compared, so the upper bits are delayed to match. The neighbouring values
+// of the upper bits are kept ready, so a lane only selects one of them.
 reg         now_bit = 1'b0;             // bit 16
 reg  [31:0] now_delayed = 32'd0;
 reg  [31:0] now_upper = 32'd0;
+reg  [31:0] upper_plus_one = 32'd0;
+reg  [31:0] upper_minus_one = 32'd0;
+reg  [31:0] upper_minus_two = 32'd0;
 
 always @(posedge fit_clk) begin
-    now_bit     <= now_tick[16];
-    now_delayed <= now_tick[47:16];
-    now_upper   <= now_delayed;
+    now_bit         <= now_tick[16];
+    now_delayed     <= now_tick[47:16];
+    now_upper       <= now_delayed;
+    upper_plus_one  <= now_delayed + 32'd1;
+    upper_minus_one <= now_delayed - 32'd1;
+    upper_minus_two <= now_delayed - 32'd2;
 end
 
 // RECEIVER EVENTS
@@ -145,11 +154,12 @@ generate
         wire        head_valid;
         wire [67:0] head_data;
         reg         capture;
+        reg         take;                // the head is taken if there is one
 
         merger_queue #(.WIDTH(68), .ADDR(9)) u_queue (
             .fit_clk(fit_clk), .fit_rst(fit_rst),
             .push(max_valid[gl]), .push_data(entry_in), .full(queue_full),
-            .pop(capture), .head_valid(head_valid), .head_data(head_data)
+            .pop(take), .head_valid(head_valid), .head_data(head_data)
         );
 
         // CANDIDATE UNDER DECISION
@@ -296,7 +306,7 @@ generate
             scan_even  <= bank_even[{read_row, read_phase}];
             scan_odd   <= bank_odd[{read_row, read_phase}];
             scan_phase <= read_phase;
-            scan_clean <= !(own_event && event_row == read_row);
+            scan_clean <= capture ? !(own_event && event_row == head_data[50:49]) : !row_event;
         end
 
         // The valid bits are taken when the entries are compared, a cycle
@@ -326,26 +336,39 @@ generate
 
         // RANGE POINTER
         reg  [5:0]  range_read = 6'd0;
+        reg  [5:0]  range_ahead = 6'd0;  // range_write - range_read
         reg         lost = 1'b0;         // ranges were overwritten before this lane passed them
         reg  [15:0] lost_last = 16'd0;
+
+        // The reference is the window start of a held candidate, otherwise
+        // idle_low. It is registered from the next values of both, so the
+        // comparisons below start from registers.
+        reg  [15:0] range_ref = 16'd0;
+        wire [15:0] window_low_in = head_data[48:33] - {14'd0, ws};
+        wire        keep_held;
+
+        always @(posedge fit_clk)
+            range_ref <= capture ? window_low_in : keep_held ? window_low : idle_low;
 
         // The ring is read into a register for timing. After a step of the
         // pointer, or a write to the entry under it, the register is one
         // cycle old and the lane waits for it.
         reg  [31:0] range_head = 32'd0;
         reg         range_fresh = 1'b0;
-        wire [5:0]  range_ahead  = range_write - range_read;
         wire        range_live   = range_ahead != 6'd0;
         wire        range_over   = range_ahead > 6'd16;
         // Only the signs of these differences are used.
         /* verilator lint_off UNUSEDSIGNAL */
-        wire [15:0] range_ref    = held ? window_low : idle_low;
         wire [15:0] last_after   = range_head[15:0] - range_ref;
         wire [15:0] lost_after   = lost_last - range_ref;
         /* verilator lint_on UNUSEDSIGNAL */
         wire        range_passed = last_after[15];
         wire        range_step   = range_fresh && range_live && !range_over && range_passed;
         wire        lost_passed  = lost_after[15];
+
+        // both outcomes of the step, from registers
+        wire [5:0]  ahead_kept    = range_ahead + {5'd0, range_event};
+        wire [5:0]  ahead_stepped = range_ahead - {5'd0, !range_event};
 
         always @(posedge fit_clk) begin
             range_head  <= ranges[range_read[3:0]];
@@ -354,14 +377,19 @@ generate
 
         always @(posedge fit_clk or posedge fit_rst)
             if (fit_rst) begin
-                range_read <= 6'd0;
-                lost       <= 1'b0;
+                range_read  <= 6'd0;
+                range_ahead <= 6'd0;
+                lost        <= 1'b0;
             end else begin
                 if (range_over) begin
-                    range_read <= range_write - 6'd16;
-                    lost       <= 1'b1;
+                    range_read  <= range_write - 6'd16;
+                    range_ahead <= {5'b01000, range_event};
+                    lost        <= 1'b1;
                 end else if (range_step) begin
-                    range_read <= range_read + 6'd1;
+                    range_read  <= range_read + 6'd1;
+                    range_ahead <= ahead_stepped;
+                end else begin
+                    range_ahead <= ahead_kept;
                 end
                 if (range_over)
                     lost_last <= snap_watermark;
@@ -370,19 +398,35 @@ generate
             end
 
         // JUDGEMENT
+        // The floor of the candidate's row and the watermark test are
+        // registered a cycle ahead. A decision is judged only when no
+        // candidate was captured and no peak was stored into the row in the
+        // cycle before, so the window and the floor tick have not moved in
+        // that cycle. Only the ageing can clear the floor then, and that is
+        // predicted here.
+        reg  [15:0] floor_tick = 16'd0;
+        reg         floor_valid = 1'b0;
+        reg         mark_reached = 1'b0;  // snap_watermark is valid and at or beyond t + Ws
+        wire [16:0] floor_entry   = row_floor[row_local];
+        /* verilator lint_off UNUSEDSIGNAL */
+        wire [15:0] mark_after    = early_watermark - window_high;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        always @(posedge fit_clk) begin
+            floor_tick   <= floor_entry[15:0];
+            floor_valid  <= floor_entry[16] && !(!own_event && floor_out && age_check_row == row_local);
+            mark_reached <= early_watermark_valid && !mark_after[15];
+        end
+
         /* verilator lint_off UNUSEDSIGNAL */
         wire [15:0] first_before    = window_high - range_head[31:16];
-        wire [16:0] floor_entry     = row_floor[row_local];
-        wire [15:0] floor_after     = floor_entry[15:0] - window_low;
-        wire [15:0] watermark_after = snap_watermark - window_high;
-        /* verilator lint_on UNUSEDSIGNAL */
-        /* verilator lint_off UNUSEDSIGNAL */
+        wire [15:0] floor_after     = floor_tick - window_low;
         wire [15:0] overdue         = now_low - limit;
         /* verilator lint_on UNUSEDSIGNAL */
         wire        range_settled   = !range_live || range_over || (range_fresh && !range_passed);
         wire        range_hit       = range_live && !range_over && !first_before[15] && !last_after[15];
         wire        lost_hit        = range_over || (lost && !lost_passed);
-        wire        ready_next      = snap_watermark_valid && !watermark_after[15] && range_settled;
+        wire        ready_next      = mark_reached && range_settled;
 
         // the onset moves the tick by less than 256 ticks either way
         wire [15:0] onset_wide  = {{7{onset[16]}}, onset[16:8]};
@@ -392,27 +436,29 @@ generate
         reg         s_decide = 1'b0;
         reg         s_ready = 1'b0;
         reg         s_down = 1'b0;
-        reg         s_lost = 1'b0;
+        reg         s_beaten = 1'b0;     // lost to a remote peak, never set without a neighbour
         reg         s_unknown = 1'b0;
         reg  [15:0] s_tick_low = 16'd0;
-        reg  [1:0]  s_carry = 2'd0;
-        reg         s_back = 1'b0;       // the tick is from the previous 65536
+        reg  [1:0]  s_epoch = 2'd0;      // -2 to +1, upper tick against now_upper
         reg  [31:0] s_upper = 32'd0;
         reg         s_fallback = 1'b0;
-        wire [1:0]  s_epoch = s_carry - {1'b0, s_back};
 
         always @(posedge fit_clk) begin
             part_lost  <= scan_lost;
             part_clean <= scan_clean && !row_event;
             s_ready    <= ready_next;
             s_down     <= !snap_link_up;
-            s_lost     <= part_lost || scan_lost;
-            s_unknown  <= range_hit || lost_hit || (floor_entry[16] && !floor_after[15]);
+            s_beaten   <= !no_neighbour && (part_lost || scan_lost);   // no_neighbour is the next neighbour_absent
+            s_unknown  <= range_hit || lost_hit || (floor_valid && !floor_after[15]);
             s_tick_low <= onset_sum[15:0];
-            s_carry    <= onset_carry;
-            s_back     <= now_bit ^ tick_upper;
-            s_upper    <= now_upper + {{30{s_epoch[1]}}, s_epoch};
-            s_fallback <= fallback_fit || (snap_remote_fallback && !no_neighbour);
+            s_epoch    <= onset_carry - {1'b0, now_bit ^ tick_upper};
+            s_fallback <= fallback_fit || (snap_remote_fallback && !neighbour_absent);
+            case (s_epoch)
+                2'b00:   s_upper <= now_upper;
+                2'b01:   s_upper <= upper_plus_one;
+                2'b10:   s_upper <= upper_minus_two;
+                default: s_upper <= upper_minus_one;
+            endcase
         end
 
         // DECISION
@@ -421,19 +467,26 @@ generate
         // once with the flag, and a side without a neighbour decides at once
         // without it. Candidates leave in tick order.
         wire decide   = s_decide;
-        wire by_time  = !no_neighbour && !s_down && !s_ready;
-        wire unknown_flag = !no_neighbour && (s_down || by_time || s_unknown);
-        wire is_cluster   = no_neighbour || !s_lost;
-        wire out_free     = !clu_valid[gl] || clu_ready[gl];
-        wire done     = decide && (!is_cluster || out_free);
+        wire by_time  = !neighbour_absent && !s_down && !s_ready;
+        wire unknown_flag = !neighbour_absent && (s_down || by_time || s_unknown);
+        wire is_cluster   = !s_beaten;
+        // A cluster is released only into an empty output register, so the
+        // capture of the next candidate never waits for clu_ready. A lane
+        // releases at most one cluster in three cycles, so this costs time
+        // only while the sorter holds the lane off.
+        wire done     = decide && (!is_cluster || !clu_valid[gl]);
+        wire emit     = decide && is_cluster && !clu_valid[gl];
 
-        always @* capture = head_valid && (!held || done);
+        always @* take = !held || done;
+        always @* capture = head_valid && take;
+        assign keep_held = held && !done;
 
         // A decision is taken only in the cycle after a complete scan of the
         // held candidate, and whether it is taken is registered with the
-        // results of that scan.
+        // results of that scan. A cycle that captures always has phase set
+        // or no held candidate, so capture is left out of the test.
         reg         scanned = 1'b0;      // a whole scan of the held candidate has been read
-        wire        judged_next = !capture && held && !phase && scanned && part_clean;
+        wire        judged_next = held && !phase && scanned && part_clean;
 
         always @(posedge fit_clk or posedge fit_rst)
             if (fit_rst) begin
@@ -444,17 +497,23 @@ generate
             end else begin
                 phase    <= capture ? 1'b1 : !phase;
                 scanned  <= !capture && held;
-                s_decide <= judged_next && (no_neighbour || !snap_link_up || ready_next || !overdue[15] || queue_full);
+                s_decide <= judged_next && (neighbour_absent || !snap_link_up || ready_next || !overdue[15] || queue_full);
                 if (capture)
                     held <= 1'b1;
                 else if (done)
                     held <= 1'b0;
             end
 
+        // The candidate registers are don't-care without a held candidate,
+        // so part of them loads on take alone, which is one gate earlier and
+        // shares out the fanout of capture.
+        always @(posedge fit_clk)
+            if (take)
+                {limit, tick_upper, row_local, tick, energy, onset} <= head_data;
+
         always @(posedge fit_clk)
             if (capture) begin
-                {limit, tick_upper, row_local, tick, energy, onset} <= head_data;
-                window_low  <= head_data[48:33] - {14'd0, ws};
+                window_low  <= window_low_in;
                 window_high <= head_data[48:33] + {14'd0, ws};
             end
 
@@ -462,22 +521,35 @@ generate
         always @(posedge fit_clk or posedge fit_rst)
             if (fit_rst)
                 clu_valid[gl] <= 1'b0;
-            else if (done && is_cluster)
+            else if (emit)
                 clu_valid[gl] <= 1'b1;
             else if (clu_ready[gl])
                 clu_valid[gl] <= 1'b0;
 
+        // The cluster registers follow the candidate while no cluster is
+        // presented, so their enable is the valid register itself.
         always @(posedge fit_clk)
-            if (done && is_cluster) begin
+            if (!clu_valid[gl]) begin
                 clu_tick[48*gl +: 48]   <= {s_upper, s_tick_low};
                 clu_fine[8*gl +: 8]     <= onset[7:0];
                 clu_energy[16*gl +: 16] <= energy;
                 clu_flags[4*gl +: 4]    <= {s_fallback, unknown_flag, 2'b00};
             end
 
-        assign lane_timeout[gl] = done && by_time && !no_neighbour;
-        assign lane_flagged[gl] = done && is_cluster && unknown_flag;
-        assign lane_cluster[gl] = done && is_cluster;
+        // counter events, a cycle late
+        reg  counted_timeout = 1'b0;
+        reg  counted_flagged = 1'b0;
+        reg  counted_cluster = 1'b0;
+
+        always @(posedge fit_clk) begin
+            counted_timeout <= done && by_time;
+            counted_flagged <= emit && unknown_flag;
+            counted_cluster <= emit;
+        end
+
+        assign lane_timeout[gl] = counted_timeout;
+        assign lane_flagged[gl] = counted_flagged;
+        assign lane_cluster[gl] = counted_cluster;
     end
 endgenerate
 

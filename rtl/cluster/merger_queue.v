@@ -32,8 +32,14 @@ reg             next_valid = 1'b0;               // next_data holds the entry at
 
 wire          deliver = next_valid && (!head_valid || pop);
 wire          accept  = push && !full;
-wire [ADDR-1:0] read_address = deliver ? read_after : read_pointer;
-wire [ADDR:0] stored_next  = stored + {{ADDR{1'b0}}, accept} - {{ADDR{1'b0}}, deliver};
+// The read address is chosen for both values of pop first, so pop is the
+// last select in front of the RAM.
+wire [ADDR-1:0] address_on_pop  = next_valid ? read_after : read_pointer;
+wire [ADDR-1:0] address_no_pop  = next_valid && !head_valid ? read_after : read_pointer;
+wire [ADDR-1:0] read_address    = pop ? address_on_pop : address_no_pop;
+wire          stored_three = stored[ADDR:2] != {(ADDR-1){1'b0}} || stored[1:0] == 2'd3;
+wire [ADDR:0] stored_up    = stored + 1'b1;
+wire [ADDR:0] stored_down  = stored - 1'b1;
 
 assign full = stored[ADDR];
 
@@ -64,14 +70,19 @@ always @(posedge fit_clk or posedge fit_rst)
             read_pointer <= read_after;
             read_after   <= read_after + 1'b1;
         end
-        stored     <= stored_next;
-        stored_one <= stored_next != {(ADDR+1){1'b0}};
-        stored_two <= stored_next[ADDR:1] != {ADDR{1'b0}};
+        // The count and its level flags only select between values made
+        // from registers, so no adder follows deliver.
+        if (accept && !deliver) begin
+            stored     <= stored_up;
+            stored_one <= 1'b1;
+            stored_two <= stored_one;
+        end else if (deliver && !accept) begin
+            stored     <= stored_down;
+            stored_one <= stored_two;
+            stored_two <= stored_three;
+        end
         next_valid <= deliver ? stored_two : stored_one;
-        if (deliver)
-            head_valid <= 1'b1;
-        else if (pop)
-            head_valid <= 1'b0;
+        head_valid <= next_valid || (head_valid && !pop);
     end
 
 endmodule
