@@ -117,10 +117,12 @@ wire [ADDR:0] rd_bin_next = rd_bin + 1'b1;
 (* async_reg = "true" *) reg [ADDR:0] wr_gray_sync = 0;
 
 reg  [ADDR:0] wr_bin_at_rd = 0;
+// Either reset presets the empty flag and holds it, so the flag alone is
+// the reader's empty and no reset term reaches the read logic as data.
 reg           empty_q = 1'b1;
 
 assign rd_count = wr_bin_at_rd - rd_bin;
-assign rd_empty = rd_reset_any || empty_q;
+assign rd_empty = empty_q;
 assign rd_data  = mem[rd_bin[ADDR-1:0]];
 
 wire pop = rd_en && !rd_empty;

@@ -1,4 +1,7 @@
 // Reset synchronizer: asynchronous assertion, release after two clocks.
+// Kept as its own cell so that synthesis never merges the synchronizers of
+// different units, which would pull their release logic away from them.
+(* keep_hierarchy *)
 module reset_sync (
     input  wire clk,
     input  wire rst_in,
