@@ -59,7 +59,14 @@ reg  [1:0]  link = 2'd0;
 reg  [3:0]  item = 4'd0;
 reg         write = 1'b0;
 
+// The answer logic sees the reset a clock late, so the reset, which comes
+// from the bridge's side of the device, is not a timed path into it. A
+// request is only taken outside the reset, and the bridge ignores an answer
+// while the target is in reset.
+reg         in_reset = 1'b1;
+
 always @(posedge lane_clk) begin
+    in_reset      <= lane_rst;
     taken         <= req && !lane_rst;
     link_hit      <= offset < 12'd3;
     neighbour_hit <= page == NEIGHBOUR_PAGE;
@@ -102,7 +109,7 @@ wire neighbour_counter = neighbour_hit && item >= 4'd1 && item <= 4'd4;
 wire [5:0] link_first  = {link, 3'b000} + {3'b000, link, 1'b0};     // 10 * link
 wire [5:0] counter_index = neighbour_hit ? 6'd29 + {2'b00, item} :
                            link_first + {2'b00, item} - ((item >= 4'd7) ? 6'd2 : 6'd1);
-wire       counter_read  = taken && !lane_rst && !write && (link_counter || neighbour_counter);
+wire       counter_read  = taken && !write && (link_counter || neighbour_counter);
 wire       bank_done;
 wire [31:0] bank_value;
 
@@ -111,7 +118,7 @@ counter_bank #(.SOURCES(34), .WIDE(PRBS_SOURCES)) u_bank (
     .low        (sources),
     .read       (counter_read),
     .read_index (counter_index),
-    .read_cancel(lane_rst),
+    .read_cancel(in_reset),
     .read_done  (bank_done),
     .read_value (bank_value)
 );
@@ -154,7 +161,7 @@ end
 // bridge answers it itself.
 always @(posedge lane_clk) begin
     ack <= 1'b0;
-    if (!lane_rst && ((taken && !counter_read) || bank_done)) begin
+    if (!in_reset && ((taken && !counter_read) || bank_done)) begin
         ack    <= 1'b1;
         rdata  <= value | bank_value;
         status <= code;

@@ -60,7 +60,7 @@ reset_control #(.POR_LOG2(FAST_SIM ? 6 : 10)) u_resets (
 
 // LANE RESET TREE
 // Every sample link and each side's neighbour logic has a reset synchronizer
-// of its own, which is placed with the logic it releases. The side's reset
+// of its own, which is placed with the logic it releases, I/O cells included. The side's reset
 // reaches them only on asynchronous set inputs, so no timed path crosses the
 // device from the side's synchronizer.
 wire [5:0] link_rst;
@@ -156,7 +156,7 @@ generate
             .pad(sample_rx[g]),
             .lane_eclk(g < 15 ? lane_eclk_left : lane_eclk_right),
             .lane_clk(g < 15 ? lane_clk_left : lane_clk_right),
-            .lane_rst(g < 15 ? lane_rst_left : lane_rst_right),
+            .lane_rst(link_rst[g / 5]),
             .delay_loadn(delay_loadn[g]), .delay_move(delay_move[g]),
             .delay_direction(delay_direction[g]), .delay_cflag(delay_cflag[g]),
             .data(lane_data[4*g +: 4]));
@@ -306,19 +306,19 @@ generate
     for (g = 0; g < 2; g = g + 1) begin : nb_lane
         lane_io_rx u_left_rx (
             .pad(nb_left_rx[g]), .lane_eclk(lane_eclk_left), .lane_clk(lane_clk_left),
-            .lane_rst(lane_rst_left), .delay_loadn(nb_loadn_left[g]), .delay_move(nb_move_left[g]),
+            .lane_rst(nb_rst_left), .delay_loadn(nb_loadn_left[g]), .delay_move(nb_move_left[g]),
             .delay_direction(nb_direction_left[g]), .delay_cflag(nb_cflag_left[g]),
             .data(nb_lane_data_left[4*g +: 4]));
         lane_io_rx u_right_rx (
             .pad(nb_right_rx[g]), .lane_eclk(lane_eclk_right), .lane_clk(lane_clk_right),
-            .lane_rst(lane_rst_right), .delay_loadn(nb_loadn_right[g]), .delay_move(nb_move_right[g]),
+            .lane_rst(nb_rst_right), .delay_loadn(nb_loadn_right[g]), .delay_move(nb_move_right[g]),
             .delay_direction(nb_direction_right[g]), .delay_cflag(nb_cflag_right[g]),
             .data(nb_lane_data_right[4*g +: 4]));
         lane_io_tx u_left_tx (
-            .lane_eclk(lane_eclk_left), .lane_clk(lane_clk_left), .lane_rst(lane_rst_left),
+            .lane_eclk(lane_eclk_left), .lane_clk(lane_clk_left), .lane_rst(nb_rst_left),
             .data(nb_tx_data_left[4*g +: 4]), .pad(nb_left_tx[g]));
         lane_io_tx u_right_tx (
-            .lane_eclk(lane_eclk_right), .lane_clk(lane_clk_right), .lane_rst(lane_rst_right),
+            .lane_eclk(lane_eclk_right), .lane_clk(lane_clk_right), .lane_rst(nb_rst_right),
             .data(nb_tx_data_right[4*g +: 4]), .pad(nb_right_tx[g]));
     end
 endgenerate
