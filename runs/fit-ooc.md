@@ -151,3 +151,26 @@ restoring form, so no correction step is needed.
   has no MULT18X18D simulation model. The MULT18X18D mapping was checked in
   the synthesis statistics only.
 - Hold times are not reported by the out-of-context runs.
+
+## Registered multipliers
+
+The routed board showed the products (`scaled_product` into `g_scaled`) at
+8.9 ns, against 8.3 ns for `fit_clk`: 3.07 ns through MULT18X18D plus a route
+in and a route out. The products now use MULT18X18D with its input, pipeline
+and output registers (`fit_multiply`, instantiated directly because yosys
+does not absorb registers into the block), and `sim/ecp5/MULT18X18D.v`
+models the block with its registers. The slot selection shifts, the shape
+compares moved a stage earlier and each divider and root stage selects on
+the previous stage's bit from a register. The latency rose from 52 to 56
+cycles and the tick queue from 16 to 32 entries.
+
+| | TRELLIS_COMB | TRELLIS_FF | LUT RAM | MULT18X18D | Fmax seeds 1, 2 (MHz) |
+|---|---|---|---|---|---|
+| one engine | 2,123 | 2,976 | 61 | 3 | 252.91, 258.87 |
+| eight engines | 16,970 | 23,808 | 488 | 24 | 188.36, 172.65 |
+
+The eight engines are now limited by the route from a divider stage to its
+root stage (5.3 to 5.8 ns). `make -C syn/fit netlist` now simulates the
+MULT18X18D with its register settings (60,000 sets, no error), and `make -C
+syn/fit levels` counts the logic levels per register input
+(`syn/fit/levels.py`).
