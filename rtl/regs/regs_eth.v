@@ -333,12 +333,36 @@ always @(posedge eth_clk or posedge eth_rst)
 // WRITES
 // A configuration write to another domain updates the master copy only
 // when the shadow copy acknowledged it. The shadow returns the value it
-// stored, so both copies hold the same bits.
+// stored, so both copies hold the same bits. The commit and the target
+// decode are registered, the decode from the bridge address held since the
+// request, and the master copy is written a clock after the answer. The
+// next request reads it at least three clocks after the answer.
 wire config_commit = waiting && bridge_done && waiting_config && br_wr
                   && (bridge_status == ST_OK);
 wire local_write   = pending && acc_wr && in_eth_r && (local_status_r == ST_OK);
 
-wire [4:0] commit_channel = br_addr[4:0];
+reg        commit = 1'b0;
+reg [15:0] commit_value = 16'd0;
+reg [23:0] commit_channel = 24'd0;        // one-hot
+reg        commit_pedestal = 1'b0, commit_threshold = 1'b0, commit_gain = 1'b0;
+reg        commit_misc = 1'b0, commit_prbs = 1'b0;
+reg [3:0]  commit_item = 4'd0;
+reg [2:0]  commit_link = 3'd0;
+
+always @(posedge eth_clk) begin
+    commit           <= config_commit;
+    commit_value     <= bridge_rdata[15:0];
+    commit_channel   <= (br_addr[4:0] < 5'd24) ? 24'd1 << br_addr[4:0] : 24'd0;
+    commit_pedestal  <= br_addr[15:5] == 11'b0000_0001_000;
+    commit_threshold <= br_addr[15:5] == 11'b0000_0001_001;
+    commit_gain      <= br_addr[15:5] == 11'b0000_0001_010;
+    commit_misc      <= (br_addr[15:3] == 13'h002C) || (br_addr[15:1] == 15'h0180);
+    commit_item      <= {br_addr[9], br_addr[2:0]};
+    commit_prbs      <= br_addr[15:8] == 8'h02 && br_addr[3:0] == 4'd6;
+    commit_link      <= br_addr[6:4];
+end
+
+integer k;
 
 always @(posedge eth_clk) begin
     if (!mac_written) board_mac <= default_mac;
@@ -361,26 +385,26 @@ always @(posedge eth_clk) begin
         default: ;
         endcase
 
-    if (config_commit) begin
-        case (br_addr[15:5])
-        11'b0000_0001_000: pedestal_m[commit_channel]  <= bridge_rdata[13:0];
-        11'b0000_0001_001: threshold_m[commit_channel] <= bridge_rdata[13:0];
-        11'b0000_0001_010: gain_m[commit_channel]      <= bridge_rdata[15:0];
-        default: ;
-        endcase
-        case (br_addr)
-        16'h0160: alpha_m        <= bridge_rdata[7:0];
-        16'h0161: ws_m           <= bridge_rdata[1:0];
-        16'h0162: tm_m           <= bridge_rdata[15:0];
-        16'h0163: no_neighbour_m <= bridge_rdata[1:0];
-        16'h0164: spectrum_m     <= bridge_rdata[2:0];
-        16'h0165: latency_m      <= bridge_rdata[7:0];
-        16'h0300: delay_m        <= bridge_rdata[11:0];
-        16'h0301: window_m       <= bridge_rdata[3:0];
-        default:
-            if (br_addr[15:8] == 8'h02 && br_addr[3:0] == 4'd6)
-                prbs_m[br_addr[6:4]] <= bridge_rdata[0];
-        endcase
+    if (commit) begin
+        for (k = 0; k < 24; k = k + 1) begin
+            if (commit_pedestal && commit_channel[k])  pedestal_m[k]  <= commit_value[13:0];
+            if (commit_threshold && commit_channel[k]) threshold_m[k] <= commit_value[13:0];
+            if (commit_gain && commit_channel[k])      gain_m[k]      <= commit_value[15:0];
+        end
+        if (commit_misc)
+            case (commit_item)
+            4'h0: alpha_m        <= commit_value[7:0];
+            4'h1: ws_m           <= commit_value[1:0];
+            4'h2: tm_m           <= commit_value[15:0];
+            4'h3: no_neighbour_m <= commit_value[1:0];
+            4'h4: spectrum_m     <= commit_value[2:0];
+            4'h5: latency_m      <= commit_value[7:0];
+            4'h8: delay_m        <= commit_value[11:0];
+            4'h9: window_m       <= commit_value[3:0];
+            default: ;
+            endcase
+        if (commit_prbs)
+            prbs_m[commit_link] <= commit_value[0];
     end
 end
 
