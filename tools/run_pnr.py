@@ -96,6 +96,14 @@ def main():
         return 1
     failed = summarise(report, log, os.path.join(folder, "summary.md"))
     print(open(os.path.join(folder, "summary.md")).read())
+
+    # CROSSINGS
+    crossings = os.path.join(folder, "crossings.md")
+    with open(crossings, "w") as out:
+        checked = subprocess.run([sys.executable, os.path.join(HERE, "check_crossings.py"), report], stdout=out)
+    print(open(crossings).read())
+    if checked.returncode != 0:
+        failed.append("clock crossings (crossings.md)")
     if result.returncode != 0 or failed:
         print("run_pnr: timing not met on " + (", ".join(failed) or "(nextpnr failed)"))
         return 1
