@@ -343,7 +343,7 @@ wire local_write   = pending && acc_wr && in_eth_r && (local_status_r == ST_OK);
 
 reg        commit = 1'b0;
 reg [15:0] commit_value = 16'd0;
-reg [23:0] commit_channel = 24'd0;        // one-hot
+reg [4:0]  commit_channel = 5'd0;
 reg        commit_pedestal = 1'b0, commit_threshold = 1'b0, commit_gain = 1'b0;
 reg        commit_misc = 1'b0, commit_prbs = 1'b0;
 reg [3:0]  commit_item = 4'd0;
@@ -352,17 +352,15 @@ reg [2:0]  commit_link = 3'd0;
 always @(posedge eth_clk) begin
     commit           <= config_commit;
     commit_value     <= bridge_rdata[15:0];
-    commit_channel   <= (br_addr[4:0] < 5'd24) ? 24'd1 << br_addr[4:0] : 24'd0;
-    commit_pedestal  <= br_addr[15:5] == 11'b0000_0001_000;
-    commit_threshold <= br_addr[15:5] == 11'b0000_0001_001;
-    commit_gain      <= br_addr[15:5] == 11'b0000_0001_010;
+    commit_channel   <= br_addr[4:0];
+    commit_pedestal  <= br_addr[15:5] == 11'b0000_0001_000 && br_addr[4:0] < 5'd24;
+    commit_threshold <= br_addr[15:5] == 11'b0000_0001_001 && br_addr[4:0] < 5'd24;
+    commit_gain      <= br_addr[15:5] == 11'b0000_0001_010 && br_addr[4:0] < 5'd24;
     commit_misc      <= (br_addr[15:3] == 13'h002C) || (br_addr[15:1] == 15'h0180);
     commit_item      <= {br_addr[9], br_addr[2:0]};
     commit_prbs      <= br_addr[15:8] == 8'h02 && br_addr[3:0] == 4'd6;
     commit_link      <= br_addr[6:4];
 end
-
-integer k;
 
 always @(posedge eth_clk) begin
     if (!mac_written) board_mac <= default_mac;
@@ -386,11 +384,9 @@ always @(posedge eth_clk) begin
         endcase
 
     if (commit) begin
-        for (k = 0; k < 24; k = k + 1) begin
-            if (commit_pedestal && commit_channel[k])  pedestal_m[k]  <= commit_value[13:0];
-            if (commit_threshold && commit_channel[k]) threshold_m[k] <= commit_value[13:0];
-            if (commit_gain && commit_channel[k])      gain_m[k]      <= commit_value[15:0];
-        end
+        if (commit_pedestal)  pedestal_m[commit_channel]  <= commit_value[13:0];
+        if (commit_threshold) threshold_m[commit_channel] <= commit_value[13:0];
+        if (commit_gain)      gain_m[commit_channel]      <= commit_value[15:0];
         if (commit_misc)
             case (commit_item)
             4'h0: alpha_m        <= commit_value[7:0];

@@ -16,10 +16,12 @@ time is Verilator compilation (5 to 27 s per bench); the simulations take
 under 1.5 s each. `diagnose` reruns the failing benches with one known fault
 set aside, and `plant` builds every bench with a planted fault.
 
-## Results at 74195d8
+## Results at d400ba7
 
-All 17 benches pass (`make unit` on a copy of commit `74195d8`). The checks
-per bench, from the last line of each log:
+All 18 benches pass (`make unit` on a copy of commit `d400ba7`; the
+benches of the crossing FIFOs, `timing_unit`, `regs_lane` and
+`counter_bank` were run again on `ee59686` after the reset changes, with the
+same counts). The checks per bench, from the last line of each log:
 
 | Bench | Checks | Bench | Checks |
 |---|---|---|---|
@@ -27,11 +29,17 @@ per bench, from the last line of each log:
 | `secded` | 16,192 | `fit_engine` | 33,602 |
 | `async_fifo` | 16,464 | `sorter` | 599 |
 | `async_fifo_block` | 16,464 | `sorter_replay` | 14 |
-| `counter_bank` | 104,275 | `spatial_finder` | 2,803 |
-| `regs_lane` | 4,614 | `neighbour_tx` | 10 |
-| `clock_monitor` | 46 | `boundary_merger` | 54 |
-| `command_decoder` | 2,611 | `spectra` | 32 |
-| `timing_unit` | 26 | | |
+| `gray_sync` | 3,564 | `spatial_finder` | 2,803 |
+| `counter_bank` | 104,275 | `neighbour_tx` | 10 |
+| `regs_lane` | 4,620 | `boundary_merger` | 54 |
+| `clock_monitor` | 46 | `spectra` | 33 |
+| `command_decoder` | 2,611 | `timing_unit` | 26 |
+
+`gray_sync` is new: the tick count crosses at the fit, sort and a slower
+destination clock, across the counter wrap, and the value seen must never
+run ahead, step back or jump by more than the source can count in one
+destination clock. With the block step of the two-clock conversion removed
+it fails (47 passed, 3,517 failed).
 
 New since the first runs: `async_fifo_block` (the block-RAM crossing FIFO
 under the `async_fifo` bench), `counter_bank` and `regs_lane` (the lane
