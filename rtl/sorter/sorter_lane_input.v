@@ -104,7 +104,9 @@ wire [ADDR:0] rd_count;
 wire          rd_in_reset;
 /* verilator lint_on UNUSEDSIGNAL */
 
-async_fifo #(
+// Block RAM (three DP16KD) rather than LUT RAM, which needed about 300
+// logic cells per lane for the storage and its read multiplexer.
+async_fifo_block #(
     .WIDTH (77),
     .ADDR  (ADDR)
 ) u_fifo (
