@@ -1,12 +1,99 @@
 # Full place and route of the whole board
 
-The whole board has been placed and routed: the netlist of commit `23f66f9`
-(`make synth`, yosys 0.69, `synth_ecp5 -nowidelut`) on the LFE5U-85F-8BG381
-with nextpnr-ecp5 0.11.1, `constraints/board.lpf` and
-`constraints/clocks.lpf`, on two placements. Timing is not met: `fit_clk`
-and both lane clocks fail, and every other clock passes. The earlier
-netlists at 93 % and 87 % of the logic cells did not route, which is why the
-area came down first.
+The whole board is placed and routed with nextpnr-ecp5 0.11.1 (router1,
+heap placer with threaded refinement) on the LFE5U-85F-8BG381 from
+`make pnr SEED=n`, with `constraints/board.lpf` and `constraints/clocks.lpf`.
+Timing is not met. The last netlists that routed are those of `23f66f9`
+(first round, below) and `7e0e743` (two seeds). The netlists of the second
+round of path changes (`d400ba7`, `86b5572` and `7bc41c8`, 84 % of the
+logic cells) were placed but did not finish routing, and `30013b3` (81 %)
+was placed and stopped early in routing.
+
+## Second round
+
+`7e0e743` registers the spectra and lane register decodes and gives every
+sample link and each side's neighbour logic its own reset synchronizer. The
+later commits restructure the fit_clk units (`runs/timing-fit.md`).
+
+| Clock | Target MHz | `23f66f9` s1 | `7e0e743` s1 | `7e0e743` s2 | Met |
+|---|---|---|---|---|---|
+| `fit_clk` | 120.24 | 78.90 | 71.43 | 67.66 | no |
+| `lane_clk_left` | 140.28 | 74.83 | 114.60 | 115.05 | no |
+| `lane_clk_right` | 140.28 | 113.02 | 137.84 | 143.12 | seed 2 |
+| `eth_clk` | 125.00 | 140.55 | 140.23 | 117.32 | seed 1 |
+| `sort_clk` | 80.16 | 95.80 | 103.91 | 94.12 | yes |
+| `tick_clk` | 40.08 | 90.37 | 92.65 | 92.72 | yes |
+| `rgmii_rxc` | 125.00 | 182.72 | 220.56 | 214.13 | yes |
+| `exp_clk`, `osc_clk` | 40.08 | 194, 234 | 177, 255 | 187, 231 | yes |
+
+Routing took 78 and 111 minutes. Every clock crossing is within its bound
+(the shorter of the two periods) on both seeds, 31 of 31 clock pairs, from
+`tools/check_crossings.py`; the worst is `fit_clk` to `lane_clk_left` at
+6.67 ns (the fit reset into the link buffers' reader-reset synchronizers,
+bound 7.13 ns).
+
+The lane clocks improved by 40 MHz on the left. `fit_clk` fell, because
+its worst path is now the fit reset reaching the sorter's lane FIFO full
+flag, then `clu_ready` into the merger's capture logic (14.0 and 14.8 ns,
+11.9 ns of it routing):
+
+```
+clk-to-q  0.40  0.40 Source u_eth.u_bridge_fit.u_in_reset.d_TRELLIS_FF_Q.Q
+routing   4.22  4.61 Net fit_rst (71,3) -> (103,62)
+logic     0.18  4.79 Source u_sorter.g_lane[2].u_input.u_fifo.wr_reset_any_LUT4_Z.F
+routing   2.58  7.89 Net clu_ready[2] (103,62) -> (54,59)
+logic     0.18  8.07 Source u_merger_left.g_lane[2].s_lost_LUT4_B.F
+...
+setup     0.00 14.78 Source u_merger_left.g_lane[2].s_lost_..._TRELLIS_FF_Q.DI
+```
+
+`tools/failing_endpoints.py` counts 4,652 and 4,584 late `fit_clk`
+endpoints in 126 to 153 units, led by the mergers (about 290 per lane), the
+neighbour transmitters, the Gray conversion of the tick count, the spectra
+lanes and the link buffers' read side. These are the units restructured in
+`d400ba7`; in it the merger no longer uses `clu_ready` in its capture logic.
+On the left lane clock the worst path (8.7 ns) ran from a link's own reset
+synchronizer to a LUT shared with the merged reader-reset synchronizers of
+the other link buffers, placed across the device; `86b5572` keeps
+`reset_sync` as a cell so that synthesis cannot merge them. On `eth_clk`
+(seed 2) the bridge answer reached the master-copy enables through the
+status compare and the address decode (8.5 ns of 8.0 ns); `d77d2d6`
+registers the commit and the decode.
+
+### The netlists after `7e0e743`
+
+The restructured units cost about 2,600 logic cells: `d400ba7` packs to
+70,944 TRELLIS_COMB (84 %) and 63,551 TRELLIS_FF, against 68,232 and
+61,854 for `7e0e743`. Placed, every seed gives higher `fit_clk` estimates
+than `7e0e743` (55 MHz), but none finished routing:
+
+| Netlist | Seed | Placer estimate `fit_clk`, lane L, lane R, `eth_clk` (MHz) | Routing |
+|---|---|---|---|
+| `d400ba7` | 1 | 71.4, 81.9, 112.0, 104.3 | stopped after 190 min with 14,129 arcs left, none fewer in the last hour |
+| `d400ba7` | 2 | 73.0, 81.1, 109.0, 88.3 | stopped after 193 min with 39,581 arcs left, 3,000 routed in the last 10 min |
+| `d400ba7` | 3 | 67.8, 93.4, 114.0, 109.7 | stopped after 155 min with 74,649 arcs left, about 2,000 routed in the last 30 min |
+| `86b5572` | 1 | 66.1, 81.5, 104.7, 90.6 | stopped after 63 min with 118,412 arcs left and no progress in the last 10 minutes |
+| `86b5572` | 2 | 58.2, 124.0, 138.0, 105.2 | stopped after 63 min with 174,631 arcs left, no progress |
+| `7bc41c8` | 1 | 63.5, 97.8, 101.9, 112.9 | stopped after 97 min with 109,727 arcs left |
+| `7bc41c8` | 3 | 64.5, 108.1, 118.8, 91.5 | stopped after 126 min with 59,063 arcs left |
+| `30013b3` (81 %) | 1 | 66.9, 100.2, 127.8, 110.6 | stopped after 8 min of routing with 241,143 arcs left, to land the records |
+| `30013b3` (81 %) | 2 | 64.0, 135.3, 139.3, 109.5 | stopped after 14 min of routing with 191,358 arcs left, to land the records |
+
+The placer's estimates have been 1.3 times pessimistic on this design
+(`7e0e743`: 55 MHz estimated, 71 MHz routed). At 84 % router1 stalls
+with tens of thousands of arcs left, as it did at 87 % and 93 % in the
+first round. Area therefore comes before timing. `30013b3` moves the
+sorter's lane FIFOs into block RAM and packs to 68,405 TRELLIS_COMB (81 %,
+the density that routed in both rounds) and 203 of 208 DP16KD; it has not
+been routed to the end yet. The replicated enables and registered copies
+of the second round can give back more where a unit has margin to spare.
+Then the board is routed again on several seeds and the next paths are
+taken. The fit reset needs the treatment the lane resets had: it still reaches the full flags of the
+crossing FIFOs written in `fit_clk` as data, from one synchronizer, so the
+FIFO sides and the units that use them should be released together by a
+synchronizer per group placed with them.
+
+# First round (`23f66f9`)
 
 ## Utilisation after packing
 

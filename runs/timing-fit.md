@@ -85,7 +85,10 @@ the worst in the aligner (`head`, about 5.9 ns) and the merger queue. At
   clock ratios across the counter wrap), which fails with the block step
   removed (47 passed, 3517 failed).
 - Top-level testbench: 8 of 8 scenarios pass on `d400ba7` (the five unit
-  changes together).
+  changes together), and again on `86b5572`, `d77d2d6` (in CI), `3a52d76`
+  and `30013b3`. Under a load of 40 to 70 on the 15 cores several scenarios
+  ran past the 900 s wall-clock limit of `run_all.py` and were rerun with
+  `--timeout 3000`; none of those reruns failed.
 - Each restructured unit was run side by side with its previous RTL in a
   scratch lockstep bench under random traffic and resets, with no mismatch
   except the scaler timing above and, in the merger, the release under back
