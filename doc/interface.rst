@@ -31,15 +31,16 @@ Notes on the ports:
   Ethernet PLL locks.
 * ``led[0]`` is the fallback flag, ``led[1]`` the experiment clock present,
   ``led[2]`` all sample links aligned and ``led[3]`` a frame sent in the last
-  0.1 s.
+  0.1 s. A bit at 1 lights its LED.
 
 Ethernet
 --------
 
 The port is RGMII at 1000 Mb/s, full duplex. The board receives Ethernet II
-frames addressed to its MAC or to the broadcast address. It handles ARP
-requests for its IPv4 address and UDP/IPv4 datagrams to its register port. It
-drops every other frame, and every frame with a bad FCS, and counts them at
+frames. It handles ARP requests for its IPv4 address sent to its MAC or to
+the broadcast address, and UDP/IPv4 datagrams to its register port sent to
+its MAC. A datagram received by link-layer broadcast is dropped and counted,
+as RFC 1122, section 3.3.6, asks of a host. It drops every other frame, and every frame with a bad FCS, and counts them at
 ``0x0014``. IPv4 packets with options or fragments are dropped the same way.
 The board sends no ARP request of its own. Its primitive frames go to the
 destination MAC in ``0x0007`` and ``0x0008`` (broadcast by default).
@@ -54,9 +55,10 @@ Primitive frames
 Primitive frames go from the board's IPv4 address and primitive source port
 to the destination address and port (``0x0009``, ``0x000A``). Their payload,
 the primitive and the special records are given in Primitive and Primitive
-frame in the specification. Records appear in the order in which the framer
-received them, so primitives are in time order except where a special record
-sits between them. The frame sequence number counts every primitive frame
+frame in the specification. Within a frame the primitives come first, in the
+order in which the framer took them, and the special records follow. The
+primitive flagged for a record is one of the record's frame or the first of
+a later frame. The frame sequence number counts every primitive frame
 sent, from 0 after configuration.
 
 An overflow, late or lost-data record is sent once for each run of dropped,
@@ -91,7 +93,8 @@ A write is acknowledged after the target domain has taken it. The reply of a
 write to a register of another domain is therefore sent once the shadow copy
 holds the new value. A write to an RO or RC register gets status 5 and
 changes nothing. A read or write of an address that is not in the map gets
-status 1. An access to a domain in reset gets status 2 and has no effect. An
+status 1. An access to a domain in reset gets status 2 and has no effect. A
+domain in reset answers status 2 for every address of its range. An
 access that the target domain does not acknowledge within 1024 ``eth_clk``
 cycles gets status 3. A write that ends with status 3 may or may not have
 taken effect, and software must read the register back.
@@ -110,6 +113,9 @@ Widths are in bits. Reset is the value after configuration. A domain reset
 leaves registers as they are (see Resets in the specification). Access: RW
 read and write, RO read only, RC read-only counter, 32 bits, wrapping unless
 stated. The domain is the clock domain of the bridge that serves the address.
+Bits above a register's width are ignored, except that ``Tf`` and the energy
+shift refuse values outside their ranges with status 4. ``D``, ``Wc`` and the
+spectrum shift are clamped to their ranges as whole values.
 
 .. list-table::
    :header-rows: 1
@@ -158,13 +164,15 @@ stated. The domain is the clock domain of the bridge that serves the address.
      - RW
      - ``02:CA:10:00:00:<board>``
      - eth
-     - board MAC. Used from the next frame received or sent.
+     - board MAC. Used from the next frame received or sent. The reply to
+       the write that changes it may come from either address.
    * - ``0x0006``
      - 32
      - RW
      - ``192.168.1.(100 + board)``
      - eth
-     - board IPv4
+     - board IPv4. The reply to the write that changes it may come from
+       either address.
    * - ``0x0007``, ``0x0008``
      - 16, 32
      - RW
@@ -296,7 +304,9 @@ stated. The domain is the clock domain of the bridge that serves the address.
      - 0
      - lane
      - left and right neighbour receiver: 0 status (RO, ``[0]`` aligned),
-       1 corrected, 2 uncorrectable, 3 frames, 4 acquisitions (RC), 5 DELAYF
+       1 corrected, 2 uncorrectable (frames that fail to decode or carry
+       type 5 to 7; frames refused by the merger's payload and watermark
+       rules are not counted here), 3 frames, 4 acquisitions (RC), 5 DELAYF
        taps of both lanes, 7 bits each (RO)
    * - ``0x0300``
      - 12
@@ -378,7 +388,8 @@ stated. The domain is the clock domain of the bridge that serves the address.
      - 0
      - tick
      - command events lost while ``tick_clk`` was stopped or in reset (counted in
-       ``exp_clk``), burst-count records lost at a full record FIFO
+       ``exp_clk``, one per ``exp_clk`` tick whose trigger or command is
+       lost), burst-count records lost at a full record FIFO
    * - ``0x1000 + 1024c + b``
      - 32
      - RW

@@ -172,7 +172,8 @@ so triggers can come on consecutive ticks. The bit sampled on the falling
 edge carries serial broadcast commands. A command is a start bit (1), an
 8-bit code sent least significant bit first and a parity bit that makes the
 number of ones in code and parity even, ten ticks in all. The line is 0 when
-idle, and a new start bit can follow the parity bit at once.
+idle, and a new start bit can follow the parity bit at once. Burst tick 0 of
+a start of burst is the tick after its parity bit.
 
 ========  ==================================================================
 Code      Command
@@ -239,8 +240,8 @@ uncorrectable (double error, or a syndrome that points outside the word).
 
 The count check accepts ``count == previous + 1`` (mod 64) and also a restart
 at 0 from any previous count other than 0, which the sender produces at its
-start of burst. A training word decodes as a clean frame with count 0, so a
-run of zeros is never taken as a run of restarts. Any other count is a count
+start of burst. A training word never decodes clean (its five lanes carry an
+odd number of ones), so it is never taken as a restart. Any other count is a count
 error. A frame with a count error or an uncorrectable frame stands for the
 count that was expected, so the frame after it is judged against the next
 count and one wrong count costs one frame. A restart right after count 63
@@ -249,7 +250,8 @@ cannot be told from the normal wrap and is not flagged.
 The training word of a lane is ``14'b00000001111111`` (seven ones first in
 time). Its 14 rotations are all different. PRBS-7 (``x^7 + x^6 + 1``) runs on
 every lane of a link when the register bus enables it, and the checker is self
-synchronising.
+synchronising. Its error counters count checker mismatches, three for each
+isolated line error.
 
 Sample link acquisition
 -----------------------
@@ -271,7 +273,9 @@ lane domain in mid-traffic a link locks again from live frames in about
 fails, lane 4's offset is found alone as the rotation at which its six count
 bits count up by one, and the other lanes are tried at a slip of one bit
 either way from their last alignment (81 cases, about 21 us). Only then is
-every skew tried for each slip, about 10 ms per full pass. A lane whose
+every skew tried for each slip, about 10 ms per full pass. At power-up no
+alignment is stored, so a link whose lanes are skewed locks after training or
+by the full search. A lane whose
 sampling point sits on an eye edge after a clock switch can need several
 passes, a few tens of milliseconds.
 
@@ -285,9 +289,16 @@ is moved one tap away from that end. The taps of every lane are readable
 Alignment is checked on every frame. Four frames that are not clean
 (corrected, uncorrectable or with a count error) within a window of 16 frames
 drop the link, which is then not live, counts its frames as dropped and
-acquires again by itself. Corrected frames count, because a lane that has
+acquires again by itself. The windows are blocks of 16 frames counted from
+the lock, and a bad frame that is the last of a block is counted in the next
+block. Corrected frames count, because a lane that has
 slipped by one bit can decode as corrected on every frame. PRBS-7 checking
 runs only while enabled by its register and counts errors per lane.
+
+Acquisition from live data needs words that change. A lane whose 14 bits
+repeat every frame (a constant or zero baseline, and lane 3 carries sample
+bits only) decodes alike at a slip of one bit, so it can lock one bit off and
+drops at the first change of its data.
 
 Frame acceptance
 ~~~~~~~~~~~~~~~~
@@ -359,6 +370,9 @@ congruent modulo 64 to ``count + base`` that lies nearest to the current
 free-running tick minus the nominal link latency register. After that, a set
 whose count follows the previous one is simply the next tick, because the
 senders' samples stay one tick apart, also across their start of burst.
+A tick step at a later start of burst (senders restarting a few ticks off
+the board's start of burst) moves the axis. A step forward reports the
+skipped ticks as lost, and a step back loses nothing.
 
 A restart of the count at 0 is placed from the new base when that base
 reached ``fit_clk`` within the 64 ticks before it. The new base can also
@@ -395,7 +409,8 @@ A set placed from its count after ticks with no set at all, because every
 link was out, also loses every tick between the previous set and this one.
 This holds for a restart placed from the new base too. The step at the first
 start of burst, from the senders' own count to the board's base, is not a
-loss.
+loss. At a later start of burst a step forward reports the skipped ticks as
+lost, and a step back loses nothing.
 The placeholder of a bad or refused frame on an aligned link is not a loss,
 because the link's own counters (``0x0200 + 16l + 2``, ``+ 3`` and ``+ 4``)
 already count it.
@@ -419,7 +434,9 @@ returns gives one record about every 34 us. A tick lost in the cycle a record
 is sent opens the next one. While every link is out no set is emitted, so
 that loss is reported once the first link delivers again. The first
 primitive behind the record in the stream towards the framer carries flag
-bit 1 (late or lost data).
+bit 1 (late or lost data). That order is the framer's. On the wire the
+flagged primitive is one of the record's frame or the first of a later
+frame, because a frame carries its primitives ahead of its records.
 
 The record crosses into ``eth_clk`` through a FIFO of four entries and waits
 in the aligner while that FIFO is full, so it is never dropped. A reset of
@@ -550,6 +567,8 @@ and ``status[1]`` while the sender is in clock fallback. Ticks are the low 16
 bits of the sender's burst-relative tick. The receiver extends them to its
 free-running axis with the base of the burst that the last ``burst`` frame
 announced, choosing the value nearest to its own current tick.
+Peaks of the first two ticks of a burst may go on either side of the
+``burst`` frame, and the far end extends both to the same tick.
 
 The sender transmits every candidate of its edge column in tick order, at
 most one per frame (20.04 M/s). It holds up to 32 in a queue. A candidate that
@@ -821,8 +840,10 @@ Byte    Field
 ======  ======================================================================
 0       ``[7:6]`` format version 1, ``[5:0]`` board address
 1       status: ``[0]`` clock fallback, ``[1]`` standalone, ``[2]`` a sample
-        link down, ``[3]`` left neighbour down, ``[4]`` right neighbour down,
-        ``[5]`` data lost since the previous frame
+        link down, ``[3]`` left neighbour down, ``[4]`` right neighbour down
+        (bits 3 and 4 never set for a side marked as having no neighbour in
+        ``0x0163``), ``[5]`` data lost since the previous frame and in the
+        first frame after an ``eth_clk`` reset, power-up included
 2-3     frame sequence number, wrapping
 4       ``N``
 5       ``S``
@@ -879,8 +900,11 @@ frame, in closed frames and in the frame on the wire and not yet read out,
 plus 61 for every closed frame that waits for the wire, number at most 326.
 A primitive that finds more is dropped and counted (``0x0012``). Drops are
 gathered into one overflow record (type 1, source 0) with their number and
-the first dropped tick, which is written ahead of the next primitive kept.
-That primitive carries the overflow flag. The record travels in its frame,
+the first dropped tick, which is written ahead of the next primitive kept in
+the framer's order. That primitive carries the overflow flag. On the wire a
+frame carries its primitives first, in the order the framer took them, and
+its records after them, so the flagged primitive is one of the record's frame
+or the first of a later frame. The record travels in its frame,
 or in the frame before when the record filled it. While the 32 special
 records that the framer holds all wait for the wire, the record waits too and goes on counting. A frame closed after a
 drop has status bit 5 set. The limit follows from the latency budget (see
