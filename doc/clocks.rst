@@ -80,8 +80,12 @@ its own lane PLL.
 Each lane bank has its own ``ECLKSYNCB`` driven by the side's lane PLL. The
 ``CLKDIVF`` of a side divides the edge clock of its upper bank. The lanes of
 the lower bank use their own bank's edge clock with that word clock, so the
-skew between the two banks' edge clocks must stay inside the IDDRX2F's
-ECLK-to-SCLK window. The release run checks this from the routed delays.
+skew between the two banks' edge clocks must stay inside the ECLK-to-SCLK
+window of the IDDRX2F and ODDRX2F. This concerns sample links 2 and 5 and
+both neighbour links. We take the skew as below 0.30 ns (A) and the window
+as a quarter of the edge-clock period, ± 0.89 ns (A). Neither figure is
+checked. nextpnr reports no delay for clock nets that end only at I/O
+registers, and the flow has no other source for it.
 
 Reference multiplexer
 ---------------------

@@ -110,9 +110,12 @@ margin, setup and hold, 6.24 − 2.00 − 0.50             3.74, 3.74
 =====================================================  ========
 
 **Sample links** (``sample_rx`` through DELAYF into IDDRX2F, 561.12 Mb/s).
-Each lane is centred by its own DELAYF, so static skew between lanes and
-between the edge clocks of the two banks of a side is taken out by the
-acquisition and does not appear below. The DELAYF has 128 taps of 25 ps
+Each lane is centred by its own DELAYF, so static skew between lanes is
+taken out by the acquisition and does not appear below. The DELAYF delays the
+data and not the edge clock, so it does not take out the skew between the
+edge clocks of the two banks of a side, which the lower bank's IDDRX2F sees
+against its word clock. That skew is an assumed figure, unchecked (Clock and
+reset plan, Clock sources and PLL sites). The DELAYF has 128 taps of 25 ps
 (A), 3.2 ns in all, which is more than one bit, so the centring can always
 reach the middle of an eye.
 

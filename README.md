@@ -77,7 +77,7 @@ figures are from `.ci/run` on clean clones of `c580ce6` and `027c1f2`
 | Resources by unit against the requirements' table | `make area`, `runs/area.md` (RTL of `63435ad`) |
 | Every clock met on one routed run of the whole design | `runs/pnr.md`, fourth round: the RTL of `fbbe41f`, seed 3, `make pnr SEED=3 FLOORPLAN=constraints/floorplan.py FLOORPLAN_PLAN=aligner`: `fit_clk` 123.81 MHz, lane clocks 148.74 and 141.18, `eth_clk` 141.72, `sort_clk` 114.26, `tick_clk` 117.26, input clocks above 200; 31 of 31 clock pairs within their bounds (`tools/check_crossings.py`); `runs/pnr/placement.png` is this run with the aligner region drawn |
 | Multiplier registers in the bitstream | `make bitstream`, `runs/bitstream.md`: the routed configs of `0cb554c` seed 1 and of the closed run each have 24 MULT18X18D with every register on `fit_clk`; `ecppack` wrote the bitstream of the closed run (not committed) |
-| I/O timing budgets | specification, External interface timing; `runs/io-budget.md` (routed I/O register paths within 3.3 ns on the four `0cb554c` seeds and the closed run; RGMII receive 0.80 ns and transmit 0.50 ns of margin, command line 3.74 ns, sample lane 0.22 ns, with the assumed figures marked) |
+| I/O timing budgets | specification, External interface timing; `runs/io-budget.md` (routed I/O register paths within 3.3 ns on the four `0cb554c` seeds and the closed run; RGMII receive 0.80 ns and transmit 0.50 ns of margin, command line 3.74 ns, sample lane 0.22 ns, with the assumed figures marked); the skew between the edge clocks of the two banks of a side is not checked (known issue 18) |
 | Flow checks | `make flow-test` (in `make test`): `make pnr` fails on a clock checked at nextpnr's default, below target or missing (review finding 17); each of four edits of the check caught |
 | Planted faults in RTL and constraints caught by the checks | `tests/mutation/table.csv`, `make mutation` (four caught, one listed as equivalent), `make -C tests/unit plant` (every plant caught on `d03f096`) |
 | CI passes | `.ci/run` passed on a clean clone of `027c1f2` with an empty `HOME` in 29 min 58 s, with one place and route job beside it (the eleven CI scenarios took 624 to 924 s of wall time each), and on `c580ce6` in 33 min 54 s next to six place and route jobs; over the 20 minutes aimed at (item 17) |
@@ -101,3 +101,4 @@ figures are from `.ci/run` on clean clones of `c580ce6` and `027c1f2`
 15. **Behaviour moved by the path changes:** seven scalers read over the register bus count one or two clocks later; under back pressure from the sorter a merger lane releases its next cluster only after `clu_valid` has fallen, and at exactly one candidate per three clocks with random arrivals (above what a lane can produce) it dropped 6 more of 97,070 candidates than before.
 16. **Synthesis warnings:** yosys reports "Drivers conflicting with a constant" and latches for module-level integer loop variables in clocked and combinational blocks (`spatial_finder`, `sample_aligner` and others); they drive no logic, and the warnings are left in the log.
 17. **CI takes 30 minutes, not 20.** On `027c1f2` with only one other job on the machine `.ci/run` took 29 min 58 s. The eleven top-level scenarios of the CI list run side by side and each takes 10 to 15 minutes of wall time there, about twice their earlier figures, so the top-level bench sets the time. Shorter bring-up (the 30,000 training ticks) or fewer CI scenarios would bring it down; neither was done.
+18. **The skew between the edge clocks of the two banks of a side is not checked.** The lower bank of each side (sample links 2 and 5, `sample_rx[10]` to `[14]` and `[25]` to `[29]`, and the eight neighbour pairs) captures or launches on its own edge clock with the word clock divided from the upper bank's, so that skew decides the ECLK-to-SCLK transfer of its IDDRX2F and ODDRX2F, and the DELAYF centring does not take it out. nextpnr reports no delay for clock nets that end only at I/O registers. The clock and reset plan assumes a skew below 0.30 ns against a window of ± 0.89 ns; neither figure is checked.

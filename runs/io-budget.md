@@ -69,9 +69,16 @@ side of the centre.
 
 - The GDDRX1 and GDDRX2 pad-side figures of the data sheet itself, and the
   DELAYF tap size.
-- The skew between `eth_clk` and `eth_clk90` and between the edge clocks of
-  the two banks of a side. nextpnr reports no delay for clock nets that end
-  only at I/O registers, and neither figure is in the report.
+- The skew between `eth_clk` and `eth_clk90`, and between the edge clocks
+  of the two banks of a side. nextpnr reports no delay for clock nets that
+  end only at I/O registers, and neither figure is in the report. The second
+  decides the ECLK-to-SCLK transfer in the IDDRX2F and ODDRX2F of the lower
+  bank of each side, which carry sample links 2 and 5 (`sample_rx[10]` to
+  `[14]` and `[25]` to `[29]`) and the eight neighbour pairs. The DELAYF
+  centring does not take it out, because it delays the data and not the
+  edge clock. It stands in the known issues with its assumed figures, a skew
+  below 0.30 ns against a window of ± 0.89 ns (a quarter of the edge-clock
+  period).
 - The PHY's own RGMII-ID delay and its transmit setup and hold, the sender's
   command-line timing and the sample link jitter. None of these parts is
   chosen or measured.
