@@ -78,9 +78,13 @@ FLOORPLAN ?=
 FLOORPLAN_PLAN ?= full
 export FLOORPLAN_PLAN
 
+# The heap legaliser gives up on a cell after 10,000 attempts by default, which
+# failed most placements at 79 % of the logic cells; 0 lifts the limit.
+HEAP_TIMEOUT ?= 0
+
 pnr: $(BUILD)/synth/$(TOP).json
 	$(PYTHON) tools/run_pnr.py --json $< --build $(BUILD)/pnr --seed $(SEED) --router $(ROUTER) --parallel-refine \
-		$(if $(FLOORPLAN),--floorplan $(FLOORPLAN))
+		--heap-timeout $(HEAP_TIMEOUT) $(if $(FLOORPLAN),--floorplan $(FLOORPLAN))
 
 # BITSTREAM (outside CI)
 # The fit engines use three MULT18X18D each, all registered as fit_multiply

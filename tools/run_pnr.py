@@ -108,6 +108,8 @@ def main():
                         help="route the placed netlist already in the seed folder")
     parser.add_argument("--place-only", action="store_true",
                         help="stop after placement and its picture")
+    parser.add_argument("--heap-timeout", type=int, default=None,
+                        help="nextpnr's --placer-heap-cell-placement-timeout (0 lifts the limit)")
     parser.add_argument("--floorplan", default=None,
                         help="nextpnr pre-place script that sets the placement regions")
     args = parser.parse_args()
@@ -127,6 +129,8 @@ def main():
              "--placer", args.placer, "--router", args.router,
              *(["--parallel-refine", "--threads", str(args.threads)] if args.parallel_refine else []),
              *(["--pre-place", os.path.abspath(args.floorplan)] if args.floorplan else []),
+             *(["--placer-heap-cell-placement-timeout", str(args.heap_timeout)]
+               if args.heap_timeout is not None else []),
              "--no-route", "--write", placed, "--log", os.path.join(folder, "place.log")]
     if args.route_only:
         if not os.path.exists(placed):
