@@ -573,6 +573,30 @@ announced, choosing the value nearest to its own current tick.
 Peaks of the first two ticks of a burst may go on either side of the
 ``burst`` frame, and the far end extends both to the same tick.
 
+The receiver pairs the ``burst`` frames with its own board's starts of burst
+in order, and each waits at most 2048 ``fit_clk`` cycles (682 ticks) for the
+other. A pair sets the base to the board's own base of that start of burst,
+so a base never comes from another burst. A ``burst`` frame that has to wait
+leaves the receiver without a base, and it and the frames after it count as
+uncorrectable until its start of burst comes. If its wait ends first, the
+receiver stays without a base until the next start of burst of its own.
+
+A waiting start of burst is in doubt when the link goes down or a frame is
+lost before its pair comes, or when it arrives before a good frame has
+followed the last loss or the receiver's reset, because its ``burst`` frame
+may be among the lost ones. It is in doubt too when it finds a ``burst``
+frame whose wait has ended, or two starts of burst already waiting. While a
+start of burst is in doubt, a data frame is taken only if its tick lies less
+than 256 ticks above the watermark, as a frame of the old base does, and such
+a frame ends the doubt. Every other data frame counts as uncorrectable. A
+start of burst whose wait ends in doubt is taken as the far end's as well:
+the receiver takes its own latest base, restarts the watermark and treats
+the wait as one uncorrectable frame. A ``burst`` frame that arrives after
+this, before the next start of burst and before any data frame has been
+taken, is paired with it late (a far end that restarted for longer than the
+wait). A start of burst whose wait ends without doubt was not the far end's,
+and the base stays.
+
 The sender transmits every candidate of its edge column in tick order, at
 most one per frame (20.04 M/s). It holds up to 32 in a queue. A candidate that
 finds the queue full is dropped and counted, and the range of dropped ticks is
@@ -685,17 +709,21 @@ A receiver that is not aligned misses frames, so the time it was down counts
 as one uncorrectable frame: the first good frame after it makes the range
 from the last good watermark plus one to its end unknown. A peak lost while
 the link was down can otherwise meet a candidate decided after the link came
-back, and both boards would report unflagged. A frame whose tick lies below the
-watermark already received, and a frame of type 5 to 7, is treated as
-uncorrectable. So is a frame with a payload bit set that its type leaves
-unused (``idle`` bits 16 to 27, ``peak`` above bit 35 or a row above 11,
-``mark`` above bit 31, any bit of ``burst``) and an ``idle`` frame whose copy
-differs from its watermark, because only a garbled or misaligned word can
-carry one. A ``train`` frame counts as uncorrectable too, because a sender
-that trains again has restarted and may have lost peaks.
-A ``burst`` frame resets the watermark. A ``burst`` frame that arrives before
-the board's own start of burst leaves the receiver without a base, and its
-frames count as uncorrectable until that start of burst.
+back, and both boards would report unflagged. Without a watermark (after a
+reset of the receiver or a ``burst`` frame) the range starts 16383 ticks
+below the first good frame's tick. Before the receiver has taken its first
+base no such range is made, because the far end's ticks still lie on its own
+axis and the range could cover the board's ticks of the first burst. A frame
+whose tick lies below the watermark already received, and a frame of type 5 to
+7, is treated as uncorrectable. So is a frame with a payload bit set that its
+type leaves unused (``idle`` bits 16 to 27, ``peak`` above bit 35 or a row
+above 11, ``mark`` above bit 31, any bit of ``burst``) and an ``idle`` frame
+whose copy differs from its watermark, because only a garbled or misaligned
+word can carry one. A ``train`` frame counts as uncorrectable too, because a
+sender that trains again has restarted and may have lost peaks.
+A ``burst`` frame resets the watermark. The frames declared uncorrectable
+under Neighbour link while the base is missing or in doubt count here like
+any other uncorrectable frame.
 
 A side marked as having no neighbour decides every candidate at once,
 unflagged, against no remote peak.
@@ -1266,6 +1294,12 @@ which keeps a Gray-coded value within one step of its true value.
 A branch synchronizer and its domain synchronizer run on the same clock, so
 the path between them is timed like any other path of that clock and is not
 a crossing.
+
+A ``sync_pulse`` keeps its toggle through a reset of its source side. A reset
+of its destination side holds the last copy of the toggle, so a pulse that
+arrives meanwhile comes out once when the reset ends. A reset of either side
+therefore never makes a pulse that was not sent, and a start of burst that
+comes during a ``fit_clk`` or ``sort_clk`` reset still reaches that domain.
 
 Held data of a request and acknowledge crossing is stable from before the
 toggle until the acknowledge returns, so it needs no synchronizer of its own.

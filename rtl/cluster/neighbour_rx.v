@@ -98,38 +98,101 @@ always @*
 wire e_bad = e_broken || rx_malformed;
 
 // BASE
-// The base follows the burst frames. A burst frame that arrives before the
-// own start of burst leaves the link without a base until that start of
-// burst comes, and the frames meanwhile are treated as uncorrectable.
-reg  [15:0] base = 16'd0;
-reg  [15:0] own_base = 16'd0;
-reg         own_new = 1'b0;
-reg         base_wait = 1'b0;
+// Burst frames and the board's own starts of burst are paired in order, and
+// each waits at most WINDOW cycles for the other. A burst frame that finds
+// no start of burst leaves the side without a base. A start of burst that
+// waits in a window with a loss is in doubt, because its burst frame may
+// have been the lost one. When such a window ends the side takes its own
+// latest base. A burst frame that comes before the next start of burst and
+// before any data frame is taken is paired with it late. A start of burst
+// whose window ends without a loss was not the far end's, and the base stays.
+localparam [10:0] WINDOW = 11'd2047;
 
-wire [15:0] base_next = sob_valid && (base_wait || e_burst) ? sob_tick[15:0] :
-                        e_burst && own_new                  ? own_base : base;
+reg  [15:0] base = 16'd0;
+reg         base_known = 1'b0;      // a base has been taken since power-up
+reg  [15:0] own_base = 16'd0;       // latest own start of burst
+reg  [15:0] own_older = 16'd0;      // the one before it
+reg  [1:0]  own_waiting = 2'd0;     // own starts of burst not yet paired
+reg         base_wait = 1'b0;       // a burst frame found no start of burst
+reg         wait_open = 1'b0;       // and its window still runs
+reg         suspect = 1'b0;         // a frame may have been lost in the window
+reg  [10:0] window = 11'd0;
+reg         adopt = 1'b0;           // take own_base now
+reg         adopted = 1'b0;         // own_base was taken without its burst frame, no frame since
+reg         gap_pending = 1'b1;     // a frame may have been hidden since the last good one
+
+wire        loss_seen;              // the link is down or a frame was lost
+wire        f_good;                 // a data frame taken, from the frame stage
+wire        waiting    = base_wait && wait_open;
+wire        own_any    = own_waiting != 2'd0;
+wire        own_pairs  = sob_valid && (waiting || (e_burst && !own_any));
+wire        own_enters = sob_valid && !own_pairs;
+wire        far_pairs  = e_burst && own_any;
+wire        far_late   = e_burst && !own_any && !sob_valid && adopted;
+wire        far_enters = e_burst && !own_any && (sob_valid ? waiting : !adopted);
+wire        expire     = (own_any || waiting) && window == 11'd0 && !sob_valid && !e_burst;
+wire        doubt      = own_any && suspect;
+
+wire [1:0]  own_sum    = own_waiting + {1'b0, own_enters} - {1'b0, far_pairs};
+wire [1:0]  own_next   = own_waiting == 2'd2 && own_enters && !far_pairs ? 2'd2 : own_sum;
+
+// A late burst frame needs no term here, because the base has stayed at
+// own_base since it was taken.
+wire [15:0] base_next = far_pairs ? (own_waiting[1] ? own_older : own_base) :
+                        own_pairs ? sob_tick[15:0] :
+                        adopt     ? own_base : base;
 
 // The bases survive a reset of fit_clk, because they change only with a
 // start of burst.
+always @(posedge fit_clk) begin
+    base <= base_next;
+    if (far_pairs || own_pairs || adopt || far_late)
+        base_known <= 1'b1;
+    if (adopt)
+        adopted <= 1'b1;
+    else if (sob_valid || far_late || f_good)
+        adopted <= 1'b0;
+    if (sob_valid) begin
+        own_older <= own_base;
+        own_base  <= sob_tick[15:0];
+    end
+end
+
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) begin
-        own_new   <= 1'b0;
-        base_wait <= 1'b0;
+        own_waiting <= 2'd0;
+        base_wait   <= 1'b0;
+        wait_open   <= 1'b0;
+        suspect     <= 1'b0;
+        window      <= 11'd0;
+        adopt       <= 1'b0;
     end else begin
-        base <= base_next;
-        if (sob_valid) begin
-            own_base <= sob_tick[15:0];
-            own_new  <= 1'b1;
-        end
-        if (sob_valid && base_wait) begin
+        adopt <= expire && own_any && suspect;
+
+        if (own_enters || far_enters)
+            window <= WINDOW;
+        else if (window != 11'd0)
+            window <= window - 11'd1;
+
+        own_waiting <= expire ? 2'd0 : own_next;
+
+        if (far_enters) begin
+            base_wait <= 1'b1;
+            wait_open <= sob_valid || !waiting;
+        end else if (sob_valid) begin
             base_wait <= 1'b0;
-            own_new   <= 1'b0;
-        end else if (e_burst) begin
-            if (sob_valid || own_new)
-                own_new <= 1'b0;
-            else
-                base_wait <= 1'b1;
+            wait_open <= 1'b0;
+        end else if (expire) begin
+            wait_open <= 1'b0;
         end
+
+        // A start of burst that finds a stale burst frame, or a third one
+        // in a window, leaves the pairing in doubt.
+        if (own_enters)
+            suspect <= (own_any && suspect) || gap_pending || loss_seen || base_wait ||
+                       (own_waiting[1] && !far_pairs);
+        else
+            suspect <= own_any && !f_good && (suspect || loss_seen);
     end
 
 // Frame ticks are extended on entry with the base that the frame will see,
@@ -159,6 +222,7 @@ reg  [15:0] f_close = 16'd0;        // last tick of an unknown range that this f
 reg  [15:0] frame_watermark = 16'd0;
 
 reg         f_burst = 1'b0;         // a burst frame, with or without a base
+reg         f_doubt = 1'b0;         // the base was in doubt on entry
 
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) begin
@@ -170,7 +234,8 @@ always @(posedge fit_clk or posedge fit_rst)
     end
 
 always @(posedge fit_clk) begin
-    f_bad           <= e_bad || base_wait || (e_burst && !own_new && !sob_valid);
+    f_bad           <= e_bad || base_wait || far_enters;
+    f_doubt         <= doubt;
     f_data          <= e_type == TYPE_IDLE || e_type == TYPE_PEAK || e_type == TYPE_MARK;
     f_type          <= e_type;
     f_status        <= e_data[4:3];
@@ -192,6 +257,8 @@ end
 reg  watermark_taken = 1'b0;    // the frame ahead set the watermark
 reg  below_kept = 1'b0;         // below the watermark held now
 reg  below_taken = 1'b0;        // below the watermark of the frame ahead
+reg  near_kept = 1'b0;          // less than 256 ticks above the watermark held now
+reg  near_taken = 1'b0;         // the same for the watermark of the frame ahead
 
 /* verilator lint_off UNUSEDSIGNAL */
 wire [15:0] kept_above  = e_first - watermark;
@@ -202,11 +269,20 @@ wire        e_idle      = e_type == TYPE_IDLE;
 always @(posedge fit_clk) begin
     below_kept  <= kept_above[15] || (!e_idle && e_first == watermark);
     below_taken <= taken_above[15] || (!e_idle && e_first == frame_watermark);
+    near_kept   <= kept_above[15:8] == 8'd0;
+    near_taken  <= taken_above[15:8] == 8'd0;
 end
 
+// While the base is in doubt, a data frame is taken only if it continues the
+// watermark within 255 ticks, as a frame of the old base does. A frame of a
+// new base extended with the old one lands anywhere.
 wire f_below = watermark_valid && (watermark_taken ? below_taken : below_kept);
-wire f_good  = f_valid && !f_bad && f_data && !f_below;
-wire f_lost  = f_valid && (f_bad || (f_data && f_below) || f_type == TYPE_TRAIN);
+wire f_near  = watermark_valid && (watermark_taken ? near_taken : near_kept);
+wire f_far   = f_doubt && !f_near;
+assign f_good = f_valid && !f_bad && f_data && !f_below && !f_far;
+wire f_lost  = f_valid && (f_bad || (f_data && (f_below || f_far)) || f_type == TYPE_TRAIN);
+
+assign loss_seen = !aligned_fit || f_lost;
 
 // STATE
 // gap_pending is set by anything that may have hidden a frame, and the next
@@ -214,13 +290,16 @@ wire f_lost  = f_valid && (f_bad || (f_data && f_below) || f_type == TYPE_TRAIN)
 // idle frame closes it one tick above its watermark, because the sender
 // repeats the watermark of a peak frame (its tick minus one) in the idle
 // frames after it, so a lost peak can lie one tick above an idle watermark.
-reg         gap_pending = 1'b1;
+// Without a watermark the range reaches 16383 ticks back, but not before
+// the first base: until then the far end's ticks lie on its own axis, and
+// such a range could cover the board's ticks of the first burst.
 reg  [15:0] new_first;
 reg         add_range;
+wire        gap_range = gap_pending && (watermark_valid || base_known);
 
 always @* begin
-    add_range = f_good && (gap_pending || f_type == TYPE_MARK);
-    if (f_type == TYPE_MARK && !gap_pending)
+    add_range = f_good && (gap_range || f_type == TYPE_MARK);
+    if (f_type == TYPE_MARK && !gap_range)
         new_first = f_first;
     else if (watermark_valid)
         new_first = watermark + 16'd1;
@@ -257,6 +336,12 @@ always @(posedge fit_clk or posedge fit_rst)
         // watermark of the old base, so the watermark starts afresh.
         if (f_burst)
             watermark_valid <= 1'b0;
+
+        // a base taken without its burst frame
+        if (adopt) begin
+            watermark_valid <= 1'b0;
+            gap_pending     <= 1'b1;
+        end
 
         if (f_good) begin
             gap_pending     <= 1'b0;

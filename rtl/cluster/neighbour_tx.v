@@ -301,8 +301,10 @@ reg  [15:0] head_watermark_late = 16'd0;
 
 wire        fifo_full;
 wire [2:0]  fifo_count;
-/* verilator lint_off UNUSEDSIGNAL */
+// A reset of the lane side empties the FIFO, so the next idle word is
+// written whatever its watermark, and the frame after training carries one.
 wire        fifo_wr_in_reset;
+/* verilator lint_off UNUSEDSIGNAL */
 wire [2:0]  fifo_rd_count;
 wire [48:0] fifo_data;
 /* verilator lint_on UNUSEDSIGNAL */
@@ -508,7 +510,9 @@ always @(posedge fit_clk or posedge fit_rst)
 
         wrote_head <= head_write;
         wrote_idle <= idle_allowed;
-        if (wrote_head) begin
+        if (fifo_wr_in_reset) begin
+            last_known     <= 1'b0;
+        end else if (wrote_head) begin
             last_watermark <= head_watermark_late;
             last_known     <= 1'b1;
         end else if (wrote_idle) begin
@@ -578,8 +582,8 @@ async_fifo #(.WIDTH(49), .ADDR(2)) u_fifo (
 // LANE SIDE
 // Frames carry the status at the moment they are sent. The idle word repeats
 // the watermark of the last frame taken from the FIFO, so it is always in the
-// base that the far end has been told about, and training frames go out until
-// the first frame after a reset.
+// base that the far end has been told about. After a reset training frames go
+// out until a frame is taken, which the serializer holds off for 64 frames.
 sync_bit #(.WIDTH(1), .INIT(1'b0)) u_fallback (.clk(lane_clk), .d(fallback), .q(fallback_lane));
 sync_bit #(.WIDTH(1), .INIT(1'b0)) u_train    (.clk(lane_clk), .d(tx_train), .q(train_lane));
 

@@ -1,7 +1,9 @@
 // Single-cycle pulse crossing through a toggle and a two-flop synchronizer.
 module sync_pulse (
     input  wire src_clk,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire src_rst,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire src_pulse,
     input  wire dst_clk,
     input  wire dst_rst,
@@ -10,26 +12,25 @@ module sync_pulse (
 
 // Pulses closer together than about three destination clocks merge.
 
+// Neither reset touches the toggle or its copies, because clearing one side
+// alone shows the other a change that was never sent. The toggle keeps its
+// value through a source reset. A destination reset only holds the last
+// copy, so a pulse that arrives meanwhile comes out once when it ends.
 reg src_toggle = 1'b0;
 
-always @(posedge src_clk or posedge src_rst)
-    if (src_rst)
-        src_toggle <= 1'b0;
-    else if (src_pulse)
+always @(posedge src_clk)
+    if (src_pulse)
         src_toggle <= ~src_toggle;
 
 (* async_reg = "true" *) reg [1:0] meta = 2'b00;
 reg last = 1'b0;
 
-always @(posedge dst_clk or posedge dst_rst)
-    if (dst_rst) begin
-        meta <= 2'b00;
-        last <= 1'b0;
-    end else begin
-        meta <= {meta[0], src_toggle};
+always @(posedge dst_clk) begin
+    meta <= {meta[0], src_toggle};
+    if (!dst_rst)
         last <= meta[1];
-    end
+end
 
-assign dst_pulse = meta[1] ^ last;
+assign dst_pulse = !dst_rst && (meta[1] ^ last);
 
 endmodule

@@ -166,8 +166,10 @@ reg         base_was_sob = 1'b0;
 // A base change is either a start of burst or the base taken again after a
 // return from the oscillator; only the first makes the neighbour links send
 // and expect a burst frame.
-always @(posedge tick_clk)
-    if (base_valid)
+always @(posedge tick_clk or posedge tick_rst)
+    if (tick_rst)
+        base_was_sob <= 1'b0;
+    else if (base_valid)
         base_was_sob <= sob_pulse;
 
 gray_sync #(.WIDTH(48)) u_fit_tick  (.src_clk(tick_clk), .src_count(free_tick), .dst_clk(fit_clk),  .dst_count(fit_tick));

@@ -23,6 +23,12 @@ wire [55:0] code;
 // the cycle that uses it.
 reg  [48:0] word_hold = 49'd0;
 
+// TRAINING AFTER RESET
+// No word is taken for the first 64 frames, so the idle word, a train frame
+// until a word has been taken, fills them.
+reg  [5:0]  train_frames = 6'd0;
+wire        trained = &train_frames;
+
 always @(posedge lane_clk)
     if (slot == 3'd6)
         word_hold <= word;
@@ -33,13 +39,16 @@ always @(posedge lane_clk or posedge lane_rst)
     if (lane_rst) begin
         slot      <= 3'd0;
         word_read <= 1'b0;
+        train_frames <= 6'd0;
         chosen    <= 49'd0;
         code_held <= 56'd0;
         shift0    <= 28'd0;
         shift1    <= 28'd0;
     end else begin
         slot      <= (slot == 3'd6) ? 3'd0 : slot + 3'd1;
-        word_read <= (slot == 3'd6) && !word_empty;
+        word_read <= (slot == 3'd6) && !word_empty && trained;
+        if (slot == 3'd6 && !trained)
+            train_frames <= train_frames + 6'd1;
         if (slot == 3'd0)
             chosen <= word_read ? word_hold : idle_word;
         if (slot == 3'd1)
