@@ -69,10 +69,11 @@ For a neighbour transmitter (sources 1 and 2) a run is the drops that reach
 the sorter in one period of 3.2 us, and the flagged primitive can leave up to
 3.2 us ahead of its record (Transmitter overflow records in the
 specification). A side marked as having no neighbour sends no record and
-sets no flag for its drops. A sample link that stays out is the exception:
-its lost-data record (source 4) counts lost ticks and is sent about every
-34 us while the loss lasts, as Lost sample frames in the specification
-describes.
+sets no flag for its drops. Source 4 is the exception: its lost-data
+records count ticks, not clusters. A sample link that stays out gets one
+about every 34 us while the loss lasts, as Lost sample frames in the
+specification describes, and a reset of ``fit_clk`` gets one for the ticks
+it may have emptied, as Lost data of a fit_clk reset there describes.
 
 Register requests and replies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

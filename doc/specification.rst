@@ -443,7 +443,9 @@ frame, because a frame carries its primitives ahead of its records.
 
 The record crosses into ``eth_clk`` through a FIFO of four entries and waits
 in the aligner while that FIFO is full, so it is never dropped. A reset of
-``fit_clk`` clears the pending record and the watched links.
+``fit_clk`` clears the pending record and the watched links. The ticks that
+such a reset may have emptied are reported by the sorter in a record of the
+same type and source (see Resets).
 
 Fit arithmetic
 --------------
@@ -816,8 +818,9 @@ cluster is accepted. Clusters arriving in that time are dropped, counted and
 reported as lost data with their tick range. The clear also erases clusters
 that were already accepted into the ring, and after a reset the RAM may hold
 stale sums, so every occupied bin that the clear reads is added to the lost
-count and the lost-data record as well. A window still open when a clear
-starts is closed and sent.
+count and the lost-data record as well. A window still open when the clear
+after a write to ``D`` starts is closed and sent. A window open at a reset
+is discarded instead (see Resets).
 
 The reader combines the eight rings' bins at ``rp``: counts add and saturate
 at 15, energies add and saturate at 2^20 - 1, the fine time is the smallest
@@ -894,7 +897,7 @@ Type    Meaning                   Bytes 4-7
 ======  ========================  ===========================================
 
 Sources: 0 primitive queue, 1 left neighbour transmitter, 2 right neighbour
-transmitter, 3 sorter, 4 sample links, 5 timing.
+transmitter, 3 sorter, 4 sample links and ``fit_clk`` resets, 5 timing.
 
 Transmitter overflow records
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1118,8 +1121,9 @@ Domain reset     Effect
                  burst received before it. Not asserted by a clock switch,
                  which stops ``tick_clk`` instead.
 ``fit_clk``      empties the aligner, the fit pipelines, the finder, the
-                 transmit queues and the merger holds. Pending candidates
-                 and clusters are reported as lost with their tick range.
+                 transmit queues, the merger holds and the lane FIFOs
+                 towards the sorter. What it may have discarded is reported
+                 as one tick range (see Lost data of a fit_clk reset).
                  Transmitter drops not yet passed to the sorter are
                  discarded. The lanes of every link see the link buffers
                  empty and the links acquire again. A spectrum update in
@@ -1131,8 +1135,13 @@ Domain reset     Effect
                  reported as lost. While the reset is asserted the lane
                  FIFOs refuse clusters and the mergers wait, so the
                  clusters held there are lost in the clear, never counted
-                 as lane FIFO overflows. Pending special records and the
-                 transmitter drops in their crossing are discarded.
+                 as lane FIFO overflows. A window open at the reset is
+                 discarded; its clusters are counted at 0x0313 and reported
+                 as lost. The bins already read from the rings go with it,
+                 and its count saturates at 15 as in a primitive. Pending
+                 special records other than the range of a ``fit_clk``
+                 reset, and the transmitter drops in their crossing, are
+                 discarded.
 ``lane_clk``     per side. Drops the alignment of that side's three sample
                  links and its neighbour receiver, which acquire again from
                  live frames. The neighbour transmitter restarts with
@@ -1148,6 +1157,29 @@ Domain reset     Effect
 After any reset ends, the first cycle may carry a transfer and a register
 access. The reset of the neighbour side of a crossing is seen within four
 cycles of the slower clock.
+
+Lost data of a fit_clk reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sorter sees the ``fit_clk`` reset through a synchronizer and reports the
+ticks that the reset may have emptied in one lost-data record (type 3,
+source 4). Its tick is that of the bin the reader aims at when the reset is
+first seen, ``D/2`` ticks behind the current tick. Its count is ``D/2 + 1``
+at that moment and grows by one with every tick until the record is written,
+so the range ends just after the reset is seen to end. A cluster
+older than the first tick would have arrived late, and a sample frame waits
+at least one tick in its link, so every cluster after the range is found
+from samples taken after the reset. The range therefore covers every
+discard. It can also cover primitives that are still sent, built from
+clusters that were already in the rings. Every primitive built while the
+record waits carries flag bit 1, and so does the first one after it.
+
+The record is kept through a reset of ``sort_clk``, so a clock switch
+reports it too. A reset that comes before the sorter has accepted its first
+cluster after power-up is not reported, so the resets of start-up give no
+record. A count that reaches 65280 makes the sorter send the record and open
+a new one at the bin the reader then aims at, so a reset longer than about
+1.6 ms gives overlapping records.
 
 Reset tree
 ~~~~~~~~~~
@@ -1265,6 +1297,21 @@ which keeps a Gray-coded value within one step of its true value.
      - free-running tick, start-of-burst events with ``F_sob``
      - ``gray_sync``, ``sync_pulse`` with held data
      - 8.3 ns
+   * - ``tick_clk``
+     - ``fit_clk``, ``sort_clk``, ``lane_clk`` (L, R)
+     - fallback flag
+     - ``sync_bit``
+     - 8.3 ns (7.1 ns into ``lane_clk``)
+   * - ``fit_clk``
+     - ``sort_clk``
+     - ``fit_clk`` reset level for its lost-data range
+     - ``sync_bit``
+     - 8.3 ns
+   * - ``eth_clk``
+     - ``sort_clk``
+     - energy shift (``0x000C``), changes with a pulse
+     - ``sync_pulse`` with held data
+     - 8.0 ns
    * - ``eth_clk``
      - every domain
      - register request and acknowledge

@@ -192,13 +192,15 @@ always @(posedge fit_clk)
 // same channel one set back is at 3, and the other channels of the lane and
 // of the neighbouring lanes sit at fixed positions that depend only on the
 // slot. A candidate is final when it leaves position 12.
-reg  [7:0]  line_peak [0:12];
+// The peak bits act as the valid bits of the lines. They are cleared with the
+// onset line pointers, so no entry from before a reset can leave with the
+// onset of a later result.
+reg [103:8] line_peak = 96'd0;      // bit 8*position + lane
 reg  [7:0]  line_lost [0:12];
 reg [127:0] line_energy [0:12];
 
 initial
     for (p = 0; p < 13; p = p + 1) begin
-        line_peak[p]   = 8'd0;
         line_lost[p]   = 8'd0;
         line_energy[p] = 128'd0;
     end
@@ -241,7 +243,7 @@ assign tap_energy[0] = r_energy;
 genvar gp;
 generate
     for (gp = 1; gp < 12; gp = gp + 1) begin : g_tap
-        assign tap_peak[gp]   = line_peak[gp];
+        assign tap_peak[gp]   = line_peak[8*gp +: 8];
         assign tap_energy[gp] = line_energy[gp];
     end
 endgenerate
@@ -392,17 +394,28 @@ always @* begin
 end
 
 // LINE SHIFT
+integer ke, kp;
+always @(posedge fit_clk or posedge fit_rst)
+    if (fit_rst)
+        line_peak <= 96'd0;
+    else
+        for (ke = 0; ke < 8; ke = ke + 1) begin
+            if (line_shift[12*ke])
+                line_peak[8 + ke] <= r_peak[ke];
+            for (kp = 2; kp < 13; kp = kp + 1)
+                if (line_shift[12*ke+kp-1])
+                    line_peak[8*kp + ke] <= line_peak[8*kp - 8 + ke];
+        end
+
 integer le, lp;
 always @(posedge fit_clk)
     for (le = 0; le < 8; le = le + 1)
         for (lp = 1; lp < 13; lp = lp + 1)
             if (line_shift[12*le+lp-1]) begin
                 if (lp == 1) begin
-                    line_peak[1][le]             <= r_peak[le];
                     line_lost[1][le]             <= 1'b0;
                     line_energy[1][16*le +: 16] <= r_energy[16*le +: 16];
                 end else begin
-                    line_peak[lp][le]             <= line_peak[lp-1][le];
                     line_lost[lp][le]             <= line_lost[lp-1][le] | beaten[lp-1][le];
                     line_energy[lp][16*le +: 16] <= line_energy[lp-1][16*le +: 16];
                 end
@@ -436,7 +449,7 @@ always @*
 
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) max_valid <= 8'd0;
-    else         max_valid <= {8{s_valid}} & line_peak[12] & ~final_lost;
+    else         max_valid <= {8{s_valid}} & line_peak[103:96] & ~final_lost;
 
 integer e;
 always @(posedge fit_clk)

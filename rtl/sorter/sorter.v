@@ -22,7 +22,7 @@ module sorter #(
     input  wire [47:0]   sort_tick,
     input  wire [47:0]   sob_tick,
     input  wire          sob_valid,
-    input  wire          fallback,
+    input  wire          fallback,         // tick_clk
     input  wire [2:0]    energy_shift,
     input  wire [11:0]   cfg_delay,
     input  wire          cfg_delay_write,  // one clock, from the register bridge
@@ -66,6 +66,14 @@ end
 
 wire [48:0] current_bin = {tick_seen, tick_half};
 
+// CROSSINGS INTO SORT_CLK
+// The fit reset is seen as a level, so a reset of fit_clk can be reported
+// with the ticks it may have emptied. It starts high, so power-up is no reset.
+wire fit_reset_seen, fallback_sort;
+
+sync_bit #(.WIDTH(1), .INIT(1'b1)) u_fit_reset (.clk(sort_clk), .d(fit_rst), .q(fit_reset_seen));
+sync_bit #(.WIDTH(1), .INIT(1'b0)) u_fallback (.clk(sort_clk), .d(fallback), .q(fallback_sort));
+
 // SLOT
 // Every lane starts a read-modify-write on the same clocks, one in two.
 reg slot = 1'b0;
@@ -92,8 +100,9 @@ wire [7:0]  prim_fine;
 wire [3:0]  prim_count;
 wire [19:0] prim_energy;
 wire [3:0]  prim_flags;
-wire [6:0]  sweep_lost_number;
+wire [7:0]  sweep_lost_number;
 wire [47:0] sweep_lost_tick;
+wire [47:0] target_tick;
 
 sorter_reader u_reader (
     .sort_clk        (sort_clk),
@@ -106,6 +115,7 @@ sorter_reader u_reader (
     .late_limit      (late_limit),
     .late_limit_next (late_limit_next),
     .clearing        (clearing),
+    .target_tick     (target_tick),
     .ring_enable     (a_enable),
     .ring_clear      (a_clear),
     .ring_address    (a_address),
@@ -304,7 +314,7 @@ always @(posedge sort_clk or posedge sort_rst)
         accepted_number <= ones(lane_accepted);
         late_number     <= ones(lane_late);
         ahead_number    <= ones(lane_ahead);
-        lost_number     <= {4'd0, ones(lane_lost)} + {1'b0, sweep_lost_number};
+        lost_number     <= {4'd0, ones(lane_lost)} + sweep_lost_number;
         overflow_number <= {1'b0, marker_quad[17:0]} + {1'b0, marker_quad[35:18]};
         prim_built      <= prim_valid;
     end
@@ -315,6 +325,15 @@ always @(posedge sort_clk) begin
     lost_tick     <= (lane_lost != 8'd0) ? tick_of(lost_lane, lane_tick) : sweep_lost_tick;
     overflow_tick <= marker_tick;
 end
+
+// FIT RESET REPORTS
+// A reset of fit_clk is reported once a cluster has been accepted since
+// power-up, so the resets of start-up, before any data, give no record.
+reg range_armed = 1'b0;
+
+always @(posedge sort_clk)
+    if (accepted_number != 4'd0)
+        range_armed <= 1'b1;
 
 // COUNTERS
 // Scalers are never cleared by a reset of the domain.
@@ -359,7 +378,7 @@ sorter_builder #(
     .prim_count      (prim_count),
     .prim_energy     (prim_energy),
     .prim_flags      (prim_flags),
-    .fallback        (fallback),
+    .fallback        (fallback_sort),
     .energy_shift    (energy_shift),
     .sob_tick        (sob_tick),
     .sob_valid       (sob_valid),
@@ -375,6 +394,10 @@ sorter_builder #(
     .left_tick       (left_tick),
     .right_number    (right_number),
     .right_tick      (right_tick),
+    .fit_reset       (fit_reset_seen && range_armed),
+    .tick_step       (!tick_half),
+    .range_tick      (target_tick),
+    .delay_ticks     (cfg_delay[11:1]),
     .fifo_full       (fifo_full),
     .fifo_count      (fifo_count),
     .fifo_write      (fifo_write),

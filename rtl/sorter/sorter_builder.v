@@ -34,6 +34,12 @@ module sorter_builder #(
     input  wire [15:0]  right_number,
     input  wire [47:0]  right_tick,
 
+    // reset of fit_clk, seen in sort_clk
+    input  wire         fit_reset,
+    input  wire         tick_step,          // first clock of a tick
+    input  wire [47:0]  range_tick,         // tick of the bin the reader aims at
+    input  wire [10:0]  delay_ticks,        // D / 2
+
     // FIFO write side
     input  wire         fifo_full,
     input  wire [ADDR:0] fifo_count,
@@ -48,7 +54,8 @@ localparam [7:0] TYPE_OVERFLOW = 8'd1,
                  TYPE_LOST     = 8'd3;
 localparam [7:0] SOURCE_LEFT   = 8'd1,
                  SOURCE_RIGHT  = 8'd2,
-                 SOURCE_SORTER = 8'd3;
+                 SOURCE_SORTER = 8'd3,
+                 SOURCE_LINKS  = 8'd4;
 
 // BASE HISTORY
 // Bases survive a sort_clk reset, so primitives after the reset still get
@@ -94,11 +101,14 @@ always @(posedge sort_clk or posedge sort_rst)
 wire overflow_ready_next, left_ready_next, right_ready_next, late_ready_next, ahead_ready_next, lost_ready_next;
 
 reg pick_overflow = 1'b0, pick_left = 1'b0, pick_right = 1'b0, pick_late = 1'b0, pick_ahead = 1'b0,
-    pick_lost = 1'b0;
+    pick_lost = 1'b0, pick_range = 1'b0;
+
+wire range_ready_next;
 
 wire earlier_left  = overflow_ready_next;
 wire earlier_right = earlier_left || left_ready_next;
 wire earlier_late  = earlier_right || right_ready_next;
+wire earlier_range = earlier_late || late_ready_next || ahead_ready_next || lost_ready_next;
 
 always @(posedge sort_clk or posedge sort_rst)
     if (sort_rst) begin
@@ -108,6 +118,7 @@ always @(posedge sort_clk or posedge sort_rst)
         pick_late     <= 1'b0;
         pick_ahead    <= 1'b0;
         pick_lost     <= 1'b0;
+        pick_range    <= 1'b0;
     end else begin
         pick_overflow <= overflow_ready_next;
         pick_left     <= !earlier_left && left_ready_next;
@@ -115,6 +126,7 @@ always @(posedge sort_clk or posedge sort_rst)
         pick_late     <= !earlier_late && late_ready_next;
         pick_ahead    <= !earlier_late && !late_ready_next && ahead_ready_next;
         pick_lost     <= !earlier_late && !late_ready_next && !ahead_ready_next && lost_ready_next;
+        pick_range    <= !earlier_range && range_ready_next;
     end
 
 wire take_any      = !prim_valid && room;
@@ -124,6 +136,7 @@ wire take_right    = take_any && pick_right;
 wire take_late     = take_any && pick_late;
 wire take_ahead    = take_any && pick_ahead;
 wire take_lost     = take_any && pick_lost;
+wire take_range    = take_any && pick_range;
 
 // Lane markers and own drops are merged in a register of their own, to keep
 // the two additions apart.
@@ -193,11 +206,44 @@ sorter_record u_lost (
     .count (lost_count), .tick (lost_first)
 );
 
+// FIT RESET RANGE
+// One record covers what a reset of fit_clk may have emptied, from the
+// reader's target when the reset is first seen (an older cluster would be
+// late) to the tick at which it is seen to end. The count starts at the
+// D/2 + 1 ticks up to the current tick and steps with every tick until the
+// record is taken. A record near saturation is sent and a new one opened at
+// the target. The range has no sort_clk reset, so a clock switch that resets
+// both domains is reported too.
+reg        range_was = 1'b1;          // fit reset seen in the previous clock
+reg        range_pending = 1'b0;
+reg [15:0] range_count = 16'd0;
+reg [47:0] range_first = 48'd0;
+
+wire range_start   = fit_reset && !range_was;
+wire range_restart = (range_start && !range_pending) || (take_range && fit_reset);
+wire range_full    = (range_count[15:8] == 8'hFF);
+wire range_open    = range_start || (range_pending && (!take_range || fit_reset));
+
+assign range_ready_next = range_open && !take_range && (!fit_reset || range_full);
+
+always @(posedge sort_clk) begin
+    range_was     <= fit_reset;
+    range_pending <= range_open;
+    if (range_restart) begin
+        range_first <= range_tick;
+        range_count <= {5'd0, delay_ticks} + 16'd1;
+    end else if (range_pending && tick_step && range_count != 16'hFFFF)
+        range_count <= range_count + 1'b1;
+end
+
 // FLAGS FOR THE NEXT PRIMITIVE
+// Primitives built while a range is pending are flagged, and so is the first
+// one after its record.
 reg late_flag     = 1'b0;
 reg overflow_flag = 1'b0;
 
-wire late_event     = (late_number != 4'd0) || (ahead_number != 4'd0) || (lost_number != 8'd0);
+wire late_event     = (late_number != 4'd0) || (ahead_number != 4'd0) || (lost_number != 8'd0)
+                      || range_pending;
 wire overflow_event = overflow_adding || (left_number != 16'd0) || (right_number != 16'd0);
 
 always @(posedge sort_clk or posedge sort_rst)
@@ -224,7 +270,7 @@ always @(posedge sort_clk or posedge sort_rst)
         select_valid <= 1'b0;
     else
         select_valid <= prim_valid || take_overflow || take_left || take_right || take_late || take_ahead
-                        || take_lost;
+                        || take_lost || take_range;
 
 always @(posedge sort_clk)
     if (prim_valid) begin
@@ -250,9 +296,12 @@ always @(posedge sort_clk)
         end else if (pick_ahead) begin
             select_tick   <= ahead_first;
             select_fields <= {TYPE_LATE, SOURCE_SORTER, ahead_count};
-        end else begin
+        end else if (pick_lost) begin
             select_tick   <= lost_first;
             select_fields <= {TYPE_LOST, SOURCE_SORTER, lost_count};
+        end else begin
+            select_tick   <= range_first;
+            select_fields <= {TYPE_LOST, SOURCE_LINKS, range_count};
         end
     end
 

@@ -12,6 +12,7 @@ module sorter_reader (
     output reg  [48:0]  late_limit = 49'd9, // rp + 9, first bin a cluster may go to
     output wire [48:0]  late_limit_next,    // its value in the next clock
     output reg          clearing = 1'b1,    // clusters are not accepted
+    output wire [47:0]  target_tick,        // tick of the bin the pointer aims at
 
     // port A of every ring
     output wire         ring_enable,
@@ -27,9 +28,9 @@ module sorter_reader (
     output reg  [19:0]  prim_energy = 20'd0,
     output reg  [3:0]   prim_flags = 4'd0,
 
-    // clusters found in bins emptied by a clear
-    output reg  [6:0]   lost_number = 7'd0,
-    output reg  [47:0]  lost_tick = 48'd0
+    // clusters found in bins emptied by a clear or in a window discarded by a reset
+    output reg  [7:0]   lost_number = 8'd0,
+    output wire [47:0]  lost_tick
 );
 
 // DELAY
@@ -48,6 +49,8 @@ wire [48:0] target_next = current_bin - {37'd0, delay};
 
 always @(posedge sort_clk)
     target_bin <= target_next;
+
+assign target_tick = target_bin[48:1];
 
 // CLEAR SEQUENCE
 // A clear is one lap of port A with the read pointer advancing every clock,
@@ -154,18 +157,15 @@ assign ring_address = read_bin[11:0];
 
 // READ PIPELINE
 // A bin read in clock c is at the ring outputs in clock c + 3. Bins read by
-// a sweep carry the sweep tag down the pipeline.
+// a sweep carry the sweep tag down the pipeline. The pipeline has no reset:
+// no bin is read while the reset is held, so the bins already read drain
+// into the window stage, which counts them as lost.
 reg [2:0]  read_valid = 3'd0;
 reg [2:0]  read_sweep = 3'd0;
 reg [48:0] read_bin_1 = 49'd0, read_bin_2 = 49'd0, read_bin_3 = 49'd0;
 
-always @(posedge sort_clk or posedge sort_rst)
-    if (sort_rst)
-        read_valid <= 3'd0;
-    else
-        read_valid <= {read_valid[1:0], fresh};
-
 always @(posedge sort_clk) begin
+    read_valid <= {read_valid[1:0], fresh};
     read_sweep <= {read_sweep[1:0], state != STATE_RUN};
     read_bin_1 <= read_bin;
     read_bin_2 <= read_bin_1;
@@ -186,11 +186,8 @@ reg        pair_valid = 1'b0;
 reg        pair_sweep = 1'b0;
 reg [48:0] pair_index = 49'd0;
 
-always @(posedge sort_clk or posedge sort_rst)
-    if (sort_rst)
-        pair_valid <= 1'b0;
-    else
-        pair_valid <= read_valid[2];
+always @(posedge sort_clk)
+    pair_valid <= read_valid[2];
 
 reg [5*4-1:0]  pair_count;
 reg [21*4-1:0] pair_energy;
@@ -243,14 +240,10 @@ wire [6:0]  total_count  = {1'b0, quad_count[5:0]} + {1'b0, quad_count[11:6]};
 wire [22:0] total_energy = {1'b0, quad_energy[21:0]} + {1'b0, quad_energy[43:22]};
 wire [8:0]  total_key    = key_min(quad_key[8:0], quad_key[17:9]);
 
-always @(posedge sort_clk or posedge sort_rst)
-    if (sort_rst) begin
-        sum_valid <= 1'b0;
-        bin_valid <= 1'b0;
-    end else begin
-        sum_valid <= pair_valid;
-        bin_valid <= sum_valid;
-    end
+always @(posedge sort_clk) begin
+    sum_valid <= pair_valid;
+    bin_valid <= sum_valid;
+end
 
 always @(posedge sort_clk) begin
     pair_index <= read_bin_3;
@@ -264,8 +257,14 @@ always @(posedge sort_clk) begin
 end
 
 // Bins that are not read for a window arrive empty at the window stage, so
-// the window can add every clock without an enable.
-wire bin_live = sum_valid && !sum_sweep;
+// the window can add every clock without an enable. While the reset is held
+// the sweep bins go to the window as well, to be counted with it.
+wire bin_live = sum_valid && (!sum_sweep || !live);
+
+reg bin_held = 1'b0;
+
+always @(posedge sort_clk)
+    bin_held <= !live;
 
 always @(posedge sort_clk) begin
     bin_count  <= !bin_live ? 4'd0 : (total_count > 7'd15) ? 4'd15 : total_count[3:0];
@@ -294,21 +293,32 @@ wire [20:0] energy_sum    = {1'b0, window_energy} + {1'b0, bin_energy};
 wire [3:0]  count_next    = count_sum[4] ? 4'd15 : count_sum[3:0];
 wire [19:0] energy_next   = energy_sum[20] ? 20'hFFFFF : energy_sum[19:0];
 
-// A sweep bin closes an open window early.
-wire open_and_close = !window_open && bin_occupied && (window_length == 4'd1);
-wire close          = window_open && bin_valid && (bin_sweep || window_left == 4'd1);
+// A window closes early when the next bin is a sweep bin, so no sweep bin
+// meets an open window and the lost tick can be taken from prim_bin.
+wire sweep_next     = sum_valid && sum_sweep;
+wire short          = (window_length == 4'd1) || sweep_next;
+wire open_and_close = !window_open && bin_occupied && short;
+wire close          = window_open && ((bin_valid && window_left == 4'd1) || sweep_next);
+
+// RESET
+// The window has no reset. While the reset is held it closes nothing and
+// takes every occupied bin that drains from the pipeline, and in the first
+// clock after the reset it is discarded and its clusters counted as lost.
+wire discard = window_open && !live && !sort_rst;
 
 always @(posedge sort_clk or posedge sort_rst)
-    if (sort_rst) begin
+    if (sort_rst)
+        prim_valid <= 1'b0;
+    else
+        prim_valid <= live && (open_and_close || close);
+
+always @(posedge sort_clk)
+    if (!live)
+        window_open <= !discard && (window_open || bin_occupied);
+    else if (!window_open)
+        window_open <= bin_occupied && !short;
+    else if (close)
         window_open <= 1'b0;
-        prim_valid  <= 1'b0;
-    end else begin
-        prim_valid <= open_and_close || close;
-        if (!window_open)
-            window_open <= bin_occupied && (window_length != 4'd1);
-        else if (close)
-            window_open <= 1'b0;
-    end
 
 always @(posedge sort_clk) begin
     if (!window_open)
@@ -335,14 +345,16 @@ always @(posedge sort_clk) begin
     prim_flags  <= window_open ? (window_flags | bin_flags) : bin_flags;
 end
 
-// CLUSTERS EMPTIED BY A SWEEP
+// LOST CLUSTERS
+// prim_bin holds the bin of the open window, or the incoming bin when no
+// window is open, which is the first lost tick either way.
 always @(posedge sort_clk or posedge sort_rst)
     if (sort_rst)
-        lost_number <= 7'd0;
+        lost_number <= 8'd0;
     else
-        lost_number <= (bin_valid && bin_sweep) ? bin_total : 7'd0;
+        lost_number <= ((bin_valid && bin_sweep && !bin_held) ? {1'b0, bin_total} : 8'd0)
+                     + (discard ? {4'd0, count_next} : 8'd0);
 
-always @(posedge sort_clk)
-    lost_tick <= bin_index[48:1];
+assign lost_tick = prim_bin[48:1];
 
 endmodule

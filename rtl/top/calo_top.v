@@ -498,11 +498,26 @@ wire [11:0] sort_delay;
 wire [3:0]  sort_window;
 wire        sort_delay_written, sort_clearing;
 wire [31:0] sort_accepted, sort_late, sort_ahead, sort_lost, sort_primitives, sort_overflow, sort_dropped;
-wire [2:0]  energy_shift_eth, energy_shift;
+wire [2:0]  energy_shift_eth;
 wire        sorter_read, sorter_special, sorter_empty;
 wire [63:0] sorter_word;
 
-sync_bit #(.WIDTH(3)) u_shift_sync (.clk(sort_clk), .d(energy_shift_eth), .q(energy_shift));
+// The energy shift is held data: a change crosses as a pulse, and the three
+// bits are sampled together after it. The destination side has no reset, so
+// a change made while sort_clk is in reset is taken as well.
+reg  [2:0]  shift_last = 3'd0;
+reg  [2:0]  energy_shift = 3'd0;
+wire        shift_at_sort;
+
+always @(posedge eth_clk)
+    shift_last <= energy_shift_eth;
+
+sync_pulse u_shift_sync (.src_clk(eth_clk), .src_rst(eth_rst), .src_pulse(shift_last != energy_shift_eth),
+                         .dst_clk(sort_clk), .dst_rst(1'b0), .dst_pulse(shift_at_sort));
+
+always @(posedge sort_clk)
+    if (shift_at_sort)
+        energy_shift <= energy_shift_eth;
 
 sorter u_sorter (
     .fit_clk(fit_clk), .fit_rst(fit_rst_sorter),
