@@ -164,6 +164,16 @@ generate
         wire [9:0]  shift_4 = shift[2] ? shift_2[13:4] : shift_2[9:0];
         wire [9:0]  bin     = shift_4 | {10{over}};
 
+        // The bin is registered before the lane, so that the shifter is not in
+        // front of the lane's hazard compare.
+        reg        count_valid   = 1'b0;
+        reg [11:0] count_address = 12'd0;
+
+        always @(posedge fit_clk) begin
+            count_valid   <= peak;
+            count_address <= {slot, bin};
+        end
+
         // Each lane keeps the address of its own requests next to its
         // hazard compare. The lane uses it only while its request is
         // pending, and then it holds that request's address.
@@ -176,8 +186,8 @@ generate
         spectra_lane u_lane (
             .fit_clk(fit_clk),
             .fit_rst(fit_rst),
-            .count_valid(peak),
-            .count_address({slot, bin}),
+            .count_valid(count_valid),
+            .count_address(count_address),
             .req_valid(req_pending[gl]),
             .req_clear(req_clear),
             .req_address(lane_address),
