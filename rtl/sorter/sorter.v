@@ -100,7 +100,7 @@ wire [7:0]  prim_fine;
 wire [3:0]  prim_count;
 wire [19:0] prim_energy;
 wire [3:0]  prim_flags;
-wire [7:0]  sweep_lost_number;
+wire [6:0]  sweep_lost_number;
 wire [47:0] sweep_lost_tick;
 wire [47:0] target_tick;
 
@@ -314,7 +314,7 @@ always @(posedge sort_clk or posedge sort_rst)
         accepted_number <= ones(lane_accepted);
         late_number     <= ones(lane_late);
         ahead_number    <= ones(lane_ahead);
-        lost_number     <= {4'd0, ones(lane_lost)} + sweep_lost_number;
+        lost_number     <= {4'd0, ones(lane_lost)} + {1'b0, sweep_lost_number};
         overflow_number <= {1'b0, marker_quad[17:0]} + {1'b0, marker_quad[35:18]};
         prim_built      <= prim_valid;
     end

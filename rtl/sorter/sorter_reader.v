@@ -29,7 +29,7 @@ module sorter_reader (
     output reg  [3:0]   prim_flags = 4'd0,
 
     // clusters found in bins emptied by a clear or in a window discarded by a reset
-    output reg  [7:0]   lost_number = 8'd0,
+    output reg  [6:0]   lost_number = 7'd0,
     output wire [47:0]  lost_tick
 );
 
@@ -346,14 +346,16 @@ always @(posedge sort_clk) begin
 end
 
 // LOST CLUSTERS
-// prim_bin holds the bin of the open window, or the incoming bin when no
-// window is open, which is the first lost tick either way.
+// A window is discarded only in the first clock after a reset, when bin_held
+// keeps the sweep term off, so the two never add. prim_bin holds the bin of
+// the open window, or the incoming bin when no window is open, which is the
+// first lost tick either way.
 always @(posedge sort_clk or posedge sort_rst)
     if (sort_rst)
-        lost_number <= 8'd0;
+        lost_number <= 7'd0;
     else
-        lost_number <= ((bin_valid && bin_sweep && !bin_held) ? {1'b0, bin_total} : 8'd0)
-                     + (discard ? {4'd0, count_next} : 8'd0);
+        lost_number <= discard                             ? {3'd0, count_next} :
+                       (bin_valid && bin_sweep && !bin_held) ? bin_total : 7'd0;
 
 assign lost_tick = prim_bin[48:1];
 
