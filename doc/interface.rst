@@ -30,8 +30,9 @@ Notes on the ports:
 * ``phy_mdio`` is open, pulled up in the pad. ``phy_rst_n`` is low until the
   Ethernet PLL locks.
 * ``led[0]`` is the fallback flag, ``led[1]`` the experiment clock present,
-  ``led[2]`` all sample links aligned and ``led[3]`` a frame sent in the last
-  0.1 s. A bit at 1 lights its LED.
+  ``led[2]`` all sample links aligned and ``led[3]`` a frame of any kind
+  (primitives, register reply or ARP reply) sent in the last 0.1 s. A bit at 1
+  lights its LED.
 
 Ethernet
 --------

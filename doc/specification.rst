@@ -213,12 +213,13 @@ base from the exp_clk counter (``base = X_sob + offset``) as soon as the core
 PLL has locked on the experiment clock. A start of burst that arrived while
 the board was still on its oscillator is therefore not missed. The clock
 monitor keeps a bit that every loss and every forced switch to the oscillator
-sets and the next start of burst clears. If it is clear at relock, a start of
-burst came after the switch, its base is taken at relock, and the fallback
-flag clears once every sample link is acquired. Otherwise ``E`` may have lost
-the ticks of an outage and the base is still that of the burst before the
-switch, so the flag stays set until the next start of burst that finds every
-sample link acquired.
+sets and the next start of burst clears, and it starts clear at power-up. If
+it is clear at relock, either a start of burst came after the switch or no
+burst has been interrupted since power-up. The base is then taken at relock,
+and the fallback flag clears once every sample link is acquired. Otherwise
+``E`` may have lost the ticks of an outage and the base is still that of the
+burst before the switch, so the flag stays set until the next start of burst
+that finds every sample link acquired.
 
 Sample link
 -----------
@@ -918,7 +919,8 @@ record that counts its drop, or after it when no primitive is built in
 between.
 
 A frame closes when it holds 183 records or when its oldest record has
-waited ``Tf`` (default 16 us).
+waited ``Tf`` (default 16 us). The framer takes ``Tf`` when the frame opens,
+so a new value applies to the next frame opened.
 
 Transmit order and queue limit
 ------------------------------
@@ -1364,6 +1366,15 @@ sampling point against a clock 50 ppm away never reach 16 cycles. Presence and
 frequency are judged by counting changes of the divided clock over windows of
 4096 oscillator cycles. A window is good with 1014 to 1034 changes (1024
 nominal, plus or minus 1 %).
+
+The board powers up on its oscillator with the fallback flag set, and the
+monitor switches to the experiment clock once it has been present for 16 good
+windows in a row (1.6 ms), as at a return. Every primitive made before the
+switch carries the flag, also after a start of burst received in that time.
+The flag clears when every sample link is acquired on the experiment
+clock. Without an experiment clock the board stays on its oscillator, flagged
+and standalone. Status bit 1 (standalone) is set whenever no experiment clock
+is present or the control register forces standalone operation.
 
 On loss the monitor switches the reference multiplexer to the oscillator,
 stops ``tick_clk`` and holds ``fit_clk``, ``sort_clk`` and both ``lane_clk``

@@ -26,6 +26,7 @@ module eth_top #(
     input  wire [16:0]  status_in,        // register 0x0001, any domain
     output wire [5:0]   control,          // register 0x0002 in eth_clk
     output wire [2:0]   energy_shift,     // register 0x000C in eth_clk
+    output reg          any_frame_sent = 1'b0,   // pulse per frame of any kind sent
 
     // fit_clk register bus
     input  wire         fit_clk,
@@ -312,6 +313,9 @@ eth_tx_gen #(.REG_PORT(REG_PORT)) u_tx_gen (
     .frame_next_early(tx_next_early),
     .arp_sent(arp_sent), .frame_sent(frame_sent), .primitives_sent(primitives_sent)
 );
+
+always @(posedge eth_clk)
+    any_frame_sent <= frame_sent | reply_sent | arp_sent;
 
 wire [7:0] txd;
 wire       tx_en;

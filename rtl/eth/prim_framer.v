@@ -49,14 +49,13 @@ reg [7:0] open_prims = 8'd0;
 reg [5:0] open_specs = 6'd0;
 reg [7:0] open_records = 8'd0;
 
-wire [9:0] prim_stored  = prim_wr - prim_tx;
-wire       special_room = (spec_wr - spec_tx) != 6'd32;
-wire       open_room    = open_records < FRAME_RECORDS;
+wire [9:0] prim_stored = prim_wr - prim_tx;
+wire [5:0] spec_stored = spec_wr - spec_tx;
 
 // DESCRIPTORS
 reg [16:0] descriptor [0:7];
 reg [3:0]  desc_wr = 4'd0, desc_rd = 4'd0;
-wire       desc_room = (desc_wr - desc_rd) != 4'd8;
+wire [3:0] frames_waiting = desc_wr - desc_rd;
 
 assign frame_ready      = (desc_wr != desc_rd);
 assign frame_primitives = descriptor[desc_rd[2:0]][16:9];
@@ -64,32 +63,33 @@ assign frame_specials   = descriptor[desc_rd[2:0]][8:1];
 assign frame_lost       = descriptor[desc_rd[2:0]][0];
 
 // AGE OF THE OLDEST OPEN RECORD
+// Tf is loaded when the frame opens, so a new value applies to the next frame.
 reg       aging = 1'b0;
 reg [6:0] age_cycles = 7'd0;
-reg [9:0] age_us = 10'd0;
+reg [9:0] age_left = 10'd0;          // microseconds until the open frame is due
 wire [9:0] tf_limit = (tf_us == 10'd0) ? 10'd1 : tf_us;
-wire      aged = aging && (age_us >= tf_limit);
 
-// CONTROL
-// The framer acts on every second cycle (62.5 M records/s, above the
-// sorter's 40.08 M/s). Its room and age flags are registered in the cycle
-// between, when they already reflect the last action. The transmit side
-// only frees room meanwhile, so a flag that lags it errs on the safe side.
-reg        act = 1'b0;
-reg        hold_valid = 1'b0;
-reg [64:0] hold = 65'd0;
+// ROOM FLAGS
+// The framer acts on every cycle, and its flags are registered. A flag that
+// the last action can change is registered in two forms, for the counts
+// before and after that action, and the registered action picks one. The
+// transmit side only frees room meanwhile, so a flag that lags it errs on the
+// safe side.
+reg room_r = 1'b0, room_after_r = 1'b0, open_any_r = 1'b0;
+reg special_room_r = 1'b0, special_room_after_r = 1'b0;
+reg desc_room_r = 1'b0, desc_room_after_r = 1'b0;
+reg aged_r = 1'b0;
+reg stored_last = 1'b0, special_last = 1'b0, sealed_last = 1'b0;
 
-reg store_room_r = 1'b0, open_room_r = 1'b0, special_room_r = 1'b0, desc_room_r = 1'b0;
-reg open_any_r = 1'b0, aged_r = 1'b0;
-
-// Room for a primitive is judged over two clocks, from registered counts.
-// It lags the last action by up to three clocks, and the 0.7 us left in the
-// budget covers the one primitive that it can let through late.
+// Room for a primitive is judged over two clocks, from registered counts,
+// and only a seal lowers it. The framer therefore waits for two clocks after
+// every seal, so no primitive passes the limit.
 reg [9:0] stored_r = 10'd0;
 reg [7:0] open_prims_r = 8'd0;
 reg [9:0] allowance_r = AHEAD_LIMIT;
 reg       allowance_none_r = 1'b0;      // six or more frames waiting
-wire [3:0] frames_waiting = desc_wr - desc_rd;
+reg       store_room_r = 1'b0;
+reg       settling = 1'b0;              // a seal in the last two clocks
 
 // primitives allowed ahead of the open frame, from a table so that
 // synthesis does not reach for a multiplier
@@ -107,17 +107,39 @@ always @* begin
 end
 
 always @(posedge eth_clk) begin
-    stored_r         <= prim_stored;
-    open_prims_r     <= open_prims;
-    allowance_r      <= allowance;
-    allowance_none_r <= frames_waiting > 4'd5;
-    store_room_r     <= !allowance_none_r && (stored_r - {2'd0, open_prims_r}) <= allowance_r;
-    open_room_r      <= open_room;
-    special_room_r   <= special_room;
-    desc_room_r      <= desc_room;
-    open_any_r       <= open_records != 8'd0;
-    aged_r           <= aged;
+    room_r               <= open_records != FRAME_RECORDS;
+    room_after_r         <= open_records < FRAME_RECORDS - 1;
+    open_any_r           <= open_records != 8'd0;
+    special_room_r       <= spec_stored != 6'd32;
+    special_room_after_r <= spec_stored < 6'd31;
+    desc_room_r          <= frames_waiting != 4'd8;
+    desc_room_after_r    <= frames_waiting < 4'd7;
+    aged_r               <= aging && (age_left == 10'd0);
+    stored_r             <= prim_stored;
+    open_prims_r         <= open_prims;
+    allowance_r          <= allowance;
+    allowance_none_r     <= frames_waiting > 4'd5;
+    store_room_r         <= !allowance_none_r && (stored_r - {2'd0, open_prims_r}) <= allowance_r;
 end
+
+wire open_room    = sealed_last || (stored_last ? room_after_r : room_r);
+wire open_any     = !sealed_last && (stored_last || open_any_r);
+wire special_room = special_last ? special_room_after_r : special_room_r;
+wire desc_room    = sealed_last ? desc_room_after_r : desc_room_r;
+
+// INPUT
+// Entries from the crossing FIFO wait in two slots. The read enable and the
+// slot enables come from registers, so neither the FIFO nor the 65-bit slots
+// see the decision logic, and the entry taken is replaced in the same cycle.
+reg [64:0] slot0 = 65'd0, slot1 = 65'd0;
+reg        slot_write = 1'b0, slot_read = 1'b0;
+reg [1:0]  slots_held = 2'd0;
+
+wire [64:0] hold       = slot_read ? slot1 : slot0;
+wire        hold_valid = slots_held != 2'd0;
+wire        fill       = !slots_held[1] && !prim_rd_empty;
+
+assign prim_rd_en = !slots_held[1];
 
 reg        drop_pending = 1'b0;
 reg [15:0] drop_count = 16'd0;
@@ -127,31 +149,34 @@ reg        drop_flag = 1'b0;        // the next primitive kept follows a drop
 // reports that records may have been discarded.
 reg        lost = 1'b1;
 
+// CONTROL
 // one of: seal the open frame, write the overflow record, or take the held entry
-wire seal  = act && desc_room_r && open_any_r && (!open_room_r || aged_r);
-wire flush = act && !seal && drop_pending && store_room_r && open_room_r && special_room_r;
+wire seal  = desc_room && open_any && (!open_room || aged_r);
+wire flush = !settling && !seal && drop_pending && store_room_r && open_room && special_room;
 
 wire entry_special = hold[64];
-wire take_entry    = act && hold_valid && !seal && !flush
-                  && (!entry_special || (special_room_r && open_room_r));
-wire store_prim    = take_entry && !entry_special && open_room_r && store_room_r;
+wire take_entry    = hold_valid && !settling && !seal && !flush
+                  && (!entry_special || (special_room && open_room));
+wire store_prim    = take_entry && !entry_special && open_room && store_room_r;
 wire drop_prim     = take_entry && !entry_special && !store_prim;
 wire store_spec    = (take_entry && entry_special) || flush;
 wire [63:0] spec_value = flush ? {8'd1, 8'd0, drop_count, drop_first} : hold[63:0];
 
-assign prim_rd_en = !hold_valid;
+always @(posedge eth_clk) begin
+    if (fill && !slot_write)
+        slot0 <= prim_rd_data;
+    if (fill && slot_write)
+        slot1 <= prim_rd_data;
+end
 
 // The RAM writes are registered once. A record cannot be read before
-// the seal of its frame, which comes two cycles after it at the earliest.
+// the seal of its frame, which comes a cycle after it at the earliest.
 reg        prim_we = 1'b0, spec_we = 1'b0;
 reg [8:0]  prim_waddr = 9'd0;
 reg [4:0]  spec_waddr = 5'd0;
 reg [63:0] prim_wdata = 64'd0, spec_wdata = 64'd0;
 
 always @(posedge eth_clk) begin
-    if (!hold_valid)
-        hold <= prim_rd_data;
-
     prim_we    <= store_prim;
     prim_waddr <= prim_wr[8:0];
     prim_wdata <= hold[63:0] | {47'd0, drop_flag, 16'd0};
@@ -253,35 +278,44 @@ always @(posedge eth_clk or posedge eth_rst)
         spec_wr <= 6'd0;   spec_tx <= 6'd0;
         open_prims <= 8'd0;  open_specs <= 6'd0;  open_records <= 8'd0;
         desc_wr <= 4'd0;   desc_rd <= 4'd0;
-        aging <= 1'b0;  age_cycles <= 7'd0;  age_us <= 10'd0;
+        aging <= 1'b0;  age_cycles <= 7'd0;  age_left <= 10'd0;
         drop_pending <= 1'b0;  drop_count <= 16'd0;  drop_first <= 32'd0;
         drop_flag <= 1'b0;
         lost <= 1'b1;
         prims_left <= 8'd0;
         primitive_dropped <= 1'b0;
-        act <= 1'b0;
-        hold_valid <= 1'b0;
+        slot_write <= 1'b0;
+        slot_read  <= 1'b0;
+        slots_held <= 2'd0;
+        stored_last  <= 1'b0;
+        special_last <= 1'b0;
+        sealed_last  <= 1'b0;
+        settling     <= 1'b0;
     end else begin
         primitive_dropped <= drop_prim;
-        act <= !act;
-        if (!hold_valid)
-            hold_valid <= !prim_rd_empty;
-        else if (take_entry)
-            hold_valid <= 1'b0;
+        stored_last  <= store_prim || store_spec;
+        special_last <= store_spec;
+        sealed_last  <= seal;
+        settling     <= seal || sealed_last;
+
+        // input
+        slot_write <= slot_write ^ fill;
+        slot_read  <= slot_read ^ take_entry;
+        slots_held <= slots_held + {1'b0, fill} - {1'b0, take_entry};
 
         // age
         if (aging) begin
             if (age_cycles == CYCLES_PER_US - 1) begin
                 age_cycles <= 7'd0;
-                if (age_us != 10'h3FF)
-                    age_us <= age_us + 10'd1;
+                if (age_left != 10'd0)
+                    age_left <= age_left - 10'd1;
             end else
                 age_cycles <= age_cycles + 7'd1;
         end
-        if ((store_prim || store_spec) && !open_any_r) begin
+        if ((store_prim || store_spec) && !open_any) begin
             aging      <= 1'b1;
             age_cycles <= 7'd0;
-            age_us     <= 10'd0;
+            age_left   <= tf_limit;
         end
 
         if (store_prim) begin

@@ -15,10 +15,10 @@ module clock_monitor #(
 
     output reg  select_osc = 1'b1,
     output reg  exp_present = 1'b0,
-    output reg  fallback = 1'b0,
+    output reg  fallback = 1'b1,
     output reg  loss_pulse = 1'b0,
     output reg  switching = 1'b1,
-    output reg  lost_since_sob = 1'b1
+    output reg  lost_since_sob = 1'b0
 );
 
 // INPUT SYNCHRONIZATION
@@ -81,7 +81,9 @@ wire settled = (good_windows >= SETTLE_WINDOWS);
 
 // SELECTION
 // A forced switch stops tick_clk like a loss does, so it raises the fallback
-// flag and breaks the burst continuity in the same way.
+// flag and breaks the burst continuity in the same way. The board starts on
+// the oscillator with the flag set, so whatever it makes before the first
+// switch to the experiment clock is flagged.
 reg [7:0] hold = 8'hFF;
 wire to_oscillator = !select_osc && (lost || force_sync);
 
@@ -89,7 +91,7 @@ always @(posedge osc_clk or posedge osc_rst)
     if (osc_rst) begin
         select_osc  <= 1'b1;
         exp_present <= 1'b0;
-        fallback    <= 1'b0;
+        fallback    <= 1'b1;
         loss_pulse  <= 1'b0;
         hold        <= SWITCH_HOLD;
         switching   <= 1'b1;
@@ -119,10 +121,12 @@ always @(posedge osc_clk or posedge osc_rst)
 // BURST CONTINUITY
 // Set by any loss or switch to the oscillator, cleared by the next start of
 // burst: tells whether the burst base can be taken again at the return.
+// Only a loss of a clock that was present sets it, so the wait for the
+// first clock after power-up interrupts no burst.
 always @(posedge osc_clk or posedge osc_rst)
     if (osc_rst)
-        lost_since_sob <= 1'b1;
-    else if (lost || to_oscillator)
+        lost_since_sob <= 1'b0;
+    else if ((lost && exp_present) || to_oscillator)
         lost_since_sob <= 1'b1;
     else if (sob_seen)
         lost_since_sob <= 1'b0;

@@ -181,16 +181,22 @@ end
 
 // TRIGGER FIFO
 // Burst-relative ticks of triggers, 1024 deep; a full FIFO drops the newest.
+// The head register reads 0 unless it holds a stored entry, which takes one
+// clock after a push into an empty FIFO. A pop counts only when the head was
+// valid in the clock before it, which is the clock of the register read.
 reg  [31:0] trig_mem [0:1023];
 reg  [10:0] trig_wr = 11'd0;
 reg  [10:0] trig_rd = 11'd0;
 reg  [31:0] trig_out = 32'd0;
+reg         head_valid = 1'b0;
+reg         head_shown = 1'b0;
 
 assign trig_level = trig_wr - trig_rd;
 assign trig_head  = trig_out;
 
 wire trig_push = event_valid && event_trigger && (trig_level != 11'd1024);
-wire trig_take = trig_pop && (trig_level != 11'd0);
+wire trig_take = trig_pop && head_shown;
+wire [10:0] level_kept = trig_level - {10'd0, trig_take};
 
 always @(posedge tick_clk) begin
     if (trig_push) begin
@@ -199,7 +205,12 @@ always @(posedge tick_clk) begin
     end
     if (trig_take)
         trig_rd <= trig_rd + 11'd1;
-    trig_out <= trig_mem[trig_take ? trig_rd[9:0] + 10'd1 : trig_rd[9:0]];
+    head_valid <= (level_kept != 11'd0);
+    head_shown <= head_valid;
+    if (level_kept == 11'd0)
+        trig_out <= 32'd0;
+    else
+        trig_out <= trig_mem[trig_take ? trig_rd[9:0] + 10'd1 : trig_rd[9:0]];
 end
 
 endmodule

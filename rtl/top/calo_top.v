@@ -139,7 +139,7 @@ wire [5:0]  link_aligned;     // lane_clk of each link
 
 timing_unit #(
     .WINDOW_LOG2(FAST_SIM ? 8 : 12),
-    .SETTLE_WINDOWS(FAST_SIM ? 2 : 4)
+    .SETTLE_WINDOWS(FAST_SIM ? 2 : 16)
 ) u_timing (
     .osc_clk(osc_clk), .osc_rst(por), .exp_clk(exp_clk), .exp_rst(exp_rst),
     .tick_clk(tick_clk), .tick_rst(tick_rst),
@@ -641,9 +641,10 @@ regs_tick u_regs_tick (
     .events_lost(events_lost), .reports_lost(reports_lost), .trigger_pop(trig_pop));
 
 // ETHERNET
+wire        any_frame_sent;
 wire [16:0] status_word = {sort_clearing, nb_aligned_right, nb_aligned_left, link_aligned,
                            1'b0, eth_lock, lane_lock_right, lane_lock_left, core_lock,
-                           exp_present, control[0], fallback_flag};
+                           exp_present, control[0] | ~exp_present, fallback_flag};
 
 eth_top u_eth (
     .eth_clk(eth_clk), .eth_clk90(eth_clk90), .eth_rst(eth_rst), .rx_clk(rx_clk), .rx_rst(rx_rst),
@@ -651,7 +652,7 @@ eth_top u_eth (
     .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txc(rgmii_txc),
     .prim_rd_en(prim_rd_en), .prim_rd_data(prim_rd_data), .prim_rd_empty(prim_rd_empty),
     .board_pins(board_addr), .status_in(status_word), .control(control),
-    .energy_shift(energy_shift_eth),
+    .energy_shift(energy_shift_eth), .any_frame_sent(any_frame_sent),
     .fit_clk(fit_clk), .fit_rst(fit_rst_regs), .fit_reg_req(fit_reg_req), .fit_reg_addr(fit_reg_addr),
     .fit_reg_wr(fit_reg_wr), .fit_reg_wdata(fit_reg_wdata), .fit_reg_ack(fit_reg_ack),
     .fit_reg_rdata(fit_reg_rdata), .fit_reg_status(fit_reg_status),
@@ -678,6 +679,18 @@ assign phy_mdc   = 1'b0;
 assign phy_mdio  = 1'bz;
 assign phy_rst_n = ~por;
 
-assign led = {&link_aligned, fallback_flag, select_osc, exp_present};
+// The frame LED stays lit for 0.1 s after the last frame sent, in the
+// simulation build too, so that the documented hold is what is tested.
+localparam integer FRAME_LED_CYCLES = 12500000;
+
+reg [23:0] frame_led_count = 24'd0;
+
+always @(posedge eth_clk)
+    if (any_frame_sent)
+        frame_led_count <= FRAME_LED_CYCLES[23:0];
+    else if (frame_led_count != 24'd0)
+        frame_led_count <= frame_led_count - 24'd1;
+
+assign led = {frame_led_count != 24'd0, &link_aligned, exp_present, fallback_flag};
 
 endmodule
