@@ -292,10 +292,11 @@ spectrum shift are clamped to their ranges as whole values.
      - 0
      - lane
      - sample link ``l`` (0 to 5, served by the ``lane_clk`` of its side):
-       ``i`` = 0 status (RO: ``[0]`` aligned, ``[1]`` live, ``[5:2]`` bit
-       offset of lane 0), 1 corrected, 2 uncorrectable, 3 count errors, 4
-       frames dropped (bad, or refused as data by the frame hold), 5
-       acquisitions (RC), 6 PRBS enable (RW, 1 bit), 7 to
+       ``i`` = 0 status (RO: ``[0]`` aligned, ``[1]`` live, that is the last
+       frame written into the link buffer was live data, ``[5:2]`` bit offset
+       of lane 0, ``[31:6]`` read as 0), 1 corrected, 2 uncorrectable, 3
+       count errors, 4 frames dropped (bad, or refused as data by the frame
+       hold), 5 acquisitions (RC), 6 PRBS enable (RW, 1 bit), 7 to
        11 PRBS errors of lanes 0 to 4 (RC), 12 DELAYF taps of lanes 0 to 3,
        7 bits each in ``[27:0]`` (RO), 13 DELAYF tap of lane 4 in ``[6:0]``
        (RO). Five 7-bit taps do not fit one 32-bit word, so the fifth moves

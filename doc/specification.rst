@@ -243,13 +243,20 @@ Decoding gives one of: clean, corrected (single bit, position reported) or
 uncorrectable (double error, or a syndrome that points outside the word).
 
 The count check accepts ``count == previous + 1`` (mod 64) and also a restart
-at 0 from any previous count other than 0, which the sender produces at its
-start of burst. A training word never decodes clean (its five lanes carry an
-odd number of ones), so it is never taken as a restart. Any other count is a count
-error. A frame with a count error or an uncorrectable frame stands for the
-count that was expected, so the frame after it is judged against the next
-count and one wrong count costs one frame. A restart right after count 63
-cannot be told from the normal wrap and is not flagged.
+at 0, which the sender produces at its start of burst. A count 0 that does
+not follow is a restart, unless the frame before it was a count 0 that did
+not follow either. A burst whose last frame had count 0 therefore restarts
+cleanly (counts 63, 0, 0, 1). A training word never decodes clean (its five
+lanes carry an odd number of ones), so it is never taken as a restart. A word
+that is all zeros on all five lanes (lanes held low) decodes as a clean frame
+with count 0, so a run of them gives one restart and then count errors, and
+never a run of restarts. Any other count is a count error. A frame with a
+count error or an uncorrectable frame stands for the count that was expected,
+so the frame after it is judged against the next count and one wrong count
+costs one frame. A restart right after count 63 cannot be told from the normal
+wrap and is not flagged. The receiver marks every restart it accepts, and the
+aligner judges it against the other links and the board's own start of burst
+(Aligned sample set).
 
 The training word of a lane is ``14'b00000001111111`` (seven ones first in
 time). Its 14 rotations are all different. PRBS-7 (``x^7 + x^6 + 1``) runs on
@@ -381,14 +388,27 @@ skipped ticks as lost, and a step back loses nothing.
 A restart of the count at 0 is placed from the new base when that base
 reached ``fit_clk`` within the 64 ticks before it. The new base can also
 arrive after the restart frame, because the frame and the command line take
-different paths; the run then goes on, and when the base arrives the axis is
-shifted by the difference between the base and the restart's tick (modulo
-64, signed), counted as a tick step (``0x01A8``). Before the first start of
-burst the senders' counts are unrelated to the board's axis, so that first
-correction is normally a step, and the few sets between the restart and the
-base's arrival keep the old placement. At later starts of burst the
-difference is 0 when the senders and the board agree on the tick of the
-start of burst.
+different paths; the run then goes on, and when the base arrives within 64
+ticks the axis is shifted by the difference between the base and the
+restart's tick (modulo 64, signed), counted as a tick step (``0x01A8``) when
+it is not 0. Each base places or corrects one restart only, so two starts of
+burst a few tens of ticks apart are each placed from their own base. Before
+the first start of burst the senders' counts are unrelated to the board's
+axis, so that first correction is normally a step, and the few sets between
+the restart and the base's arrival keep the old placement. At later starts
+of burst the difference is 0 when the senders and the board agree on the
+tick of the start of burst.
+
+Every sender restarts at the start of burst, so the joined links restart in
+the same set. A restart on some joined links while another joined link
+delivers live samples that follow on is a fault of the restarting links (for
+example lanes held low, whose all-zero word is a clean frame of count 0).
+Their heads are dropped and counted at ``0x01A7``, they leave, and they join
+again like a link that locks again, while the set of the other links is the
+next tick. When every joined live head restarts, the restart is taken as the
+start of burst, and a joined link whose head does not restart leaves
+instead. With no base within 64 ticks such a restart does not move the
+axis, because its set is the next tick and no correction follows.
 
 A set placed from its count takes the base of the burst that its samples
 belong to. From the arrival of a new base until the restart has been
@@ -397,6 +417,15 @@ still be in the buffers. The new base applies once the restart has been
 emitted or the free-running tick minus the nominal link latency register has
 reached the new base, whichever comes first. The second condition places a
 burst whose restart frame was lost, for example while every link was out.
+
+A link that locks again joins when its head reaches the count of the joined
+links. When its live head is behind theirs instead, because its latency is
+larger, the joined links wait for it: the set after each round that finds
+it behind is held back while its older heads are dropped, for at most 15
+rounds in a row. A link up to 14 ticks later than the joined ones therefore
+joins again, also after every link dropped at once. The wait raises the
+latency of the other links by its length, because sets never leave faster
+than one per tick.
 
 A link that is not aligned delivers ``set_live`` low, and its four channels
 find no peak until four live samples have been seen again.
@@ -408,7 +437,11 @@ The aligner reports the ticks whose frames never reach a set as lost data. A
 link is watched from the first set it delivers an entry to until the next
 reset of ``fit_clk``. A set to which a watched link delivers nothing loses
 its tick. This happens when the link has lost its alignment, when its lane
-domain is reset, or when its buffer stayed empty until the aligner let it go.
+domain is reset, when its buffer stayed empty until the aligner let it go,
+or when it left for a restart of its own. A link whose lanes go low alone
+loses its ticks from its restart on. When the lanes of every link go low at
+once, their restart and the placeholders after it still form sets, so the
+lost ticks start where the links drop their alignment.
 A set placed from its count after ticks with no set at all, because every
 link was out, also loses every tick between the previous set and this one.
 This holds for a restart placed from the new base too. The step at the first

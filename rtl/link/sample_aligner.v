@@ -28,9 +28,17 @@ module sample_aligner (
 // one set is emitted or the heads that are behind are dropped. Links that
 // have been read in step are joined. A link that locks again is joined when
 // its head reaches the count of the others, and leaves when its receiver
-// loses lock or its buffer stays empty for cfg_timeout rounds. Counts are
-// compared modulo 64 within half a cycle, so links more than 31 frames apart
-// are not ordered correctly.
+// loses lock or its buffer stays empty for cfg_timeout rounds. While its live
+// head is behind the joined heads, the joined links wait for it, so a link of
+// more latency than the joined ones can join. Counts are compared modulo 64
+// within half a cycle, so links more than 31 frames apart are not ordered
+// correctly.
+//
+// A restart head carries the restart flag of its receiver (count 0 out of
+// order). When joined links restart while another joined link delivers live
+// samples in order, the restarting links are at fault: their heads are
+// dropped and they leave. When every joined live head restarts, the joined
+// heads that do not restart leave instead.
 
 wire [5:0] aligned_early;
 
@@ -115,11 +123,15 @@ reg [47:0] tick_expected = 48'd0;
 reg        tick_known    = 1'b0;
 reg [6:0]  idle_cycles   = 7'd0;
 
-// A base that arrived within 64 ticks before a restart belongs to it and
-// places it; an older one (a previous burst, or the base taken after a
-// return from the oscillator) does not.
+// Each base pairs with one restart. A base that arrived within 64 ticks
+// before a restart and has not been paired places it. An older one (a
+// previous burst, or the base taken after a return from the oscillator)
+// does not, and neither does one already taken by a restart, so a second
+// start of burst soon after the first is placed from its own base.
 reg  [7:0] base_age        = 8'd255;
-wire       base_recent     = (base_age < 8'd192);
+reg        base_used       = 1'b1;
+wire       base_fresh      = (base_age < 8'd192) && !base_used;
+wire       base_taken;
 
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst)
@@ -128,6 +140,14 @@ always @(posedge fit_clk or posedge fit_rst)
         base_age <= 8'd0;
     else if (base_age != 8'd255)
         base_age <= base_age + 8'd1;
+
+always @(posedge fit_clk or posedge fit_rst)
+    if (fit_rst)
+        base_used <= 1'b1;
+    else if (sob_valid)
+        base_used <= 1'b0;
+    else if (base_taken)
+        base_used <= 1'b1;
 
 // HEADS
 reg [63:0] head [0:5];
@@ -168,7 +188,10 @@ always @(posedge fit_clk or posedge fit_rst)
 
 // COMPARE
 reg  [5:0] reference_count;
-reg        reference_restart;
+reg        restart_live;                // a joined live head restarts
+reg  [5:0] restart_flags;
+reg  [5:0] restart_member;              // joined heads that restart
+reg  [5:0] plain_member;                // joined live heads that do not
 reg  [47:0] reference_tick = 48'd0;
 reg  [41:0] reference_up   = 42'd0;
 reg  [41:0] reference_down = 42'd0;
@@ -178,7 +201,9 @@ reg         set_real       = 1'b0;
 // The reference is the lowest joined link. The base switches when any
 // joined live head carries the restart. Both are used only in a round that
 // emits a set, where every joined link has a head, so the reference link is
-// chosen from the membership alone and registered with the heads.
+// chosen from the membership alone and registered with the heads. A restart
+// head has count 0, so a restart set is placed from count 0 even when the
+// reference link is one that leaves.
 reg [5:0] reference_link = 6'd0;
 
 always @(posedge fit_clk)
@@ -186,15 +211,24 @@ always @(posedge fit_clk)
         reference_link <= joined & (~joined + 6'd1);
 
 always @* begin
-    reference_count   = 6'd0;
-    reference_restart = 1'b0;
+    reference_count = 6'd0;
+    restart_live    = 1'b0;
     for (i = 0; i < 6; i = i + 1) begin
         if (reference_link[i])
             reference_count = reference_count | head[i][61:56];
         if (joined[i] && head[i][63] && head[i][62])
-            reference_restart = 1'b1;
+            restart_live = 1'b1;
+        restart_flags[i]  = head[i][62];
+        restart_member[i] = member[i] && head[i][62];
+        plain_member[i]   = member[i] && head[i][63] && !head[i][62];
     end
 end
+
+// RESTART FAULTS
+wire       any_restart   = (restart_member != 6'd0);
+wire       fault_restart = any_restart && (plain_member != 6'd0);
+wire [5:0] excluded_now  = fault_restart ? restart_member :
+                           any_restart   ? (member & ~restart_flags) : 6'd0;
 
 // Each head is compared with every joined head in the compare cycle, and the
 // decision is prepared there too, so the decide cycle starts from registers
@@ -216,7 +250,7 @@ generate
             wire [5:0] difference = head[b][61:56] - head[a][61:56];
             /* verilator lint_on UNUSEDSIGNAL */
             wire       same     = (head[b][61:56] == head[a][61:56]);
-            assign older[b] = member[b] && !same && !difference[5];
+            assign older[b] = member[b] && !head[b][62] && !same && !difference[5];
             assign equal[b] = member[b] && same;
         end
         assign behind_now[a] = |older;
@@ -226,23 +260,32 @@ endgenerate
 
 // No joined head is older than another exactly when every two joined heads
 // agree in the low five bits of the count (equal, or half a cycle apart),
-// which needs no subtraction.
+// which needs no subtraction. Once the axis is known, restart heads, which
+// all have count 0, are left out, so the others can be emitted without the
+// links that restart alone. Without a known axis that set would be placed
+// from the count of the restarting link, so the round only drops it.
+reg [5:0] compared;
 reg [5:0] ordered;
 integer j;
 
 always @* begin
+    for (i = 0; i < 6; i = i + 1)
+        compared[i] = joined[i] && !(head[i][62] && tick_known);
     ordered = 6'b111111;
     for (i = 0; i < 6; i = i + 1)
         for (j = i + 1; j < 6; j = j + 1)
-            if (joined[i] && joined[j] && head[i][60:56] != head[j][60:56])
+            if (compared[i] && compared[j] && head[i][60:56] != head[j][60:56])
                 ordered[i] = 1'b0;
 end
+
+reg  stall = 1'b0;                  // a late link is catching up
+wire emit_next = complete && (&ordered) && !stall;
 
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst)
         emit <= 1'b0;
     else
-        emit <= complete && (&ordered);
+        emit <= emit_next;
 
 // A copy of emit without reset enables the sample register, which keeps the
 // fanout of emit down. The two differ only before the first clock of a
@@ -250,7 +293,7 @@ always @(posedge fit_clk or posedge fit_rst)
 reg emit_sample = 1'b0;
 
 always @(posedge fit_clk)
-    emit_sample <= complete && (&ordered);
+    emit_sample <= emit_next;
 
 reg [5:0] live_heads;
 
@@ -265,18 +308,42 @@ always @(posedge fit_clk)
         live_ready <= (joined | (available & same_now)) & live_heads;
     end
 
+// Links that leave in this round, valid in the decide cycle only. Their
+// heads are dropped with the decision.
+reg [5:0] excluded = 6'd0;
+
 always @(posedge fit_clk or posedge fit_rst)
-    if (fit_rst)
+    if (fit_rst) begin
         drop_ready <= 6'd0;
-    else
-        drop_ready <= phase[1] ? (available & behind_now) | (occupied & ~aligned_early) : 6'd0;
+        excluded   <= 6'd0;
+    end else begin
+        drop_ready <= phase[1] ? (available & behind_now & ~restart_member) | (occupied & ~aligned_early) : 6'd0;
+        excluded   <= phase[1] ? excluded_now : 6'd0;
+    end
 
 reg [5:0] restart_heads;
 
 always @* begin
     for (i = 0; i < 6; i = i + 1)
-        restart_heads[i] = live_ready[i] && head[i][62];
+        restart_heads[i] = live_ready[i] && !excluded[i] && head[i][62];
 end
+
+// LATE LINKS
+// A link that is not joined and whose live head is dropped as behind the
+// joined heads holds the next round's set back, up to 15 rounds in a row.
+// The hold is taken from the registered drops in the decide cycle, so it
+// acts one round late and costs a round of latency beyond the skew.
+wire [5:0] late        = drop_ready & available & ~joined & live_heads & ~restart_flags;
+reg  [3:0] late_rounds = 4'd0;
+
+always @(posedge fit_clk or posedge fit_rst)
+    if (fit_rst) begin
+        stall       <= 1'b0;
+        late_rounds <= 4'd0;
+    end else if (phase[2]) begin
+        stall       <= (late != 6'd0) && (late_rounds != 4'd15);
+        late_rounds <= (late == 6'd0) ? 4'd0 : late_rounds + {3'd0, late_rounds != 4'd15};
+    end
 
 // The set tick is congruent to count + base modulo 64, so its low bits are
 // that sum. The high bits are those of the reference, one up or one down,
@@ -287,12 +354,13 @@ always @(posedge fit_clk)
 
 // Once the axis is known, a set whose count follows the last one is simply
 // the next tick. A restart is placed from the new base when that base has
-// already arrived. The base may instead reach fit_clk after the restart
-// frame has passed; the run then goes on and is corrected by the difference
-// between the new base and the restart's tick when the base arrives. Before
-// the first start of burst the senders' counts are unrelated to the board's
-// axis, so that first correction is normally a step, and the few sets
-// between the restart and the base's arrival carry the old placement.
+// already arrived and is not yet paired. The base may instead reach fit_clk
+// after the restart frame has passed; the run then goes on and is corrected
+// by the difference between the new base and the restart's tick when the
+// base arrives within 64 ticks. Before the first start of burst the senders'
+// counts are unrelated to the board's axis, so that first correction is
+// normally a step, and the few sets between the restart and the base's
+// arrival carry the old placement.
 reg [5:0] next_count        = 6'd1;     // count that follows the last set
 reg       round_restart     = 1'b0;     // a joined live head restarts the count
 reg       restart_continues = 1'b0;
@@ -303,17 +371,18 @@ reg       on_axis           = 1'b0;     // the set on the output is placed from 
 reg       axis_before       = 1'b0;     // so was the set before it
 
 // Both candidate sums are formed before the base is chosen, and the count
-// that follows is compared on every head before the reference is selected.
+// that follows is compared on every joined head that does not restart.
 // Whether the run goes on is registered in its two cases and chosen in the
 // decide cycle.
-wire       base_chosen   = reference_restart || use_current;
-wire [5:0] low_current   = reference_count + base_current[5:0];
-wire [5:0] low_previous  = reference_count + base_previous;
+wire       base_chosen   = restart_live || use_current;
+wire [5:0] placed_count  = restart_live ? 6'd0 : reference_count;
+wire [5:0] low_current   = placed_count + base_current[5:0];
+wire [5:0] low_previous  = placed_count + base_previous;
 wire [5:0] count_follows;
 
 generate
     for (a = 0; a < 6; a = a + 1) begin : g_follow
-        assign count_follows[a] = reference_link[a] && ((head[a][61:56] ^ next_count) == 6'd0);
+        assign count_follows[a] = member[a] && !head[a][62] && ((head[a][61:56] ^ next_count) == 6'd0);
     end
 endgenerate
 
@@ -321,8 +390,8 @@ always @(posedge fit_clk)
     if (phase[1]) begin
         set_low           <= base_chosen ? low_current : low_previous;
         set_real          <= base_chosen ? current_real : previous_real;
-        round_restart     <= reference_restart;
-        restart_continues <= tick_known && !base_recent;
+        round_restart     <= restart_live && (plain_member == 6'd0);
+        restart_continues <= tick_known && !base_fresh;
         count_continues   <= tick_known && (count_follows != 6'd0);
         reference_up      <= reference_tick[47:6] + 1'b1;
         reference_down    <= reference_tick[47:6] - 1'b1;
@@ -342,7 +411,7 @@ wire continue_run = round_restart ? restart_continues : count_continues;
 
 // The pop is one gate from registers, because it travels to every link
 // buffer and there selects the block RAM read address.
-wire [5:0] take = emit ? take_ready : 6'd0;
+wire [5:0] take = emit ? (take_ready & ~excluded) : 6'd0;
 reg  [5:0] dropped = 6'd0;
 reg  [2:0] drops;
 
@@ -358,9 +427,9 @@ always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst)
         dropped <= 6'd0;
     else
-        dropped <= drop_ready & ~take;
+        dropped <= (drop_ready | excluded) & ~take;
 
-assign link_pop     = take | drop_ready;
+assign link_pop     = take | drop_ready | excluded;
 assign joined_links = joined;
 
 // MEMBERSHIP
@@ -375,7 +444,7 @@ always @(posedge fit_clk or posedge fit_rst)
         if (joined == 6'd0) begin
             joined <= available;
         end else begin
-            joined <= (joined | take) & aligned;
+            joined <= (joined | take) & aligned & ~excluded;
             for (i = 0; i < 6; i = i + 1)
                 if (joined[i] && !available[i]) begin
                     waited[i] <= waited[i] + 1'b1;
@@ -390,11 +459,15 @@ always @(posedge fit_clk or posedge fit_rst)
     end
 
 // RESTART CORRECTION
+// A restart that went on with the run waits 64 ticks for a base that no
+// restart has taken. A restart placed from its base takes that base.
 reg        restart_waiting = 1'b0;
 reg [5:0]  restart_low     = 6'd0;
 reg [7:0]  restart_age     = 8'd0;
-wire [5:0] correction      = sob_tick[5:0] - restart_low;
-wire       apply_correction = sob_valid && restart_waiting;
+wire [5:0] correction      = base_current[5:0] - restart_low;
+wire       apply_correction = restart_waiting && base_fresh;
+
+assign base_taken = apply_correction || (set_valid && set_restart && !continued);
 
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) begin
@@ -405,7 +478,7 @@ always @(posedge fit_clk or posedge fit_rst)
         restart_waiting <= 1'b1;
         restart_low     <= set_tick[5:0];
         restart_age     <= 8'd0;
-    end else if (apply_correction || restart_age == 8'd255) begin
+    end else if (apply_correction || restart_age == 8'd191) begin
         restart_waiting <= 1'b0;
     end else if (restart_waiting)
         restart_age <= restart_age + 8'd1;
@@ -468,14 +541,15 @@ always @(posedge fit_clk or posedge fit_rst)
     end else begin
         set_valid <= emit;
         if (emit) begin
-            next_count  <= reference_count + 6'd1;
+            next_count  <= round_restart ? 6'd1 :
+                           continue_run  ? next_count + 6'd1 : reference_count + 6'd1;
             continued   <= continue_run;
             on_axis     <= continue_run ? (on_axis || pending_valid) : set_real;
             axis_before <= on_axis;
-            set_links   <= take_ready;
+            set_links   <= take_ready & ~excluded;
             set_tick    <= continue_run ? expected_corrected : {set_high, set_low};
             set_restart <= (restart_heads != 6'd0);
-            set_live    <= live_ready;
+            set_live    <= live_ready & ~excluded;
         end
     end
 
@@ -484,7 +558,7 @@ always @(posedge fit_clk or posedge fit_rst)
         set_sample <= 336'd0;
     else if (emit_sample)
         for (i = 0; i < 6; i = i + 1)
-            set_sample[56*i +: 56] <= live_ready[i] ? head[i][55:0] : 56'd0;
+            set_sample[56*i +: 56] <= (live_ready[i] && !excluded[i]) ? head[i][55:0] : 56'd0;
 
 // COUNTERS
 // A tick step is compared in three parts and counted a clock later.

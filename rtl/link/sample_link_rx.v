@@ -461,10 +461,13 @@ end
 // frame arrives, because last_count only moves in a judge cycle and frames
 // come at least three cycles apart.
 reg  [5:0] expected    = 6'd1;
-reg        last_zero   = 1'b1;
-// A restart at 0 is taken from any count but 0, so a stream of training
-// words, which decodes clean with count 0, never locks.
-wire       follows     = (frame_count == expected) || (frame_count == 6'd0 && !last_zero);
+// A count 0 out of order is a restart, unless the frame before it was a
+// count 0 out of order too. A run of all-zero words (training, or lanes held
+// low) is a clean count 0 every frame, so it gives one restart and then
+// count errors, and never locks. A restart right after the count 0 that
+// followed 63 is taken.
+reg        zero_before = 1'b0;
+wire       follows     = (frame_count == expected) || (frame_count == 6'd0 && !zero_before);
 wire       counts_up   = (frame_lane4 == expected);
 
 // JUDGE
@@ -493,8 +496,13 @@ always @(posedge lane_clk) begin
     scan_done     <= (scan_run + 1'b1 == SCAN_RUN);
     settle_done   <= (settle == 3'd1);
     expected      <= last_count + 1'b1;
-    last_zero     <= (last_count == 6'd0);
 end
+
+always @(posedge lane_clk or posedge lane_rst)
+    if (lane_rst)
+        zero_before <= 1'b0;
+    else if (judge)
+        zero_before <= frame_restart && !frame_bad;
 
 reg        push        = 1'b0;
 reg [63:0] push_data   = 64'd0;
@@ -788,13 +796,25 @@ end
 
 // STATUS
 assign aligned = locked;
+
+// live: the last entry written into the buffer carries live samples
+reg live = 1'b0;
+
+always @(posedge lane_clk or posedge lane_rst)
+    if (lane_rst)
+        live <= 1'b0;
+    else if (!locked)
+        live <= 1'b0;
+    else if (push)
+        live <= push_data[63];
+
 // The status word is registered, because the register file of the side
 // reads it through its own multiplexer, and a read takes many clocks.
-reg [19:0] status_word = 20'd0;
+reg [5:0] status_word = 6'd0;
 
 always @(posedge lane_clk)
-    status_word <= {pass, lane4, memory_valid, lane_sweeping, train_valid, state, aligned};
+    status_word <= {offsets[3:0], live, aligned};
 
-assign status  = {12'd0, status_word};
+assign status = {26'd0, status_word};
 
 endmodule
