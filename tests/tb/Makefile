@@ -9,10 +9,14 @@ SIM_MODELS := $(sort $(wildcard $(ROOT)/sim/ecp5/*.v))
 BENCH      := tb_row.v tb_sample_tx.v tb_rgmii_phy.v tb_delay_line.v
 SCENARIOS  := basic boundary sorter_bin_collisions lane_reset sob_pending windows reset_first_access registers \
 	early_onset_timeout clock_loss_between_bursts spectra_readback
+# Domain resets in mid-traffic and the reports of what they discard
+SCENARIOS += fit_reset_discards sort_reset_window
 # Scenarios outside CI: make long (or make tb-long at the top)
 LONG_SCENARIOS := every_candidate lane_max_cluster_rate rate_10M rate_14M87 rate_over_port \
 	neighbour_over_capacity tm_over_budget clock_loss_mid_burst clock_return_phase_step \
 	standalone_oscillator prbs_all_lanes scalers_readback
+SCENARIOS += neighbour_fit_reset_burst
+SCENARIOS += neighbour_lane_reset_burst
 LONG_JOBS    ?= 2
 LONG_TIMEOUT ?= 3000
 # A CI scenario takes 150 to 600 s alone; the limit only catches a hung run,

@@ -15,6 +15,10 @@ HOST_MAC = 0x020000000A01
 HOST_IP = 0xC0A80101
 HOST_PORT = 0xD000
 PHY_FLAGS_GOOD = 0x1F
+LED_FALLBACK = 0x1
+LED_CLOCK_PRESENT = 0x2
+LED_LINKS_ALIGNED = 0x4
+LED_FRAME_SENT = 0x8
 
 
 def board_mac(board):
@@ -540,6 +544,81 @@ def check_port_overflow(board, rule, want, received, frames, replies, result):
     return mismatches
 
 
+def check_reset_discards(board, rule, want, received, frames, replies, result):
+    """What a domain reset discards is reported. Every primitive missing around the reset lies in the
+    window that the reset may empty, and a lost-data record (type 3) opened no later than its tick names it.
+    Each such record has a primitive with flag bit 1 in its own frame or as the first primitive of a later
+    frame, the place that the first primitive behind the record takes on the wire. The cluster counters
+    account for every cluster."""
+    mismatches = []
+    expected = want["primitives"]
+    missing, following = _missing_primitives(expected, received)
+    if not missing:
+        return [f"board {board}: nothing was lost around the reset, so the scenario shows nothing"]
+    records, statuses, contents = [], [], []
+    for number, (_, udp) in enumerate(frames):
+        frame = ethernet.parse_primitive_payload(udp.payload)
+        statuses.append(frame.status)
+        contents.append(frame.primitives)
+        for s in frame.specials:
+            if s.record_type == 3 and rule["record_first"] <= s.value <= rule["record_last"]:
+                records.append((number, s))
+    result["numbers"][f"board{board}_reset_missing"] = len(missing)
+    result["numbers"][f"board{board}_reset_lost_records"] = [(s.source, s.count, s.value) for _, s in records]
+
+    uncovered = []
+    for i in missing:
+        p = expected[i]
+        if not rule["first"] <= p["tick"] <= rule["last"]:
+            mismatches.append(f"board {board}: primitive {describe(primitive_key(p))} lost outside the reset's "
+                              "window")
+        elif not any(s.value <= p["relative_tick"] for _, s in records):
+            uncovered.append(p["relative_tick"])
+    if uncovered:
+        mismatches.append(f"board {board}: {len(uncovered)} primitives lost with no lost-data record from their "
+                          f"tick or before (ticks {uncovered[:6]}{' ...' if len(uncovered) > 6 else ''}, records "
+                          f"{[(s.source, s.count, s.value) for _, s in records]})")
+
+    for number, s in records:
+        later = next((primitives[0] for primitives in contents[number + 1:] if primitives), None)
+        if not any(p.flags & 2 for p in contents[number]) and (later is None or not later.flags & 2):
+            mismatches.append(f"board {board}: lost-data record (source {s.source}, count {s.count}, tick "
+                              f"{s.value}) in frame {number} with no primitive flagged behind it")
+
+    # Shown, not required: the data-lost status bit, which the specification
+    # ties to the framer's own drops and to an eth_clk reset, and the first
+    # primitive after each run of missing ones, which a record written before
+    # the run ends does not flag.
+    first_record = min((number for number, _ in records), default=len(statuses))
+    result["numbers"][f"board{board}_reset_status_lost"] = any(status & 0x20 for status in statuses[first_record:])
+    got = [p for _, p in received]
+    result["numbers"][f"board{board}_reset_unflagged_after_run"] = [
+        got[following[i]].relative_tick for i in missing
+        if i + 1 not in missing and following.get(i) is not None and not got[following[i]].flags & 2]
+
+    counters = {note: _reply_words(want, replies, note) for note in rule.get("counters", [])}
+    for note, words in counters.items():
+        if words is None:
+            mismatches.append(f"board {board}: counter '{note}' not read")
+    if any(words is None for words in counters.values()):
+        return mismatches
+    values = {note: words[0] for note, words in counters.items()}
+    result["numbers"][f"board{board}_reset_counters"] = values
+    if "balance" in rule:
+        total = values[rule["balance"][0]]
+        parts = sum(values[note] for note in rule["balance"][1:])
+        if total != parts:
+            mismatches.append(f"board {board}: {rule['balance'][0]} {total}, "
+                              f"{' + '.join(rule['balance'][1:])} {parts}")
+    if "lost_counter" in rule:
+        clusters = sum(expected[i]["count"] for i in missing)
+        lost = values[rule["lost_counter"]]
+        if lost != clusters:
+            mismatches.append(f"board {board}: {rule['lost_counter']} {lost}, {clusters} clusters of "
+                              f"{len(missing)} primitives missing")
+    return mismatches
+
+
 NEIGHBOUR_SOURCES = {1: "left", 2: "right"}
 
 
@@ -650,8 +729,10 @@ def check_rates(board, expected, want, received, frames, replies, result):
                 mismatches.append(f"board {board}: {kind} {rate:.2f} M/s, {rule['rate']} intended")
         elif kind == "port_overflow":
             mismatches += check_port_overflow(board, rule, want, received, frames, replies, result)
-        elif kind == "boundary_once":
-            pass        # a rule on both boards, see check_row
+        elif kind == "reset_discards":
+            mismatches += check_reset_discards(board, rule, want, received, frames, replies, result)
+        elif kind in ("boundary_once", "frame_led"):
+            pass        # rules on both boards, see check_row and check_frame_led
         elif kind == "readback_counters":
             mismatches += check_readback_counters(board, rule, frames, received, result)
         else:
@@ -712,13 +793,14 @@ def check_clock_status(board, frames, clock, result, go):
     return mismatches
 
 
-def check_clock_log(directory, clock, go, result):
+def check_clock_log(directory, clock, go, result, sob_ticks=()):
     """The planned stops happened, and each board changed its reference as often as planned."""
     mismatches = []
     stops, starts, senders, switches = [], [], [], {0: [], 1: []}
     flag_changes = {0: [], 1: []}
     last = {}
     last_flag = {}
+    selected = {0: 1, 1: 1}
     path = os.path.join(directory, "tb.log")
     if not os.path.exists(path) or go is None:
         return ["no testbench log with a GO line for the clock checks"]
@@ -731,17 +813,21 @@ def check_clock_log(directory, clock, go, result):
                 starts.append(int(fields[2]) - go)
             elif fields[:2] == ["CLOCK", "senders"]:
                 senders.append(int(fields[2]) - go)
+            elif fields and fields[0] == "SELECT":
+                tick = int(fields[1])
+                for board in (0, 1):
+                    select = int(fields[2 + board])
+                    if board in last and select != last[board] and tick >= go:
+                        switches[board].append((tick - go, select))
+                    last[board] = select
+                    selected[board] = select
             elif fields and fields[0] == "LED":
                 tick = int(fields[1])
                 for board in (0, 1):
                     leds = int(fields[2 + board])
-                    select = (leds >> 1) & 1
-                    if board in last and select != last[board] and tick >= go:
-                        switches[board].append((tick - go, select))
-                    last[board] = select
-                    flag = (leds >> 2) & 1
+                    flag = leds & LED_FALLBACK
                     if board in last_flag and flag != last_flag[board] and tick >= go:
-                        flag_changes[board].append((tick - go, flag, leds))
+                        flag_changes[board].append((tick - go, flag, leds, selected[board]))
                     last_flag[board] = flag
     planned = [tick for tick, _ in clock["stops"]]
     if stops != planned or len(starts) != len(planned):
@@ -755,35 +841,92 @@ def check_clock_log(directory, clock, go, result):
         if len(switches[board]) != clock["switches"]:
             mismatches.append(f"board {board}: reference changed {len(switches[board])} times after the start, "
                               f"expected {clock['switches']}")
-        mismatches += check_flag_led(board, flag_changes[board], clock, result)
+        mismatches += check_flag_led(board, flag_changes[board], clock, result, sob_ticks)
     return mismatches
 
 
-def check_flag_led(board, changes, clock, result):
-    """The fallback flag (LED 2) rises at the loss and falls once, inside its window, on exp_clk with links up."""
-    result["numbers"][f"board{board}_fallback_changes"] = ",".join(f"{v}@{t}" for t, v, _ in changes)
+def check_flag_led(board, changes, clock, result, sob_ticks=()):
+    """The fallback flag (LED 0) rises at the loss and falls once, inside its window, on exp_clk with links up.
+
+    A flag still set from the start-up on the oscillator must fall at the first start of burst.
+    """
+    result["numbers"][f"board{board}_fallback_changes"] = ",".join(f"{v}@{t}" for t, v, _, _ in changes)
+    stop = clock["stops"][0][0] if clock["stops"] else None
+    mismatches = []
+    if changes and changes[0][1] == 0 and (stop is None or changes[0][0] < stop):
+        fall = changes[0][0]
+        if not sob_ticks or not sob_ticks[0] <= fall <= sob_ticks[0] + 200:
+            mismatches.append(f"board {board}: fallback flag set at the start fell at scenario tick {fall}, "
+                              f"not at the first start of burst")
+        changes = changes[1:]
     window = clock.get("flag_clear")
     if window is None:
-        return [f"board {board}: fallback flag changed at {changes}, expected never"] if changes else []
+        return mismatches + ([f"board {board}: fallback flag changed at {changes}, expected never"]
+                             if changes else [])
     if len(window) > 2:
-        if [v for _, v, _ in changes] != [1] or not window[0] <= changes[0][0] <= window[1]:
-            return [f"board {board}: fallback flag changes {[(t, v) for t, v, _ in changes]}, expected one rise "
-                    f"in scenario ticks {window[0]} to {window[1]} and no fall"]
-        return []
-    stop = clock["stops"][0][0] if clock["stops"] else None
+        if [v for _, v, _, _ in changes] != [1] or not window[0] <= changes[0][0] <= window[1]:
+            mismatches.append(f"board {board}: fallback flag changes {[(t, v) for t, v, _, _ in changes]}, "
+                              f"expected one rise in scenario ticks {window[0]} to {window[1]} and no fall")
+        return mismatches
     if len(changes) != 2 or changes[0][1] != 1 or changes[1][1] != 0:
-        return [f"board {board}: fallback flag changes {[(t, v) for t, v, _ in changes]}, expected one rise "
-                f"and one fall"]
-    mismatches = []
-    (rise, _, _), (fall, _, leds) = changes
+        return mismatches + [f"board {board}: fallback flag changes {[(t, v) for t, v, _, _ in changes]}, "
+                             f"expected one rise and one fall"]
+    (rise, _, _, _), (fall, _, leds, select) = changes
     if stop is not None and rise != stop:
         mismatches.append(f"board {board}: fallback flag rose at scenario tick {rise}, the clock stopped after "
                           f"{stop}")
     if not window[0] <= fall <= window[1]:
         mismatches.append(f"board {board}: fallback flag fell at scenario tick {fall}, expected {window[0]} to "
                           f"{window[1]}")
-    if leds & 0x2 or not leds & 0x8:
-        mismatches.append(f"board {board}: fallback flag fell with LEDs {leds:04b} (reference or links not back)")
+    if select or not leds & LED_CLOCK_PRESENT or not leds & LED_LINKS_ALIGNED:
+        mismatches.append(f"board {board}: fallback flag fell with LEDs {leds:04b} and the "
+                          f"{'oscillator' if select else 'experiment clock'} selected (reference, clock or links "
+                          f"not back)")
+    return mismatches
+
+
+def check_frame_led(directory, result):
+    """LED 3 lights with the first frame sent and stays lit, since a run lasts far less than 0.1 s."""
+    mismatches = []
+    leds = {0: [], 1: []}
+    with open(os.path.join(directory, "tb.log")) as f:
+        for line in f:
+            fields = line.split()
+            if fields and fields[0] == "LED":
+                if len(fields) < 5:
+                    return ["LED lines of the testbench log carry no time"]
+                for board in (0, 1):
+                    leds[board].append((int(fields[4]), (int(fields[2 + board]) >> 3) & 1))
+    for board in (0, 1):
+        first = None
+        path = os.path.join(directory, f"capture{board}.txt")
+        if os.path.exists(path):
+            with open(path) as f:
+                for line in f:
+                    fields = line.split()
+                    if len(fields) == 6 and fields[0] == "FRAME":
+                        # end of the frame, less its bytes and the preamble at 8 ns a byte
+                        first = (int(fields[2]) - (int(fields[4]) + 8) * 8000, int(fields[2]))
+                        break
+        if first is None:
+            mismatches.append(f"board {board}: no frame sent, so the frame LED cannot be judged")
+            continue
+        start, finish = first
+        lit = 0
+        rise = None
+        for time, value in leds[board]:
+            if value and not lit:
+                rise = time if rise is None else rise
+                if time < start:
+                    mismatches.append(f"board {board}: frame LED lit at {time} ps, before the first frame began at "
+                                      f"{start} ps")
+            elif lit and not value:
+                mismatches.append(f"board {board}: frame LED went dark at {time} ps, less than 0.1 s after a frame")
+            lit = value
+        result["numbers"][f"board{board}_frame_led_rise_us"] = None if rise is None else round(rise / 1e6, 2)
+        if rise is None or rise > finish + 2000000:
+            mismatches.append(f"board {board}: frame LED not lit within 2 us of the first frame, which ended at "
+                              f"{finish} ps")
     return mismatches
 
 
@@ -915,7 +1058,10 @@ def check(directory, stub=False):
     if total_frames == 0:
         result["failures"].append("nothing captured")
     if "clock" in expected:
-        result["mismatches"] += check_clock_log(directory, expected["clock"], log["go"], result)
+        result["mismatches"] += check_clock_log(directory, expected["clock"], log["go"], result,
+                                                expected.get("sob_ticks", []))
+    if any(rule.get("kind") == "frame_led" for rule in expected.get("checks", [])):
+        result["mismatches"] += check_frame_led(directory, result)
     result["numbers"]["mismatches"] = len(result["mismatches"])
     result["passed"] = not result["failures"] and not result["mismatches"]
     return result

@@ -208,6 +208,8 @@ wire       rxc [0:1];
 wire [3:0] rxd [0:1];
 wire       rx_ctl [0:1];
 wire [3:0] led [0:1];
+wire [1:0] select_osc;
+wire [4:0] board_view [0:1];
 wire       mdc [0:1];
 wire       phy_rst_n [0:1];
 tri1       mdio0, mdio1;
@@ -422,12 +424,12 @@ initial begin : interpreter
                 $fwrite(log, "NOTE %0d %0d\n", a1, tick);
             OP_WAIT_LED: begin
                 limit = (go_tick == 32'hFFFFFFFF) ? a4 : go_tick + a4;
-                wait ((((a1 ? led[1] : led[0]) & a2[3:0]) == a3[3:0]) || tick > limit);
-                if (((a1 ? led[1] : led[0]) & a2[3:0]) == a3[3:0])
+                wait (((board_view[a1] & a2[4:0]) == a3[4:0]) || tick > limit);
+                if ((board_view[a1] & a2[4:0]) == a3[4:0])
                     $fwrite(log, "LEDWAIT %0d %0d\n", a1, tick);
                 else begin
-                    $fwrite(log, "ERROR board %0d LEDs %0d not (%0d & %0d) by tick %0d\n",
-                            a1, a1 ? led[1] : led[0], a3, a2, limit);
+                    $fwrite(log, "ERROR board %0d LEDs and reference %0d not (%0d & %0d) by tick %0d\n",
+                            a1, board_view[a1], a3, a2, limit);
                     errors = errors + 1;
                 end
             end
@@ -455,8 +457,21 @@ always @(posedge exp_clk)
         $fflush(log);
     end
 
-// LEDS
+// LEDS AND REFERENCE
+// The reference selection has no LED, so it is taken from inside the board.
+// A wait on the LEDs sees it as bit 4.
+`ifdef TB_STUB
+assign select_osc = 2'b00;
+`else
+assign select_osc = {u_board1.select_osc, u_board0.select_osc};
+`endif
+assign board_view[0] = {select_osc[0], led[0]};
+assign board_view[1] = {select_osc[1], led[1]};
+
 always @(led[0] or led[1])
-    $fwrite(log, "LED %0d %0d %0d\n", tick, led[0], led[1]);
+    $fwrite(log, "LED %0d %0d %0d %0d\n", tick, led[0], led[1], $time);
+
+always @(select_osc)
+    $fwrite(log, "SELECT %0d %0d %0d %0d\n", tick, select_osc[0], select_osc[1], $time);
 
 endmodule

@@ -18,6 +18,14 @@ COMMON := $(RTL)/common/reset_sync.v $(RTL)/common/sync_bit.v $(RTL)/common/sync
 BENCHES := pins secded async_fifo async_fifo_block async_fifo_prefetch gray_sync counter_bank regs_lane clock_monitor command_decoder \
            timing_unit sample_loss sample_link_rx fit_engine sorter sorter_lane_input sorter_replay spatial_finder neighbour_tx \
            boundary_merger neighbour_loss spectra
+BENCHES += prim_framer
+BENCHES += timing_production
+BENCHES += trigger_fifo
+BENCHES += sync_pulse
+BENCHES += neighbour_burst
+BENCHES += neighbour_train
+BENCHES += sample_aligner
+BENCHES += finder_reset
 
 .PHONY: all $(BENCHES) summary diagnose plant
 all: summary
@@ -74,6 +82,12 @@ async_fifo_prefetch: | $(BUILD)
 	   $(RUN) --name async_fifo_prefetch --log $(BUILD)/async_fifo_prefetch.log -- $(BUILD)/async_fifo_prefetch/tb \
 	 ) $(VERDICT)
 
+# PULSE CROSSING
+sync_pulse: | $(BUILD)
+	@( $(call build,sync_pulse,tb_sync_pulse,tb_sync_pulse.sv $(RTL)/common/sync_pulse.v) && \
+	   $(RUN) --name sync_pulse --log $(BUILD)/sync_pulse.log -- $(BUILD)/sync_pulse/tb \
+	 ) $(VERDICT)
+
 # GRAY COUNTER CROSSING
 gray_sync: | $(BUILD)
 	@( $(call build,gray_sync,tb_gray_sync,tb_gray_sync.sv $(RTL)/common/gray_sync.v) && \
@@ -127,6 +141,25 @@ sample_link_rx: | $(BUILD)
 	@( $(PYTHON) gen_sample_link_rx.py $(BUILD) && \
 	   $(call build,sample_link_rx,tb_sample_link_rx,tb_sample_link_rx.sv $(SAMPLE_LINK_RX_RTL)) && \
 	   $(RUN) --name sample_link_rx --log $(BUILD)/sample_link_rx.log -- $(BUILD)/sample_link_rx/tb +dir=$(BUILD) \
+	 ) $(VERDICT)
+
+# Six receivers and the aligner from lane bits. Every run is judged, and the
+# bench fails if any run does.
+SAMPLE_ALIGNER_RUNS = restart_after_zero:4,4,4,4,4,4 restart_after_zero:1,2,3,4,5,6 zero_one_link:3,1,4,2,5,3 \
+                      zero_every_link:4,4,4,4,4,4 zero_then_burst:4,4,4,4,4,4 \
+                      drop_together:2,2,3,1,3,4 drop_together:1,3,6,2,5,4 \
+                      close_bursts:4,4,4,4,4,4 close_bursts:1,2,3,4,5,6
+
+sample_aligner: | $(BUILD)
+	@( $(call build,sample_aligner,tb_sample_aligner,tb_sample_aligner.sv $(SAMPLE_LINK_RX_RTL) \
+	     $(RTL)/link/sample_aligner.v $(RTL)/link/sample_loss.v) && \
+	   failures=0 && \
+	   for run in $(SAMPLE_ALIGNER_RUNS); do \
+	     name=$${run%%:*}; latency=$${run#*:}; tag=$$name-$$(echo $$latency | tr -d ,); \
+	     $(RUN) --name sample_aligner_$$tag --log $(BUILD)/sample_aligner_$$tag.log -- \
+	       $(BUILD)/sample_aligner/tb +case=$$name +latency=$$latency || failures=$$((failures + 1)); \
+	   done && \
+	   test $$failures -eq 0 \
 	 ) $(VERDICT)
 
 # FIT ENGINE
@@ -193,6 +226,25 @@ neighbour_loss: | $(BUILD)
 	     +cases=$(BUILD)/neighbour_loss \
 	 ) $(VERDICT)
 
+# Receiver and merger of both sides across starts of burst, one run per case
+NEIGHBOUR_BURST_CASES = clean link_down_across_burst link_down_3us_across_burst link_down_after_own_burst \
+                        link_down_own_burst_late reset_across_burst corrupt_across_burst idle_before_first_burst
+
+neighbour_burst: | $(BUILD)
+	@( $(call build,neighbour_burst,tb_neighbour_burst,tb_neighbour_burst.sv $(RTL)/cluster/neighbour_rx.v \
+	     $(RTL)/cluster/boundary_merger.v $(RTL)/cluster/merger_queue.v $(COMMON)) && \
+	   status=0 && for case in $(NEIGHBOUR_BURST_CASES); do \
+	     $(RUN) --name neighbour_burst_$$case --log $(BUILD)/neighbour_burst_$$case.log -- \
+	       $(BUILD)/neighbour_burst/tb +scenario=$$case || status=1; \
+	   done && test $$status = 0 \
+	 ) $(VERDICT)
+
+neighbour_train: | $(BUILD)
+	@( $(call build,neighbour_train,tb_neighbour_train,tb_neighbour_train.sv $(RTL)/cluster/neighbour_tx.v \
+	     $(RTL)/top/neighbour_serializer.v $(RTL)/common/secded_enc.v $(RTL)/common/secded_dec.v $(COMMON)) && \
+	   $(RUN) --name neighbour_train --log $(BUILD)/neighbour_train.log -- $(BUILD)/neighbour_train/tb \
+	 ) $(VERDICT)
+
 spectra: | $(BUILD)
 	@( $(call build,spectra,tb_spectra,tb_spectra.sv $(RTL)/cluster/spectra.v $(RTL)/cluster/spectra_lane.v) && \
 	   $(RUN) --name spectra --log $(BUILD)/spectra.log -- $(BUILD)/spectra/tb \
@@ -226,3 +278,37 @@ diagnose: command_decoder timing_unit clock_monitor boundary_merger
 # PLANTED FAULTS (outside the verdict): every bench must fail on its plant
 plant: secded fit_engine sorter sorter_lane_input sorter_replay spatial_finder boundary_merger neighbour_loss
 	sh $(CURDIR)/plant_faults.sh $(BUILD) $(PYTHON)
+
+# PRIMITIVE FRAMER
+PRIM_FRAMER_RTL = $(RTL)/eth/prim_framer.v $(RTL)/eth/eth_tx_gen.v $(RTL)/eth/eth_mac_tx.v $(RTL)/eth/eth_crc32.v \
+                  $(COMMON) $(SIM)/DP16KD.v
+
+prim_framer: | $(BUILD)
+	@( $(call build,prim_framer,tb_prim_framer,tb_prim_framer.sv $(PRIM_FRAMER_RTL)) && \
+	   $(RUN) --name prim_framer --log $(BUILD)/prim_framer.log -- $(BUILD)/prim_framer/tb \
+	 ) $(VERDICT)
+
+# TIMING UNIT AS BUILT FOR PRODUCTION
+TOP_RTL = $(foreach d,common timing link fit cluster sorter eth regs top,$(wildcard $(RTL)/$(d)/*.v)) $(wildcard $(SIM)/*.v)
+
+timing_production: | $(BUILD)
+	@( { $(PYTHON) gen_timing_params.py --out $(BUILD)/timing_params $(TOP_RTL) > $(BUILD)/timing_params.log 2>&1 || \
+	     { echo "FAIL timing_production: no parameters of the production build"; cat $(BUILD)/timing_params.log; false; }; } && \
+	   cat $(BUILD)/timing_params.log && \
+	   $(call build,timing_production,tb_timing_production,-I$(BUILD)/timing_params tb_timing_production.sv \
+	     $(wildcard $(RTL)/timing/*.v) $(COMMON)) && \
+	   $(RUN) --name timing_production --log $(BUILD)/timing_production.log -- $(BUILD)/timing_production/tb \
+	 ) $(VERDICT)
+
+# TRIGGER FIFO THROUGH ITS REGISTERS
+trigger_fifo: | $(BUILD)
+	@( $(call build,trigger_fifo,tb_trigger_fifo,tb_trigger_fifo.sv $(wildcard $(RTL)/timing/*.v) \
+	     $(RTL)/regs/regs_tick.v $(COMMON)) && \
+	   $(RUN) --name trigger_fifo --log $(BUILD)/trigger_fifo.log -- $(BUILD)/trigger_fifo/tb \
+	 ) $(VERDICT)
+
+# FINDER RESET IN MID-STREAM
+finder_reset: | $(BUILD)
+	@( $(call build,finder_reset,tb_finder_reset,tb_finder_reset.sv $(RTL)/cluster/spatial_finder.v) && \
+	   $(RUN) --name finder_reset --log $(BUILD)/finder_reset.log -- $(BUILD)/finder_reset/tb \
+	 ) $(VERDICT)

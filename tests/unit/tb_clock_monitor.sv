@@ -105,6 +105,12 @@ always @(negedge osc_clk) begin
     select_seen = select_osc;
 end
 
+// The oscillator is the reference only with the fallback flag set.
+integer unflagged_cycles = 0;
+always @(posedge osc_clk)
+    if (!osc_rst && select_osc && !fallback)
+        unflagged_cycles = unflagged_cycles + 1;
+
 // TASKS
 task automatic cycles(input longint n);
     repeat (n) @(posedge osc_clk);
@@ -185,6 +191,9 @@ initial begin
     // power-up on the oscillator, then over to the experiment clock
     expect_return(t0, "power-up");
     note(losses == 0, "power-up: no loss");
+    if (unflagged_cycles != 0)
+        $display("power-up: %0d oscillator cycles on the oscillator without the fallback flag", unflagged_cycles);
+    note(unflagged_cycles == 0, "power-up: on the oscillator only with the fallback flag");
 
     // healthy clock 50 ppm either way, with jitter
     healthy_run(50.0, 110000, "+50 ppm");
@@ -242,6 +251,7 @@ initial begin
     expect_return(osc_cycles - 3, "release of standalone", 1'b0);
     note(!fallback, "release of standalone: fallback cleared in the monitor");
 
+    note(unflagged_cycles == 0, "whole run: on the oscillator only with the fallback flag");
     $display("%0d reference switches, %0d of them with switching low", switches, ungated_switches);
     note(switches >= 8 && ungated_switches == 0, "switching is high whenever the reference changes");
     $display("%0d passed, %0d failed", passed, failed);

@@ -9,7 +9,14 @@ from calomodel.sorter import RECORD_LOST, SOURCE_SAMPLE_LINKS, SOURCE_SORTER  # 
 
 EXP_PERIOD_PS = 24950
 OUTAGE_PS = 800 * EXP_PERIOD_PS         # 20 us without the experiment clock
-LED_SELECT_OSC = 0x2
+LED_FALLBACK = 0x1
+LED_CLOCK_PRESENT = 0x2
+LED_LINKS_ALIGNED = 0x4
+LED_FRAME_SENT = 0x8
+LED_SELECT_OSC = 0x10           # the reference selection, shown next to the LEDs by the testbench
+STATUS_FALLBACK = 0x1
+STATUS_STANDALONE = 0x2
+STATUS_CLOCK_PRESENT = 0x4
 LINKS_READY = (0x3F << 8) | (0xF << 3)
 SORTER_CLEARING = 1 << 16
 
@@ -107,6 +114,15 @@ def lost_on_switch(bench, stop, back, sob, in_flight=True):
                              why="other data discarded by the clock switches")
 
 
+def standalone_in_outage(bench, stop, back):
+    """Frames whose header was built without the experiment clock may carry standalone (frame status bit 1).
+
+    Ticks stand still in the outage, and a frame built in it ends on the wire
+    up to a full frame and a reply later, about 630 ticks.
+    """
+    bench.expect_status(stop, back + 650, 0x2, required=False)
+
+
 def clock_loss_mid_burst(bench):
     """exp_clk stops in mid-burst: fallback, re-acquisition, return, flag until the next start of burst."""
     bench.bring_up()
@@ -133,6 +149,7 @@ def clock_loss_mid_burst(bench):
     for board in (0, 1):
         spread_pulses(bench, board, [6, 18, 22], back + 100, 200, [2500, 1800, 4200])
     lost_on_switch(bench, stop, back, SOB)
+    standalone_in_outage(bench, stop, back)
 
     # back on the experiment clock, still in the burst that lost ticks: flagged
     bench.at(back + 20)
@@ -181,6 +198,12 @@ def clock_loss_between_bursts(bench):
     eob = SOB + 500
     bench.end_of_burst(eob)
 
+    # LEDs in the burst: no fallback, clock present, links aligned, frames sent
+    bench.checks.append({"kind": "frame_led"})
+    bench.at(SOB + 100)
+    for board in (0, 1):
+        bench.wait_led(board, 0xF, LED_CLOCK_PRESENT | LED_LINKS_ALIGNED | LED_FRAME_SENT, SOB + 150)
+
     stop = eob + 700
     bench.stop_clock(stop, OUTAGE_PS)
     back = stop + 1
@@ -188,9 +211,25 @@ def clock_loss_between_bursts(bench):
     second = back + 60
     bench.start_of_burst(second)
     lost_on_switch(bench, stop, back, second, in_flight=False)
+    standalone_in_outage(bench, stop, back)
+
+    # Ticks stand still while the clock is stopped, so these steps run in the
+    # outage and fail only when the clock is back.
+    bench.at(stop)
+    for board in (0, 1):
+        bench.wait_led(board, 0xF, LED_FALLBACK | LED_FRAME_SENT, stop + 1)
+    for board in (0, 1):
+        bench.read(board, 0x0001, STATUS_FALLBACK | STATUS_STANDALONE,
+                   mask=STATUS_FALLBACK | STATUS_STANDALONE | STATUS_CLOCK_PRESENT, wait=False,
+                   note="no experiment clock: fallback and standalone, clock absent")
 
     bench.at(back + 20)
     wait_for_return(bench, back + 2000, back + RECOVERY - 200)
+    for board in (0, 1):
+        bench.wait_led(board, LED_CLOCK_PRESENT | LED_LINKS_ALIGNED | LED_FRAME_SENT,
+                       LED_CLOCK_PRESENT | LED_LINKS_ALIGNED | LED_FRAME_SENT, back + RECOVERY - 150)
+        bench.read(board, 0x0001, STATUS_CLOCK_PRESENT, mask=STATUS_STANDALONE | STATUS_CLOCK_PRESENT,
+                   note="experiment clock back: not standalone, clock present")
     # the clock did not stop inside this burst, so the flag clears at relock
     bench.fallback_window(stop, back + RECOVERY - 200)
     for board in (0, 1):
@@ -234,6 +273,7 @@ def clock_return_phase_step(bench):
     skews[7] = bench.skew[0][7] + int(bit / 2 - 100)
     bench.change_skew(0, back, skews)
     lost_on_switch(bench, stop, back, SOB, in_flight=False)
+    standalone_in_outage(bench, stop, back)
 
     bench.at(back + 20)
     wait_for_return(bench, back + 2000, back + RECOVERY - 200)
