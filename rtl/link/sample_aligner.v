@@ -375,9 +375,8 @@ reg       axis_before       = 1'b0;     // so was the set before it
 // Whether the run goes on is registered in its two cases and chosen in the
 // decide cycle.
 wire       base_chosen   = restart_live || use_current;
-wire [5:0] placed_count  = restart_live ? 6'd0 : reference_count;
-wire [5:0] low_current   = placed_count + base_current[5:0];
-wire [5:0] low_previous  = placed_count + base_previous;
+wire [5:0] low_current   = reference_count + base_current[5:0];
+wire [5:0] low_previous  = reference_count + base_previous;
 wire [5:0] count_follows;
 
 generate
@@ -388,7 +387,7 @@ endgenerate
 
 always @(posedge fit_clk)
     if (phase[1]) begin
-        set_low           <= base_chosen ? low_current : low_previous;
+        set_low           <= restart_live ? base_current[5:0] : use_current ? low_current : low_previous;
         set_real          <= base_chosen ? current_real : previous_real;
         round_restart     <= restart_live && (plain_member == 6'd0);
         restart_continues <= tick_known && !base_fresh;

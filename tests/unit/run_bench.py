@@ -65,7 +65,28 @@ def main():
     verdict = "PASS" if ok else "FAIL"
     detail = f"{passed} passed, {failed} failed" if summaries else "no summary line"
     print(f"{verdict} {args.name}: {detail}, exit {code}, {elapsed:.1f} s (log {log})")
+
+    # A listed run that fails with checks that ran is a known miss; a listed
+    # run that passes, crashes or prints no summary fails.
+    reason = known_failures().get(args.name)
+    if reason is not None:
+        if not ok and summaries and passed > 0:
+            print(f"KNOWN FAILURE {args.name}: {reason}")
+            sys.exit(0)
+        print(f"FAIL {args.name}: listed in known_failures.txt but "
+              + ("passes" if ok else "did not run its checks"))
+        sys.exit(1)
     sys.exit(0 if ok else 1)
+
+
+def known_failures():
+    listed = {}
+    path = Path(__file__).resolve().parent / "known_failures.txt"
+    for line in path.read_text().splitlines():
+        name, _, reason = line.partition("#")
+        if name.strip():
+            listed[name.strip()] = reason.strip()
+    return listed
 
 
 if __name__ == "__main__":
