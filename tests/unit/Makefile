@@ -228,7 +228,8 @@ neighbour_loss: | $(BUILD)
 
 # Receiver and merger of both sides across starts of burst, one run per case
 NEIGHBOUR_BURST_CASES = clean link_down_across_burst link_down_3us_across_burst link_down_after_own_burst \
-                        link_down_own_burst_late reset_across_burst corrupt_across_burst idle_before_first_burst
+                        link_down_own_burst_late link_down_after_short_burst reset_across_burst \
+                        corrupt_across_burst idle_before_first_burst
 
 neighbour_burst: | $(BUILD)
 	@( $(call build,neighbour_burst,tb_neighbour_burst,tb_neighbour_burst.sv $(RTL)/cluster/neighbour_rx.v \

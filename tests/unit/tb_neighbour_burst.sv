@@ -415,10 +415,11 @@ endtask
 // SCENARIOS
 // Board ticks start at 1000. Before the first start of burst the far end's
 // own axis lies near this board's, except in the pre-burst axis scenario.
-// Bursts: B0 at 2000 sets a base on a clean link, B1 at 3000 meets the
-// disturbance, and B2 at 5000 has the far end's burst frame arrive ahead of
-// the board's own start of burst.
-localparam longint B0 = 2000, B1 = 3000, B2 = 5000;
+// Bursts: B0 at 2000 sets a base on a clean link, B1 at 3000 (2600 in one
+// case) meets the disturbance, and B2 at 5000 has the far end's burst frame
+// arrive ahead of the board's own start of burst.
+localparam longint B0 = 2000, B2 = 5000;
+longint B1 = 3000;
 
 task automatic standard_bursts(input longint b1_ready, input integer b1_pulse_delay = 0);
     longint early;
@@ -475,6 +476,14 @@ initial begin
         down_from = B1 + 5;
         down_to   = B1 + 40;
         standard_bursts(down_to, 20);
+    end
+    // The same with B1 only 600 ticks after B0, so the far end's ticks of
+    // the new burst soon pass the watermark that the old base left.
+    "link_down_after_short_burst": begin
+        B1 = B0 + 600;
+        down_from = B1 - 15;
+        down_to   = B1 + 45;
+        standard_bursts(down_to);
     end
     // Both sides' fit_clk reset from two ticks after the own start of burst
     // B1 until 40 ticks later, so the burst frame arrives while the receiver
