@@ -112,6 +112,10 @@ def lost_on_switch(bench, stop, back, sob, in_flight=True):
                              occurrences=(1 if in_flight else 0, 8), why="clusters discarded by the clock switches")
         bench.expect_special(board, RECORD_LOST, [0, 1, 2, 4, 5], occurrences=(0, 12),
                              why="other data discarded by the clock switches")
+        # The fit_clk reset's lost-data range is sent once the reset is seen to
+        # end, and the first primitive behind it carries flag bit 1, which can
+        # be the first one made after the recovery.
+        bench.loose_flag(board, back + RECOVERY - 100, back + RECOVERY + 30, FLAG_LATE)
 
 
 def standalone_in_outage(bench, stop, back):
