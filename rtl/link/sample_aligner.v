@@ -201,21 +201,62 @@ reg         set_real       = 1'b0;
 // The reference is the lowest joined link. The base switches when any
 // joined live head carries the restart. Both are used only in a round that
 // emits a set, where every joined link has a head, so the reference link is
-// chosen from the membership alone and registered with the heads. A restart
+// chosen from the membership alone and its count is registered with the
+// heads (PRE-COMPARE). A restart
 // head has count 0, so a restart set is placed from count 0 even when the
 // reference link is one that leaves.
-reg [5:0] reference_link = 6'd0;
+// PRE-COMPARE
+// A buffer's head is a register that changes only with a pop or while the
+// buffer is empty, and the pops come in the decide cycle. So in the load
+// cycle each head that is registered as occupied holds still, and the count
+// comparisons are made from the buffer heads then and registered with the
+// heads. Membership and the count that follows change only in the decide
+// cycle, so they hold still in the load cycle too.
+reg  [5:0] next_count = 6'd1;       // count that follows the last set
+reg  [5:0] newer_pair [0:5];        // [a][b]: count b is 1 to 31 ahead of count a
+reg  [5:0] same_pair  [0:5];        // [a][b]: counts a and b are equal
+reg  [5:0] low_pair   [0:5];        // [a][b]: low five bits of counts a and b differ
+reg  [5:0] follows_pre = 6'd0;      // count a is the count that follows
+reg  [5:0] reference_pre = 6'd0;    // count of the lowest joined link
+reg  [5:0] reference_sum;
+
+always @* begin
+    reference_sum = 6'd0;
+    for (i = 0; i < 6; i = i + 1)
+        if ((joined & (~joined + 6'd1)) == (6'd1 << i))
+            reference_sum = link_data[64*i+56 +: 6];
+end
+
+genvar a, b;
+generate
+    for (a = 0; a < 6; a = a + 1) begin : g_pre_row
+        for (b = 0; b < 6; b = b + 1) begin : g_pre_column
+            wire [5:0] count_a = link_data[64*a+56 +: 6];
+            wire [5:0] count_b = link_data[64*b+56 +: 6];
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [5:0] difference = count_b - count_a;
+            /* verilator lint_on UNUSEDSIGNAL */
+            always @(posedge fit_clk)
+                if (phase[0]) begin
+                    same_pair[a][b]  <= count_b == count_a;
+                    newer_pair[a][b] <= count_b != count_a && !difference[5];
+                    low_pair[a][b]   <= count_b[4:0] != count_a[4:0];
+                end
+        end
+        always @(posedge fit_clk)
+            if (phase[0])
+                follows_pre[a] <= link_data[64*a+56 +: 6] == next_count;
+    end
+endgenerate
 
 always @(posedge fit_clk)
     if (phase[0])
-        reference_link <= joined & (~joined + 6'd1);
+        reference_pre <= reference_sum;
 
 always @* begin
-    reference_count = 6'd0;
+    reference_count = reference_pre;
     restart_live    = 1'b0;
     for (i = 0; i < 6; i = i + 1) begin
-        if (reference_link[i])
-            reference_count = reference_count | head[i][61:56];
         if (joined[i] && head[i][63] && head[i][62])
             restart_live = 1'b1;
         restart_flags[i]  = head[i][62];
@@ -240,18 +281,13 @@ reg  [5:0] take_ready    = 6'd0;    // links taken if the set is emitted
 reg  [5:0] live_ready    = 6'd0;    // taken links with live samples
 reg        emit          = 1'b0;
 
-genvar a, b;
 generate
     for (a = 0; a < 6; a = a + 1) begin : g_row
         wire [5:0] older;
         wire [5:0] equal;
         for (b = 0; b < 6; b = b + 1) begin : g_column
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire [5:0] difference = head[b][61:56] - head[a][61:56];
-            /* verilator lint_on UNUSEDSIGNAL */
-            wire       same     = (head[b][61:56] == head[a][61:56]);
-            assign older[b] = member[b] && !head[b][62] && !same && !difference[5];
-            assign equal[b] = member[b] && same;
+            assign older[b] = member[b] && !head[b][62] && newer_pair[a][b];
+            assign equal[b] = member[b] && same_pair[a][b];
         end
         assign behind_now[a] = |older;
         assign same_now[a]   = |equal;
@@ -274,7 +310,7 @@ always @* begin
     ordered = 6'b111111;
     for (i = 0; i < 6; i = i + 1)
         for (j = i + 1; j < 6; j = j + 1)
-            if (compared[i] && compared[j] && head[i][60:56] != head[j][60:56])
+            if (compared[i] && compared[j] && low_pair[i][j])
                 ordered[i] = 1'b0;
 end
 
@@ -361,7 +397,6 @@ always @(posedge fit_clk)
 // counts are unrelated to the board's axis, so that first correction is
 // normally a step, and the few sets between the restart and the base's
 // arrival carry the old placement.
-reg [5:0] next_count        = 6'd1;     // count that follows the last set
 reg       round_restart     = 1'b0;     // a joined live head restarts the count
 reg       restart_continues = 1'b0;
 reg       count_continues   = 1'b0;
@@ -381,7 +416,7 @@ wire [5:0] count_follows;
 
 generate
     for (a = 0; a < 6; a = a + 1) begin : g_follow
-        assign count_follows[a] = member[a] && !head[a][62] && ((head[a][61:56] ^ next_count) == 6'd0);
+        assign count_follows[a] = member[a] && !head[a][62] && follows_pre[a];
     end
 endgenerate
 
