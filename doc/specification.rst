@@ -248,9 +248,9 @@ not follow is a restart, unless the frame before it was a count 0 that did
 not follow either. A burst whose last frame had count 0 therefore restarts
 cleanly (counts 63, 0, 0, 1). A training word never decodes clean (its five
 lanes carry an odd number of ones), so it is never taken as a restart. A word
-that is all zeros on all five lanes (lanes held low) decodes as a clean frame
-with count 0, so a run of them gives one restart and then count errors, and
-never a run of restarts. Any other count is a count error. A frame with a
+that is all zeros on all five lanes (lanes held low) is a code word of count
+0, and the receiver takes it as an uncorrectable frame, so lanes held low
+give no restart. Any other count is a count error. A frame with a
 count error or an uncorrectable frame stands for the count that was expected,
 so the frame after it is judged against the next count and one wrong count
 costs one frame. A restart right after count 63 cannot be told from the normal
@@ -402,7 +402,7 @@ tick of the start of burst.
 Every sender restarts at the start of burst, so the joined links restart in
 the same set. A restart on some joined links while another joined link
 delivers live samples that follow on is a fault of the restarting links (for
-example lanes held low, whose all-zero word is a clean frame of count 0).
+example a sender reset on its own).
 Their heads are dropped and counted at ``0x01A7``, they leave, and they join
 again like a link that locks again, while the set of the other links is the
 next tick. When every joined live head restarts, the restart is taken as the
@@ -438,10 +438,12 @@ link is watched from the first set it delivers an entry to until the next
 reset of ``fit_clk``. A set to which a watched link delivers nothing loses
 its tick. This happens when the link has lost its alignment, when its lane
 domain is reset, when its buffer stayed empty until the aligner let it go,
-or when it left for a restart of its own. A link whose lanes go low alone
-loses its ticks from its restart on. When the lanes of every link go low at
-once, their restart and the placeholders after it still form sets, so the
-lost ticks start where the links drop their alignment.
+or when it left for a restart of its own. A word of all zeros, which lanes
+held low give, is an uncorrectable frame, so a link whose lanes go low
+delivers placeholders until it drops its alignment and loses its ticks from
+then on. Entries still in its buffer when it drops are discarded, so the
+loss can start up to the link latency before the drop, at the last good
+frames before the outage.
 A set placed from its count after ticks with no set at all, because every
 link was out, also loses every tick between the previous set and this one.
 This holds for a restart placed from the new base too. The step at the first
@@ -632,6 +634,18 @@ this, before the next start of burst and before any data frame has been
 taken, is paired with it late (a far end that restarted for longer than the
 wait). A start of burst whose wait ends without doubt was not the far end's,
 and the base stays.
+
+A ``burst`` frame lost while the link was down, or while the receiver was in
+reset, is also caught by the ticks that follow it. An ``idle`` or ``mark``
+frame whose tick lies within 256 ticks of the ticks counted since the board's
+latest start of burst belongs to that burst. When the base differs from that
+start of burst's base, the receiver takes its own latest base at once,
+restarts the watermark, counts the frame as uncorrectable and pairs a
+``burst`` frame that comes later as above. This holds for bursts longer than
+512 ticks. A frame of the previous burst still in flight at the start of
+burst is taken for the new burst's when the previous burst's length lies
+within 256 ticks of a multiple of 65,536 ticks, and is then extended with
+the new base.
 
 The sender transmits every candidate of its edge column in tick order, at
 most one per frame (20.04 M/s). It holds up to 32 in a queue. A candidate that

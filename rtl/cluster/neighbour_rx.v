@@ -133,6 +133,31 @@ wire        far_enters = e_burst && !own_any && (sob_valid ? waiting : !adopted)
 wire        expire     = (own_any || waiting) && window == 11'd0 && !sob_valid && !e_burst;
 wire        doubt      = own_any && suspect;
 
+// An idle or mark frame that, extended with the own latest base, lies within
+// 256 ticks of the own current tick belongs to the burst that the own start
+// of burst opened. When the base differs, its burst frame was lost and the
+// own base is taken at once. A frame of the previous burst lands a burst
+// length away, so this holds for bursts longer than 512 ticks.
+reg  [15:0] since_own = 16'd0;      // own ticks since the latest own start of burst
+reg  [1:0]  phase = 2'd0;
+reg         off_own = 1'b0;         // base differs from own_base
+reg         e_near_own = 1'b0;
+/* verilator lint_off UNUSEDSIGNAL */
+wire [15:0] own_behind = since_own - rx_data[20:5];
+/* verilator lint_on UNUSEDSIGNAL */
+wire        e_datatype = e_type == TYPE_IDLE || e_type == TYPE_PEAK || e_type == TYPE_MARK;
+wire        catch      = e_valid && !e_bad && e_datatype && e_near_own && off_own && base_known;
+
+always @(posedge fit_clk) begin
+    phase <= sob_valid || phase == 2'd2 ? 2'd0 : phase + 2'd1;
+    if (sob_valid)
+        since_own <= 16'd0;
+    else if (phase == 2'd2)
+        since_own <= since_own + 16'd1;
+    e_near_own <= rx_data[2:0] != TYPE_PEAK && (own_behind[15:8] == 8'd0 || own_behind[15:8] == 8'hff);
+    off_own    <= base != own_base;
+end
+
 wire [1:0]  own_sum    = own_waiting + {1'b0, own_enters} - {1'b0, far_pairs};
 wire [1:0]  own_next   = own_waiting == 2'd2 && own_enters && !far_pairs ? 2'd2 : own_sum;
 
@@ -140,7 +165,7 @@ wire [1:0]  own_next   = own_waiting == 2'd2 && own_enters && !far_pairs ? 2'd2 
 // own_base since it was taken.
 wire [15:0] base_next = far_pairs ? (own_waiting[1] ? own_older : own_base) :
                         own_pairs ? sob_tick[15:0] :
-                        adopt     ? own_base : base;
+                        adopt || catch ? own_base : base;
 
 // The bases survive a reset of fit_clk, because they change only with a
 // start of burst.
@@ -148,7 +173,7 @@ always @(posedge fit_clk) begin
     base <= base_next;
     if (far_pairs || own_pairs || adopt || far_late)
         base_known <= 1'b1;
-    if (adopt)
+    if (adopt || catch)
         adopted <= 1'b1;
     else if (sob_valid || far_late || f_good)
         adopted <= 1'b0;
@@ -174,7 +199,7 @@ always @(posedge fit_clk or posedge fit_rst)
         else if (window != 11'd0)
             window <= window - 11'd1;
 
-        own_waiting <= expire ? 2'd0 : own_next;
+        own_waiting <= expire || catch ? 2'd0 : own_next;
 
         if (far_enters) begin
             base_wait <= 1'b1;
@@ -234,7 +259,7 @@ always @(posedge fit_clk or posedge fit_rst)
     end
 
 always @(posedge fit_clk) begin
-    f_bad           <= e_bad || base_wait || far_enters;
+    f_bad           <= e_bad || base_wait || far_enters || catch;
     f_doubt         <= doubt;
     f_data          <= e_type == TYPE_IDLE || e_type == TYPE_PEAK || e_type == TYPE_MARK;
     f_type          <= e_type;
@@ -348,6 +373,12 @@ always @(posedge fit_clk or posedge fit_rst)
             remote_fallback <= f_status[1];
             watermark_valid <= 1'b1;
             watermark       <= frame_watermark;
+        end
+
+        // the own base taken from a frame of the new burst
+        if (catch) begin
+            watermark_valid <= 1'b0;
+            gap_pending     <= 1'b1;
         end
     end
 

@@ -110,9 +110,17 @@ always @(posedge lane_clk or posedge lane_rst)
     else
         code_valid <= code_strobe;
 
+// A word of all zeros is what lanes held low give (a sender without power or
+// a cable out). It is a code word of count 0, and it is taken as an
+// uncorrectable frame, so that it neither restarts the count nor enters the
+// sets as live samples.
+reg zero_held = 1'b0;
+
 always @(posedge lane_clk)
-    if (code_strobe)
+    if (code_strobe) begin
         syndrome_held <= code_reduced;
+        zero_held     <= code_word == 70'd0;
+    end
 
 secded_dec #(.N(70), .K(62)) u_decoder (
     .code           (syndrome_held),
@@ -126,6 +134,7 @@ reg [69:0] verdict_code          = 70'd0;
 reg        verdict_valid         = 1'b0;
 reg        verdict_corrected     = 1'b0;
 reg        verdict_uncorrectable = 1'b0;
+reg        verdict_zero          = 1'b0;
 reg [6:0]  verdict_position      = 7'd0;
 
 always @(posedge lane_clk or posedge lane_rst)
@@ -144,6 +153,7 @@ always @(posedge lane_clk or posedge lane_rst)
 always @(posedge lane_clk)
     if (code_valid) begin
         verdict_code     <= code_word;
+        verdict_zero     <= zero_held;
         verdict_position <= dec_position;
     end
 
@@ -204,7 +214,7 @@ always @(posedge lane_clk or posedge lane_rst)
         frame_valid <= verdict_valid;
         if (verdict_valid) begin
             frame_fixed   <= verdict_corrected;
-            frame_bad     <= verdict_uncorrectable;
+            frame_bad     <= verdict_uncorrectable || verdict_zero;
             lane_error    <= {5{verdict_corrected}} & position_lane;
         end
     end
@@ -462,10 +472,8 @@ end
 // come at least three cycles apart.
 reg  [5:0] expected    = 6'd1;
 // A count 0 out of order is a restart, unless the frame before it was a
-// count 0 out of order too. A run of all-zero words (training, or lanes held
-// low) is a clean count 0 every frame, so it gives one restart and then
-// count errors, and never locks. A restart right after the count 0 that
-// followed 63 is taken.
+// count 0 out of order too. A restart right after the count 0 that followed
+// 63 is taken. A run of all-zero words is a run of uncorrectable frames.
 reg        zero_before = 1'b0;
 wire       follows     = (frame_count == expected) || (frame_count == 6'd0 && !zero_before);
 wire       counts_up   = (frame_lane4 == expected);

@@ -583,7 +583,10 @@ initial begin
                 if (lengths[round] > 40) expect_no_step("tick axis");
                 wait_tick(t0 + 100 + 600 + RECORD_AGE);
                 expect_record(6'h3F, t0, t0 + 100 + 500, n);
-                note(n == 1, $sformatf("%0d lost-data records for the outage, expected 1", n));
+                // Three all-zero words are three uncorrectable frames, fewer
+                // than drop a link, so they are placeholders and no loss.
+                note(n == (lengths[round] > 3 ? 1 : 0),
+                     $sformatf("%0d lost-data records for the outage, expected %0d", n, lengths[round] > 3 ? 1 : 0));
             end
         end
 
