@@ -38,7 +38,7 @@ generate
         wire       wr_in_reset, rd_in_reset;
         /* verilator lint_on UNUSEDSIGNAL */
 
-        async_fifo_block #(.WIDTH(64), .ADDR(5)) u_buffer (
+        async_fifo_block #(.WIDTH(64), .ADDR(5), .PREFETCH(1)) u_buffer (
             .wr_clk      (lane_clk),
             .wr_rst      (lane_rst),
             .wr_en       (frame_write[link]),

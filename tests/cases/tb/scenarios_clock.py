@@ -114,8 +114,10 @@ def lost_on_switch(bench, stop, back, sob, in_flight=True):
                              why="other data discarded by the clock switches")
         # The fit_clk reset's lost-data range is sent once the reset is seen to
         # end, and the first primitive behind it carries flag bit 1, which can
-        # be the first one made after the recovery.
-        bench.loose_flag(board, back + RECOVERY - 100, back + RECOVERY + 30, FLAG_LATE)
+        # be the first one made after the recovery. The window is one of
+        # emission ticks, so it reaches the latency (up to 530 ticks) past the
+        # first pulses after the recovery.
+        bench.loose_flag(board, back + RECOVERY - 100, back + RECOVERY + 560, FLAG_LATE)
 
 
 def standalone_in_outage(bench, stop, back):
