@@ -1598,7 +1598,7 @@ lane FIFO into ``sort_clk``    32 clusters      bursts of 30 above one per
                                                 tick; beyond, counted drops
 ring input (per ring)          8 clusters       in the lane FIFO's read side
 trigger FIFO                   1024 triggers    1 ms of triggers at 1 MHz
-primitive crossing FIFO        512 records      the framer takes one per
+primitive crossing FIFO        16 records       the framer takes one per
                                                 ``eth_clk`` cycle
 framer queue limit             326 ahead of     latency, see above
                                the open frame

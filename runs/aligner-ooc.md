@@ -35,6 +35,35 @@ Seed 2 is limited by the head compare and the pop decision of the buffers
 (5.90 ns, five LUT levels and a short carry chain). `sample_loss` is on
 neither path.
 
+## Prefetching buffers in the harness, and the pre-compare
+
+`syn/aligner/aligner_buffers.v` built its six buffers without `PREFETCH`,
+so after the receivers moved to the prefetching form the harness timed a
+block RAM output into the heads that the board does not have. It now uses
+`PREFETCH(1)`, as `sample_link_rx` does (`33a98b8`). On the corrected
+harness, `syn/aligner/run_ooc.sh`:
+
+| RTL | Seed | `fit_clk` (160 MHz) | `lane_clk` (187 MHz) |
+|---|---|---|---|
+| aligner of `df6ef67` | 1 | 168.35 MHz | 213.45 MHz |
+| aligner of `90eb3c7` | 1 | 174.06 MHz | 222.57 MHz |
+| aligner of `90eb3c7` | 2 | 166.06 MHz | 224.62 MHz |
+
+The aligner of `df6ef67` on the old harness reached 144.32 MHz, limited by a
+head register through the 6-bit count difference, four LUT levels and the
+drop register (6.06 ns). `90eb3c7` makes the count comparisons (the 36
+pairwise differences and equalities, the low five bits for the order, the
+count that follows and the reference count) from the buffer heads in the
+load cycle and registers them with the heads. A buffer head is a register
+that changes only with a pop (decide cycle) or while the buffer is empty,
+and the comparisons of a head that is registered as empty are not used, so
+the registered results equal those of the registered heads; the nine
+`sample_aligner` unit runs and the three `sample_loss` runs gave the same
+results before and after it. On the old harness the same change
+fell to 118.20 MHz, because it put the block RAM output in front of the
+subtraction; on the corrected harness the difference between the two RTLs
+is within the spread of seeds.
+
 ## Not done
 
 - The head path keeps only 0.27 ns of slack out of context, because the

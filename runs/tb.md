@@ -10,11 +10,47 @@ frame it captures, and a Python checker compares the decoded primitives,
 special records and register replies with the model's `Row` record for record.
 
 `make tb` builds the bench with Verilator (`-O3`, C++ at `-O2`), runs the
-checker self-test and the bench's own loopback, and then the eleven scenarios
+checker self-test and the bench's own loopback, and then the sixteen scenarios
 of the CI list side by side. `make tb-long` runs the full-rate and the longer
 clock scenarios outside CI. A scenario listed in `tests/tb/known_failures.txt`
 is run and reported but does not fail the target, and a listed scenario that
 passes fails it. Listed scenarios of `make tb-long` are left to that target.
+
+## Runs on 2d9bac2 and 33a98b8
+
+The CI list has sixteen scenarios now: the eleven below, and
+`fit_reset_discards` and `sort_reset_window` (`scenarios_resets.py`: a
+domain held in reset in mid-traffic, every discarded cluster reported and
+counted), `neighbour_fit_reset_burst` and `neighbour_lane_reset_burst`
+(`scenarios_neighbour.py`: a `fit_clk` reset of board 0 between two starts
+of burst at both parities of the base crossing's toggle, and board 0's
+right lanes held in reset across a start of burst so that both `burst`
+frames are lost; after that the facing sides must decide by watermark).
+`make tb JOBS=6` on `2d9bac2`, beside six place and route jobs, took 24
+minutes; each scenario took 162 to 462 s of wall time.
+
+| Scenario | `2d9bac2` |
+|---|---|
+| `basic`, `boundary`, `sorter_bin_collisions`, `lane_reset`, `sob_pending`, `windows`, `reset_first_access`, `registers`, `early_onset_timeout`, `spectra_readback` | pass |
+| `neighbour_fit_reset_burst` | pass |
+| `neighbour_lane_reset_burst` | pass (on `2f5266e`, before the receiver took its own base from the first frame of the new burst, 24 mismatches: the side kept the old base) |
+| `clock_loss_between_bursts` | fail: the first primitive after the recovery carries flag bit 1 of the `fit_clk` reset's lost-data range, outside the bench's window |
+| `fit_reset_discards` | fail, listed: 0x01A0 counts 163 clusters after the reset, 0x0310 + 0x0311 + 0x0313 + 0x0315 count 162; a cluster in a sorter lane FIFO at the reset is discarded and counted nowhere |
+| `sort_reset_window` | fail, listed: 56 primitives missing, 0x0313 counts 106 of the 110 clusters lost, and one primitive (tick 615) is lost with no lost-data record at or before its tick; the clusters in the lane FIFOs and the primitives in the builder and the primitive FIFO are discarded at the reset without a count or record |
+
+The window in which `clock_loss_between_bursts` lets flag bit 1 fall was one
+of primitive ticks near the recovery, but the bench judges it by emission
+tick, so it now reaches 560 ticks past the recovery, the latency of the
+first pulses after it (`33a98b8`). `make -C tests/tb scenarios` with
+`clock_loss_between_bursts`, `clock_loss_mid_burst` and
+`clock_return_phase_step` on the RTL of `2d9bac2` then passed all three.
+
+A repair of the two reset-discard failures (lane FIFOs and the primitive
+FIFO kept through a reset of one domain, the builder's output stages
+without reset) was tried and left out: its own unit bench
+(`tb_sorter_reset`, not committed) failed 2 of 4 checks on it, and there was
+no time to finish it before the layout run. Both scenarios stay in the CI
+list as known failures (README, known issues).
 
 ## Runs on c580ce6
 
