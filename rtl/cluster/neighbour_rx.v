@@ -45,6 +45,26 @@ sync_bit #(.WIDTH(1), .INIT(1'b0)) u_aligned (.clk(fit_clk), .d(link_aligned), .
 // ENTRY STAGE
 assign rx_rd_en = !rx_empty;
 
+// The FIFO's block RAM output is registered once before any logic, so the
+// entry stage starts from fabric registers. The FIFO is read in every clock
+// in which it has a frame, so the register is a plain delay of one clock.
+reg         in_valid = 1'b0;
+reg  [48:0] in_data = 49'd0;
+reg         in_uncorrectable = 1'b0;
+reg         in_aligned = 1'b0;
+
+always @(posedge fit_clk or posedge fit_rst)
+    if (fit_rst)
+        in_valid <= 1'b0;
+    else
+        in_valid <= !rx_empty;
+
+always @(posedge fit_clk) begin
+    in_data          <= rx_data;
+    in_uncorrectable <= rx_uncorrectable;
+    in_aligned       <= rx_aligned;
+end
+
 reg         e_valid = 1'b0;
 reg  [48:0] e_data = 49'd0;
 reg         e_broken = 1'b0;        // uncorrectable, unaligned or of type 5 to 7
@@ -58,24 +78,24 @@ reg  [15:0] e_last = 16'd0;
 // either rule, or a peak of row 12 to 15, is a misaligned or garbled word
 // that happened to pass the code, and counts as uncorrectable. The rules are
 // checked per type on the FIFO output and selected by type a cycle later.
-wire [2:0] rx_type    = rx_data[2:0];
-wire       rx_broken  = rx_uncorrectable || !rx_aligned || rx_type > TYPE_TRAIN;
-wire       idle_flaw  = |rx_data[32:21] || rx_data[48:33] != rx_data[20:5];
-wire       peak_flaw  = |rx_data[48:41] || rx_data[8:5] > 4'd11;
-wire       mark_flaw  = |rx_data[48:37];
-wire       burst_flaw = |rx_data[48:5];
+wire [2:0] rx_type    = in_data[2:0];
+wire       rx_broken  = in_uncorrectable || !in_aligned || rx_type > TYPE_TRAIN;
+wire       idle_flaw  = |in_data[32:21] || in_data[48:33] != in_data[20:5];
+wire       peak_flaw  = |in_data[48:41] || in_data[8:5] > 4'd11;
+wire       mark_flaw  = |in_data[48:37];
+wire       burst_flaw = |in_data[48:5];
 
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) begin
         e_valid <= 1'b0;
         e_burst <= 1'b0;
     end else begin
-        e_valid <= !rx_empty;
-        e_burst <= !rx_empty && !rx_broken && rx_type == TYPE_BURST && !burst_flaw;
+        e_valid <= in_valid;
+        e_burst <= in_valid && !rx_broken && rx_type == TYPE_BURST && !burst_flaw;
     end
 
 always @(posedge fit_clk) begin
-    e_data   <= rx_data;
+    e_data   <= in_data;
     e_broken <= rx_broken;
     e_flaw   <= {burst_flaw, mark_flaw, peak_flaw, idle_flaw};
 end
@@ -143,7 +163,7 @@ reg  [1:0]  phase = 2'd0;
 reg         off_own = 1'b0;         // base differs from own_base
 reg         e_near_own = 1'b0;
 /* verilator lint_off UNUSEDSIGNAL */
-wire [15:0] own_behind = since_own - rx_data[20:5];
+wire [15:0] own_behind = since_own - in_data[20:5];
 /* verilator lint_on UNUSEDSIGNAL */
 wire        e_datatype = e_type == TYPE_IDLE || e_type == TYPE_PEAK || e_type == TYPE_MARK;
 wire        catch      = e_valid && !e_bad && e_datatype && e_near_own && off_own && base_known;
@@ -154,7 +174,7 @@ always @(posedge fit_clk) begin
         since_own <= 16'd0;
     else if (phase == 2'd2)
         since_own <= since_own + 16'd1;
-    e_near_own <= rx_data[2:0] != TYPE_PEAK && (own_behind[15:8] == 8'd0 || own_behind[15:8] == 8'hff);
+    e_near_own <= in_data[2:0] != TYPE_PEAK && (own_behind[15:8] == 8'd0 || own_behind[15:8] == 8'hff);
     off_own    <= base != own_base;
 end
 
@@ -222,9 +242,9 @@ always @(posedge fit_clk or posedge fit_rst)
 
 // Frame ticks are extended on entry with the base that the frame will see,
 // so the comparisons with the watermark can start a cycle early.
-wire [15:0] rx_first = rx_type == TYPE_PEAK ? rx_data[40:25] : rx_data[20:5];
-wire [15:0] rx_last  = rx_type == TYPE_PEAK ? rx_data[40:25] :
-                       rx_type == TYPE_MARK ? rx_data[36:21] : rx_data[20:5];
+wire [15:0] rx_first = rx_type == TYPE_PEAK ? in_data[40:25] : in_data[20:5];
+wire [15:0] rx_last  = rx_type == TYPE_PEAK ? in_data[40:25] :
+                       rx_type == TYPE_MARK ? in_data[36:21] : in_data[20:5];
 
 always @(posedge fit_clk) begin
     e_first <= base_next + rx_first;      // idle w, peak tick, mark first

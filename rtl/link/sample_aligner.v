@@ -338,10 +338,13 @@ always @* begin
         live_heads[i] = head[i][63];
 end
 
+wire [5:0] take_ready_next = joined | (available & same_now);
+wire [5:0] drop_ready_next = (available & behind_now & ~restart_member) | (occupied & ~aligned_early);
+
 always @(posedge fit_clk)
     if (phase[1]) begin
-        take_ready <= joined | (available & same_now);
-        live_ready <= (joined | (available & same_now)) & live_heads;
+        take_ready <= take_ready_next;
+        live_ready <= take_ready_next & live_heads;
     end
 
 // Links that leave in this round, valid in the decide cycle only. Their
@@ -353,7 +356,7 @@ always @(posedge fit_clk or posedge fit_rst)
         drop_ready <= 6'd0;
         excluded   <= 6'd0;
     end else begin
-        drop_ready <= phase[1] ? (available & behind_now & ~restart_member) | (occupied & ~aligned_early) : 6'd0;
+        drop_ready <= phase[1] ? drop_ready_next : 6'd0;
         excluded   <= phase[1] ? excluded_now : 6'd0;
     end
 
@@ -443,8 +446,6 @@ wire [41:0] set_high          = (!offset_negative && offset_borrow) ? reference_
 // DECIDE
 wire continue_run = round_restart ? restart_continues : count_continues;
 
-// The pop is one gate from registers, because it travels to every link
-// buffer and there selects the block RAM read address.
 wire [5:0] take = emit ? (take_ready & ~excluded) : 6'd0;
 reg  [5:0] dropped = 6'd0;
 reg  [2:0] drops;
@@ -463,7 +464,30 @@ always @(posedge fit_clk or posedge fit_rst)
     else
         dropped <= (drop_ready | excluded) & ~take;
 
-assign link_pop     = take | drop_ready | excluded;
+// The pops travel to the six link buffers at both edges of the device, so
+// they leave from registers of their own. Emit, take_ready, drop_ready and
+// excluded are all registered in the compare cycle, and emit, drop_ready and
+// excluded are zero in the other cycles, so the pops are registered there
+// from the same next values and equal take | drop_ready | excluded in every
+// clock. The aligner's own state keeps using its registers, so no path
+// runs from the buffers' side back into it.
+reg  [5:0] pop = 6'd0;
+
+always @(posedge fit_clk or posedge fit_rst)
+    if (fit_rst)
+        pop <= 6'd0;
+    else if (phase[1])
+        pop <= (emit_next ? (take_ready_next & ~excluded_now) : 6'd0) | drop_ready_next | excluded_now;
+    else
+        pop <= 6'd0;
+
+assign link_pop     = pop;
+
+`ifndef SYNTHESIS
+always @(posedge fit_clk)
+    if (!fit_rst && pop != (take | drop_ready | excluded))
+        $error("%m: registered pops %b differ from the decision %b", pop, take | drop_ready | excluded);
+`endif
 assign joined_links = joined;
 
 // MEMBERSHIP
