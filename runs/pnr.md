@@ -11,6 +11,82 @@ and the last miss `fit_clk`, a lane clock or `eth_clk` by 1 to 10 %. The netlist
 current RTL has not been routed (below). nextpnr's ECP5 timing analysis
 checks setup only, so hold was not analysed on any run.
 
+## Fifth round (`c580ce6`, `a9de75e` and `2d9bac2`)
+
+### The heap legaliser
+
+The placements of `c580ce6` that failed with `Unable to find legal
+placement` did so at nextpnr's limit of 10,000 attempts per cell. nextpnr
+0.11.1 takes that limit from `--placer-heap-cell-placement-timeout`, and 0
+lifts it. With 0, seeds 5 and 6 of `c580ce6`, which had failed at the
+default, both placed. `make pnr` passes `HEAP_TIMEOUT` (default 0) to
+`tools/run_pnr.py --heap-timeout` since `e10357d`. Why the earlier trial
+with 50000 (fourth round) still logged 10,000 attempts was not traced.
+
+### Runs on `c580ce6` and `a9de75e`
+
+Seed 6 of `c580ce6`, no region, heap limit lifted: placed and routed in
+53 minutes of routing; every clock met but `fit_clk`, at 104.91 MHz, with 5
+late endpoints: the spectra request hazard (9.53, 9.11 and 8.39 ns from the
+spectrum shift, which `6cf8f83` registers per lane) and two in the aligner
+(8.51 and 8.48 ns). Region plans did not help on this netlist: the full
+plan at slack 2.5 failed to legalise, at slack 4 it placed but router1 still
+had 29,735 overused wires after 86 minutes and was stopped, and the aligner
+region on `a9de75e` stayed in the legaliser until it was stopped. Four
+seeds of `a9de75e` without a region were placed and routing when the
+machine was replaced, and their results were lost.
+
+### Runs on `2d9bac2`
+
+`2d9bac2` packs to 67,091 TRELLIS_COMB (80 %) and 59,884 TRELLIS_FF
+(71 %). Six seeds were placed side by side with `make pnr SEED=n` (no
+region, heap limit lifted), beside the top-level bench and a CI run (load
+about 15 to 20 on 15 cores). Placement took 9.0 to 10.4 minutes a seed,
+against 25 to 32 on earlier netlists; the placer's estimates of `fit_clk`
+were 68.1 to 81.0 MHz. Seeds 2, 3 and 6 were stopped while routing (28,000, 29,000 and 18,000
+arcs left after 80 minutes), to free cores for the next netlist.
+
+| Clock | Target MHz | Seed 1 | Seed 4 | Seed 5 | Met |
+|---|---|---|---|---|---|
+| `fit_clk` | 120.24 | 111.66 | 113.52 | 100.14 | no |
+| `lane_clk_left` | 140.28 | 152.04 | 152.74 | 149.23 | all |
+| `lane_clk_right` | 140.28 | 132.84 | 152.23 | 144.05 | seeds 4, 5 |
+| `eth_clk` | 125.00 | 147.30 | 131.22 | 131.65 | all |
+| `sort_clk` | 80.16 | 118.46 | 119.27 | 119.72 | all |
+| `tick_clk` | 40.08 | 106.68 | 99.91 | 125.80 | all |
+| `rgmii_rxc`, `exp_clk`, `osc_clk` | 125, 40.08, 40.08 | 218.3, 206.1, 243.1 | 215.1, 159.2, 226.7 | 210.9, 211.2, 219.5 | all |
+| clock pairs within bound | | 32 of 32 | 31 of 32 | 32 of 32 | |
+| routing (min) | | 81.1 | 88.4 | 69.6 | |
+
+`tools/failing_endpoints.py` on the three reports:
+
+```
+seed 1: $glbnet$fit_clk: period 8.316 ns, 37 endpoints late in 5 units
+    8.96 ns    12  u_nb_rx_left.e_first     DI   u_nb_phy_left.u_buffer.mem.0.6_DO_LUT4_B_Z_CCU2C_A1_S1[15]
+    8.89 ns    11  u_nb_rx_right.e_first    DI   u_nb_phy_right.u_buffer.mem.0.6_DO_LUT4_B_Z_CCU2C_A1_S1[15]
+    8.32 ns     1  link[5].u_rx             CE   link[5].u_rx.u_buffer.pop_LUT4_Z_B_LUT4_B_Z
+seed 4:     8.81 ns     1  u_aligner.apply_correction   CE
+            8.69 ns     7  u_nb_rx_right.e_first        DI   u_nb_phy_right.u_buffer.mem.0.6_DO_...
+seed 5: $glbnet$fit_clk: period 8.316 ns, 81 endpoints late in 10 units
+    9.99 ns     2  u_aligner.apply_correction   CE
+    9.46 ns    15  u_nb_rx_right.e_first        DI   u_nb_phy_right.u_buffer.mem.0.6_DO_...
+    9.06 ns    22  u_nb_rx_right.adopted        CE
+    8.98 ns     7  link[5].u_rx                 CE   link[5].u_rx.u_buffer.pop_LUT4_Z_B_LUT4_B_Z
+```
+
+Two structures account for the worst endpoints of all three seeds. The
+neighbour receiver adds the extended tick straight from the frame FIFO's
+block RAM output (4.3 ns clock to output) through a 16-bit adder into
+`e_first` and `e_last`. The worst path of seed 5 leaves a register beside
+link 5's buffer, crosses the device to link 1's pop gate (3.82 ns of
+routing) and comes back into the aligner (3.64 ns): the aligner's decision
+registers fed both the six pops at the edges of the device and its own
+state, so the placer put them by the buffers. The lane clock miss of seed 1
+is one endpoint in link 4's buffer (`level_after`, 7.53 ns), and the
+crossing miss of seed 4 is link 5's aligned flag into `tick_clk` (7.53 ns
+against 7.13). `1bcdff8` registers the neighbour FIFO output before the
+entry stage and gives the pops registers of their own (Sixth round).
+
 ## Fourth round (RTL of `fbbe41f`)
 
 The netlist was synthesized from `fbbe41f`'s RTL before its last edit,
