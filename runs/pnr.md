@@ -4,12 +4,31 @@ The whole board is placed and routed with nextpnr-ecp5 0.11.1 (router1,
 heap placer with threaded refinement) on the LFE5U-85F-8BG381 from
 `make pnr SEED=n`, with `constraints/board.lpf` and `constraints/clocks.lpf`.
 One run has met every clock: the RTL of `fbbe41f`, seed 3, with the sample
-aligner held in the middle of the device (`FLOORPLAN_PLAN=aligner`), at
-123.81 MHz on `fit_clk` and 141.18 MHz on the right lane clock, with every
-clock crossing within its bound. The other seven routed runs of this round
-and the last miss `fit_clk`, a lane clock or `eth_clk` by 1 to 10 %. The netlist of the
-current RTL has not been routed (below). nextpnr's ECP5 timing analysis
-checks setup only, so hold was not analysed on any run.
+aligner held in the middle of the device (fourth round). No routed run of
+the current RTL has met every clock (fifth and sixth rounds). nextpnr's ECP5
+timing analysis checks setup only, so hold was not analysed on any run.
+
+## Sixth round (`1bcdff8`)
+
+`1bcdff8` registers the neighbour receiver's FIFO output before its entry
+stage and gives the aligner's six buffer pops registers of their own. It
+packs to 67,096 TRELLIS_COMB (80 %) and 59,992 TRELLIS_FF (71 %). Six seeds
+were placed with `make pnr SEED=n` (no region, heap limit lifted), beside a
+CI run, in 15.7 to 19.1 minutes. The placer's estimates rose on every seed
+against `2d9bac2`:
+
+| Seed | `fit_clk` | `lane_clk_left` | `lane_clk_right` | `eth_clk` |
+|---|---|---|---|---|
+| 1 | 84.32 | 142.73 | 107.93 | 107.74 |
+| 2 | 76.09 | 154.94 | 101.39 | 96.06 |
+| 3 | 83.89 | 136.69 | 117.44 | 109.19 |
+| 4 | 85.22 | 158.13 | 123.05 | 95.28 |
+| 5 | 88.14 | 149.34 | 106.06 | 94.17 |
+| 6 | 89.61 | 121.27 | 125.93 | 96.69 |
+
+Routing of all six seeds started at about 15:48 UTC and had not finished
+when this record was written; with 70 to 90 minutes of routing a seed on
+`2d9bac2`, no routed figure of `1bcdff8` is given here.
 
 ## Fifth round (`c580ce6`, `a9de75e` and `2d9bac2`)
 
