@@ -26,9 +26,39 @@ against `2d9bac2`:
 | 5 | 88.14 | 149.34 | 106.06 | 94.17 |
 | 6 | 89.61 | 121.27 | 125.93 | 96.69 |
 
-Routing of all six seeds started at about 15:48 UTC and had not finished
-when this record was written; with 70 to 90 minutes of routing a seed on
-`2d9bac2`, no routed figure of `1bcdff8` is given here.
+Routing of all six seeds started at about 15:48 UTC. Seed 5 routed in
+about 50 minutes; the other five were still routing when this record was
+written.
+
+| Clock | Target MHz | Seed 5 (`2d9bac2`) | Seed 5 (`1bcdff8`) |
+|---|---|---|---|
+| `fit_clk` | 120.24 | 100.14 | 116.24 |
+| `lane_clk_left` | 140.28 | 149.23 | 163.69 |
+| `lane_clk_right` | 140.28 | 144.05 | 138.75 |
+| `eth_clk` | 125.00 | 131.65 | 129.92 |
+| `sort_clk` | 80.16 | 119.72 | 118.46 |
+| `tick_clk` | 40.08 | 125.80 | 125.91 |
+| `rgmii_rxc`, `exp_clk`, `osc_clk` | 125, 40.08, 40.08 | 210.9, 211.2, 219.5 | 204.7, 162.1, 231.8 |
+| clock pairs within bound | | 32 of 32 | 31 of 32 |
+
+```
+$glbnet$fit_clk: period 8.316 ns, 8 endpoints late in 3 units
+    8.60 ns     5  u_nb_rx_left.e_first     DI   u_nb_rx_left.e_first_TRELLIS_FF_Q_DI[15]
+    8.44 ns     1  link[5].u_rx             DI   u_aligner.take_ready_next_LUT4_Z_5_B_LUT4_B_1_A_TRELLIS_FF_Q
+    8.43 ns     2  u_nb_rx_left.e_last      DI   u_nb_rx_left.e_last_TRELLIS_FF_Q_DI[15]
+$glbnet$lane_clk_right: period 7.128 ns, 2 endpoints late in 2 units
+    7.21 ns     1  link[4].u_rx             DI   link[4].u_rx.u_buffer.level_after[5]
+    7.19 ns     1  link[3].u_rx             CE   link[3].u_rx.u_centre.push_TRELLIS_FF_Q_2_CE
+```
+
+The late `fit_clk` endpoints fell from 81 to 8 on this seed. The block RAM
+is no longer on the neighbour receiver's path: `e_first` and `e_last` now
+miss by 0.1 to 0.3 ns through the base selection (`base_next`, which the
+catch of a lost `burst` frame widened) and the 16-bit adder. The one
+aligner endpoint is a pop register placed by link 5's buffer and fed from
+the compare logic. The crossing miss is link 5's aligned flag into
+`tick_clk` again (7.33 ns against 7.13), a path with no logic that only
+the placement sets.
 
 ## Fifth round (`c580ce6`, `a9de75e` and `2d9bac2`)
 
