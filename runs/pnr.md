@@ -58,7 +58,8 @@ catch of a lost `burst` frame widened) and the 16-bit adder. The one
 aligner endpoint is a pop register placed by link 5's buffer and fed from
 the compare logic. The crossing miss is link 5's aligned flag into
 `tick_clk` again (7.33 ns against 7.13), a path with no logic that only
-the placement sets.
+the placement sets. Its placement is `runs/pnr/placement-1bcdff8-seed5.png`
+(drawn by `tools/plot_placement.py` in `make pnr`).
 
 ## Fifth round (`c580ce6`, `a9de75e` and `2d9bac2`)
 
