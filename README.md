@@ -55,11 +55,11 @@ middle of the device (fourth round of `runs/pnr.md`). The current RTL repairs
 the restart, membership, neighbour burst, reset, framer and status defects
 found in top-level simulation and packs to 80 %. Its last routed netlist
 (`2d9bac2`) missed `fit_clk` on three seeds (100.14 to 113.52 MHz against
-120.24); `1bcdff8` registers the two structures behind those paths: its seed 5
-reached 116.24 MHz on `fit_clk` (100.14 on `2d9bac2`) with 8 late endpoints
-instead of 81, missed the right lane clock by 0.22 ns and one crossing
-bound, and its other five seeds were still routing when this status was
-written (`runs/pnr.md`, fifth and sixth rounds). Test, synthesis and packing figures are from
+120.24); `1bcdff8` registers the two structures behind those paths. Of its six seeds,
+three routed before this status was written: seed 3 meets every clock but
+`fit_clk`, at 119.98 MHz (one endpoint 0.02 ns late), with every crossing
+bound met; seeds 1 and 5 reached 117.91 and 116.24 MHz on `fit_clk` and
+missed the right lane clock (`runs/pnr.md`, fifth and sixth rounds). Test, synthesis and packing figures are from
 `.ci/run` on clean clones of `64d2b53` and `1bcdff8` with an empty `HOME`;
 the commits after `1bcdff8` change documents and run records only.
 
@@ -88,7 +88,7 @@ the commits after `1bcdff8` change documents and run records only.
 
 ### Known issues
 
-1. **Timing is not closed on the current RTL.** The closure target is every clock on the committed seed and on one of three others. On `1bcdff8` seed 5 reached 116.24 MHz on `fit_clk` (late: the neighbour receiver's base selection and tick adder, 8.43 to 8.60 ns, and one aligner pop register), 138.75 MHz on the right lane clock (two endpoints in links 3 and 4) and 31 of 32 crossing bounds (link 5's aligned flag into `tick_clk`, 7.33 ns of 7.13); its other five seeds were still routing. On `2d9bac2` three routed seeds missed `fit_clk` (100.14 to 113.52 MHz against 120.24), one the right lane clock (132.84 MHz) and one the bound of link 5's aligned flag into `tick_clk` (7.53 ns of 7.13); the worst paths were the neighbour receiver's tick extension straight from its FIFO's block RAM and the aligner's decision registers pulled to the link buffers, which `1bcdff8` registers (`runs/pnr.md`, fifth round). The only closed run is of `fbbe41f` with the aligner region; on the current netlists region plans failed to legalise or to route. nextpnr's ECP5 timing analysis checks setup only, so hold was not analysed on any run.
+1. **Timing is not closed on the current RTL.** The closure target is every clock on the committed seed and on one of three others. On `1bcdff8` seed 3 meets every clock but `fit_clk` (119.98 MHz against 120.24: one endpoint, the new pop register of link 0, which the placer puts by the buffer so that the compare logic travels across the device to it) with 32 of 32 crossing bounds; seed 1 reached 117.91 MHz on `fit_clk` (the pop registers of links 0 and 1) and 131.77 on the right lane clock (link 4's buffer level); seed 5 116.24 MHz (the neighbour receiver's base selection and tick adder, 8.43 to 8.60 ns), 138.75 on the right lane clock and 31 of 32 crossing bounds (link 5's aligned flag into `tick_clk`, 7.33 ns of 7.13); seeds 2, 4 and 6 were still routing. On `2d9bac2` three routed seeds missed `fit_clk` (100.14 to 113.52 MHz against 120.24), one the right lane clock (132.84 MHz) and one the bound of link 5's aligned flag into `tick_clk` (7.53 ns of 7.13); the worst paths were the neighbour receiver's tick extension straight from its FIFO's block RAM and the aligner's decision registers pulled to the link buffers, which `1bcdff8` registers (`runs/pnr.md`, fifth round). The only closed run is of `fbbe41f` with the aligner region; on the current netlists region plans failed to legalise or to route. nextpnr's ECP5 timing analysis checks setup only, so hold was not analysed on any run.
 2. **Utilisation is above the estimates.** The requirements estimate 51,500 LUTs; `1bcdff8` packs to 67,096 TRELLIS_COMB (80 %) and 59,992 TRELLIS_FF (71 %). The six link receivers take about 14,000 LUTs against an estimate of 4,200 and the sorter 96 block RAMs against 48 (`runs/area.md`); 203 of 208 DP16KD are used. With the heap legaliser's limit lifted, netlists at 80 % place in about 10 minutes and route in 70 to 90.
 3. **Out-of-context margins not met everywhere** (a third above the clock): the side of three sample link receivers reaches 171.0 to 179.6 MHz on `lane_clk` against 187, and the sorter's `fit_clk` side 153.1 to 169.4 MHz against 160 on four seeds, both measured on earlier RTL; the neighbour receiver has not been timed out of context.
 4. **Floorplan.** The full region plan never legalised; the aligner region gave the only closed run (`fbbe41f`), but on `a9de75e` it stayed in the legaliser, so `make pnr` places without regions.

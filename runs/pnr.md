@@ -26,20 +26,38 @@ against `2d9bac2`:
 | 5 | 88.14 | 149.34 | 106.06 | 94.17 |
 | 6 | 89.61 | 121.27 | 125.93 | 96.69 |
 
-Routing of all six seeds started at about 15:48 UTC. Seed 5 routed in
-about 50 minutes; the other five were still routing when this record was
-written.
+Routing of all six seeds started at about 15:48 UTC. Seeds 5, 1 and 3
+routed in about 50 to 70 minutes; seeds 2, 4 and 6 were still routing when
+this record was written.
 
-| Clock | Target MHz | Seed 5 (`2d9bac2`) | Seed 5 (`1bcdff8`) |
-|---|---|---|---|
-| `fit_clk` | 120.24 | 100.14 | 116.24 |
-| `lane_clk_left` | 140.28 | 149.23 | 163.69 |
-| `lane_clk_right` | 140.28 | 144.05 | 138.75 |
-| `eth_clk` | 125.00 | 131.65 | 129.92 |
-| `sort_clk` | 80.16 | 119.72 | 118.46 |
-| `tick_clk` | 40.08 | 125.80 | 125.91 |
-| `rgmii_rxc`, `exp_clk`, `osc_clk` | 125, 40.08, 40.08 | 210.9, 211.2, 219.5 | 204.7, 162.1, 231.8 |
-| clock pairs within bound | | 32 of 32 | 31 of 32 |
+| Clock | Target MHz | Seed 5 (`2d9bac2`) | Seed 1 | Seed 3 | Seed 5 | Met |
+|---|---|---|---|---|---|---|
+| `fit_clk` | 120.24 | 100.14 | 117.91 | **119.98** | 116.24 | no |
+| `lane_clk_left` | 140.28 | 149.23 | 161.60 | 157.58 | 163.69 | all |
+| `lane_clk_right` | 140.28 | 144.05 | 131.77 | 142.39 | 138.75 | seed 3 |
+| `eth_clk` | 125.00 | 131.65 | 134.39 | 138.58 | 129.92 | all |
+| `sort_clk` | 80.16 | 119.72 | 109.67 | 111.78 | 118.46 | all |
+| `tick_clk` | 40.08 | 125.80 | 127.57 | 120.90 | 125.91 | all |
+| `rgmii_rxc`, `exp_clk`, `osc_clk` | 125, 40.08, 40.08 | 210.9, 211.2, 219.5 | 227.5, 185.8, 234.1 | 215.8, 181.0, 241.7 | 204.7, 162.1, 231.8 | all |
+| clock pairs within bound | | 32 of 32 | 32 of 32 | 32 of 32 | 31 of 32 | |
+
+Seed 3 misses only `fit_clk`, by one endpoint 0.02 ns late:
+
+```
+seed 3: $glbnet$fit_clk: period 8.316 ns, 1 endpoints late in 1 units
+    8.34 ns     1  link[0].u_rx     DI   u_aligner.take_ready_next_LUT4_Z_5_B_LUT4_B_1_A_TRELLIS_FF_Q
+seed 1: $glbnet$fit_clk: period 8.316 ns, 2 endpoints late in 2 units
+    8.48 ns     1  link[0].u_rx     DI   u_aligner.take_ready_next_LUT4_Z_5_B_LUT4_B_1_A_TRELLIS_FF_Q
+    8.45 ns     1  link[1].u_rx     DI   u_aligner.take_ready_next_LUT4_Z_5_B_LUT4_B_1_A_TRELLIS_FF_Q
+        $glbnet$lane_clk_right: 7.59 ns  link[4].u_rx.u_buffer.level_after[5]
+```
+
+On seeds 1 and 3 the late `fit_clk` endpoints are the new pop registers of
+links 0 and 1, which the placer puts by their buffers, so the whole
+compare logic (`take_ready_next`, `emit_next`, `drop_ready_next`) travels
+across the device to them. Registering the compare results once more, or
+placing the pop registers at the aligner and giving the buffer its cycle,
+is the next step; it was not tried. Seed 5:
 
 ```
 $glbnet$fit_clk: period 8.316 ns, 8 endpoints late in 3 units
