@@ -53,7 +53,7 @@ The board is not closed on the current RTL. One routed run has met every
 clock: the RTL of `fbbe41f`, seed 3, with the sample aligner held in the
 middle of the device (fourth round of `runs/pnr.md`). The current RTL repairs
 the restart, membership, neighbour burst, reset, framer and status defects
-found in top-level simulation and packs to 80 %. Its last routed netlist
+found in top-level simulation and packs to 80 %. The netlist before it
 (`2d9bac2`) missed `fit_clk` on three seeds (100.14 to 113.52 MHz against
 120.24); `1bcdff8` registers the two structures behind those paths. Of its six seeds,
 three routed before this status was written: seed 3 meets every clock but
