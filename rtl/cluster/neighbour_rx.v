@@ -246,10 +246,45 @@ wire [15:0] rx_first = rx_type == TYPE_PEAK ? in_data[40:25] : in_data[20:5];
 wire [15:0] rx_last  = rx_type == TYPE_PEAK ? in_data[40:25] :
                        rx_type == TYPE_MARK ? in_data[36:21] : in_data[20:5];
 
+// The sum is formed with each of the four bases that base_next can choose,
+// and the choice is made on the sums, so the pairing and catch decisions
+// that select the base do not run through the adders.
+wire [15:0] first_older = own_older + rx_first;
+wire [15:0] first_own   = own_base + rx_first;
+wire [15:0] first_sob   = sob_tick[15:0] + rx_first;
+wire [15:0] first_base  = base + rx_first;
+wire [15:0] last_older  = own_older + rx_last;
+wire [15:0] last_own    = own_base + rx_last;
+wire [15:0] last_sob    = sob_tick[15:0] + rx_last;
+wire [15:0] last_base   = base + rx_last;
+
 always @(posedge fit_clk) begin
-    e_first <= base_next + rx_first;      // idle w, peak tick, mark first
-    e_last  <= base_next + rx_last;       // idle w, peak tick, mark last
+    // idle w, peak tick, mark first; equal to base_next + rx_first
+    e_first <= far_pairs ? (own_waiting[1] ? first_older : first_own) :
+               own_pairs ? first_sob :
+               adopt || catch ? first_own : first_base;
+    // idle w, peak tick, mark last; equal to base_next + rx_last
+    e_last  <= far_pairs ? (own_waiting[1] ? last_older : last_own) :
+               own_pairs ? last_sob :
+               adopt || catch ? last_own : last_base;
 end
+
+`ifndef SYNTHESIS
+// The base register takes base_next in the same clock, so each entry tick
+// equals the base that follows plus the frame tick it was formed from.
+reg [15:0] rx_first_q = 16'd0;
+reg [15:0] rx_last_q  = 16'd0;
+reg        checked    = 1'b0;
+
+always @(posedge fit_clk) begin
+    rx_first_q <= rx_first;
+    rx_last_q  <= rx_last;
+    checked    <= 1'b1;
+    if (checked && (e_first != base + rx_first_q || e_last != base + rx_last_q))
+        $error("%m: entry ticks %h %h differ from the base %h plus the frame ticks %h %h",
+               e_first, e_last, base, rx_first_q, rx_last_q);
+end
+`endif
 
 // FRAME STAGE
 reg         f_valid = 1'b0;

@@ -68,9 +68,11 @@ wire [ADDR:0] wr_bin_next = wr_bin + 1'b1;
 reg  [ADDR:0] rd_bin_at_wr = 0;
 reg           full_q = 1'b0;
 
+// The level after a push and without one are both formed from registers,
+// and the push only selects the full flag between them.
 wire push = wr_en && !wr_full;
-wire [ADDR:0] wr_bin_after = push ? wr_bin_next : wr_bin;
-wire [ADDR:0] level_after  = wr_bin_after - rd_bin_at_wr;
+wire [ADDR:0] level_pushed = wr_bin_next - rd_bin_at_wr;
+wire [ADDR:0] level_kept   = wr_bin - rd_bin_at_wr;
 
 // The memory write is registered once, so the push does not fan out to the
 // write enables of every LUT RAM in the clock it is decided. The Gray pointer
@@ -99,7 +101,7 @@ always @(posedge wr_clk or posedge wr_reset_any)
         rd_gray_meta <= rd_gray;
         rd_gray_sync <= rd_gray_meta;
         rd_bin_at_wr <= gray2bin(rd_gray_sync);
-        full_q        <= level_after[ADDR];
+        full_q        <= push ? level_pushed[ADDR] : level_kept[ADDR];
         write_pending <= push;
         wr_gray       <= wr_bin ^ (wr_bin >> 1);
         if (push)

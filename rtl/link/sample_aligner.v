@@ -447,6 +447,7 @@ wire [41:0] set_high          = (!offset_negative && offset_borrow) ? reference_
 wire continue_run = round_restart ? restart_continues : count_continues;
 
 wire [5:0] take = emit ? (take_ready & ~excluded) : 6'd0;
+reg  [5:0] pop     = 6'd0;
 reg  [5:0] dropped = 6'd0;
 reg  [2:0] drops;
 
@@ -458,20 +459,23 @@ always @* begin
     emit_restart = emit && (restart_heads != 6'd0);
 end
 
+// The drops are taken from the pop registers, which equal
+// take | drop_ready | excluded in every clock (checked below), so each pop
+// register also has a load by the aligner and is placed between the
+// aligner and its buffer rather than at the buffer, away from the compare
+// logic that sets it.
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst)
         dropped <= 6'd0;
     else
-        dropped <= (drop_ready | excluded) & ~take;
+        dropped <= pop & ~take;
 
 // The pops travel to the six link buffers at both edges of the device, so
 // they leave from registers of their own. Emit, take_ready, drop_ready and
 // excluded are all registered in the compare cycle, and emit, drop_ready and
 // excluded are zero in the other cycles, so the pops are registered there
 // from the same next values and equal take | drop_ready | excluded in every
-// clock. The aligner's own state keeps using its registers, so no path
-// runs from the buffers' side back into it.
-reg  [5:0] pop = 6'd0;
+// clock.
 
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst)
