@@ -59,7 +59,15 @@ localparam IDENT = 32'hCA100001;
 
 // SYNCHRONIZERS
 sync_bit #(.WIDTH(6))  u_board  (.clk(eth_clk), .d(board_pins), .q(board));
-sync_bit #(.WIDTH(17)) u_status (.clk(eth_clk), .d(status_in),  .q(status));
+/* verilator lint_off UNUSEDSIGNAL */
+wire [16:0] status_synced;          // [1] is formed below
+/* verilator lint_on UNUSEDSIGNAL */
+
+sync_bit #(.WIDTH(17)) u_status (.clk(eth_clk), .d(status_in),  .q(status_synced));
+
+// Standalone is the forced bit or no experiment clock. It is formed after the
+// synchronizer from bit 2, so no gate combines the two domains ahead of it.
+assign status = {status_synced[16:2], control[0] | !status_synced[2], status_synced[0]};
 
 // MAC AND IP DEFAULTS
 // Until the first write the board MAC and IPv4 follow the address pins.

@@ -644,7 +644,7 @@ regs_tick u_regs_tick (
 wire        any_frame_sent;
 wire [16:0] status_word = {sort_clearing, nb_aligned_right, nb_aligned_left, link_aligned,
                            1'b0, eth_lock, lane_lock_right, lane_lock_left, core_lock,
-                           exp_present, control[0] | ~exp_present, fallback_flag};
+                           exp_present, 1'b0, fallback_flag};
 
 eth_top u_eth (
     .eth_clk(eth_clk), .eth_clk90(eth_clk90), .eth_rst(eth_rst), .rx_clk(rx_clk), .rx_rst(rx_rst),
