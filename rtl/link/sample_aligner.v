@@ -253,23 +253,53 @@ always @(posedge fit_clk)
     if (phase[0])
         reference_pre <= reference_sum;
 
+// HEAD FLAGS
+// The restart and live flags are combined with the membership in the load
+// cycle too, into small registers of their own. The compare cycle then
+// starts from them rather than from the head registers, which the placer
+// keeps by the fit engines that take the samples.
+reg  [5:0] restart_member_pre = 6'd0;   // joined heads that restart
+reg  [5:0] plain_member_pre   = 6'd0;   // joined live heads that do not
+reg  [5:0] steady_member_pre  = 6'd0;   // joined heads that do not restart
+reg  [5:0] restart_live_pre   = 6'd0;   // joined links whose live head restarts
+reg  [5:0] compared_pre       = 6'd0;   // joined links whose count is compared
+reg  [5:0] member_next;
+reg  [5:0] restart_next;
+reg  [5:0] live_next;
+reg        tick_known_next;
+
+always @* begin
+    for (i = 0; i < 6; i = i + 1) begin
+        restart_next[i] = link_data[64*i+62];
+        live_next[i]    = link_data[64*i+63];
+    end
+    member_next     = joined & ~link_empty & aligned;
+    tick_known_next = (idle_cycles == 7'd120) ? 1'b0 : (set_valid || tick_known);
+end
+
+always @(posedge fit_clk)
+    if (phase[0]) begin
+        restart_member_pre <= member_next & restart_next;
+        plain_member_pre   <= member_next & live_next & ~restart_next;
+        steady_member_pre  <= member_next & ~restart_next;
+        restart_live_pre   <= joined & live_next & restart_next;
+        compared_pre       <= joined & ~(restart_next & {6{tick_known_next}});
+    end
+
 always @* begin
     reference_count = reference_pre;
-    restart_live    = 1'b0;
-    for (i = 0; i < 6; i = i + 1) begin
-        if (joined[i] && head[i][63] && head[i][62])
-            restart_live = 1'b1;
-        restart_flags[i]  = head[i][62];
-        restart_member[i] = member[i] && head[i][62];
-        plain_member[i]   = member[i] && head[i][63] && !head[i][62];
-    end
+    restart_live    = restart_live_pre != 6'd0;
+    restart_member  = restart_member_pre;
+    plain_member    = plain_member_pre;
+    for (i = 0; i < 6; i = i + 1)
+        restart_flags[i] = head[i][62];
 end
 
 // RESTART FAULTS
 wire       any_restart   = (restart_member != 6'd0);
 wire       fault_restart = any_restart && (plain_member != 6'd0);
 wire [5:0] excluded_now  = fault_restart ? restart_member :
-                           any_restart   ? (member & ~restart_flags) : 6'd0;
+                           any_restart   ? steady_member_pre : 6'd0;
 
 // Each head is compared with every joined head in the compare cycle, and the
 // decision is prepared there too, so the decide cycle starts from registers
@@ -286,7 +316,7 @@ generate
         wire [5:0] older;
         wire [5:0] equal;
         for (b = 0; b < 6; b = b + 1) begin : g_column
-            assign older[b] = member[b] && !head[b][62] && newer_pair[a][b];
+            assign older[b] = steady_member_pre[b] && newer_pair[a][b];
             assign equal[b] = member[b] && same_pair[a][b];
         end
         assign behind_now[a] = |older;
@@ -305,9 +335,8 @@ reg [5:0] ordered;
 integer j;
 
 always @* begin
-    for (i = 0; i < 6; i = i + 1)
-        compared[i] = joined[i] && !(head[i][62] && tick_known);
-    ordered = 6'b111111;
+    compared = compared_pre;
+    ordered  = 6'b111111;
     for (i = 0; i < 6; i = i + 1)
         for (j = i + 1; j < 6; j = j + 1)
             if (compared[i] && compared[j] && low_pair[i][j])
@@ -419,7 +448,7 @@ wire [5:0] count_follows;
 
 generate
     for (a = 0; a < 6; a = a + 1) begin : g_follow
-        assign count_follows[a] = member[a] && !head[a][62] && follows_pre[a];
+        assign count_follows[a] = steady_member_pre[a] && follows_pre[a];
     end
 endgenerate
 
@@ -488,6 +517,27 @@ always @(posedge fit_clk or posedge fit_rst)
 assign link_pop     = pop;
 
 `ifndef SYNTHESIS
+// The flags registered in the load cycle must equal their terms formed from
+// the head registers in the compare cycle, where they are used.
+reg [5:0] head_restart, head_live;
+
+always @* begin
+    for (i = 0; i < 6; i = i + 1) begin
+        head_restart[i] = head[i][62];
+        head_live[i]    = head[i][63];
+    end
+end
+
+always @(posedge fit_clk)
+    if (!fit_rst && phase[1] && (restart_member_pre != (member & head_restart) ||
+                                 plain_member_pre != (member & head_live & ~head_restart) ||
+                                 steady_member_pre != (member & ~head_restart) ||
+                                 restart_live_pre != (joined & head_live & head_restart) ||
+                                 compared_pre != (joined & ~(head_restart & {6{tick_known}}))))
+        $error("%m: load-cycle flags %b %b %b %b %b differ from the heads %b %b, members %b, joined %b",
+               restart_member_pre, plain_member_pre, steady_member_pre, restart_live_pre, compared_pre,
+               head_restart, head_live, member, joined);
+
 always @(posedge fit_clk)
     if (!fit_rst && pop != (take | drop_ready | excluded))
         $error("%m: registered pops %b differ from the decision %b", pop, take | drop_ready | excluded);
