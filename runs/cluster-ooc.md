@@ -97,6 +97,23 @@ The merger decides one candidate per lane every three cycles, as before
 (checked with 60 queued candidates and no neighbour), which equals the
 highest rate at which a lane can deliver candidates.
 
+## Neighbour receiver (`6962a2d`)
+
+The neighbour receiver had not been timed alone. On `6962a2d` it forms the
+entry ticks with each of the four bases that the pairing can choose and
+selects among the sums. `make -C syn/cluster synth-neighbour_rx
+pnr-neighbour_rx` (160 MHz, out of context, the frame FIFO outside the unit)
+gives 449 LUT4, 150 CCU2C and 424 FF (823 TRELLIS_COMB):
+
+| Seed | `fit_clk` placed | `fit_clk` routed |
+|---|---|---|
+| 1 | 179.12 MHz | 163.16 MHz |
+| 2 | 163.00 MHz | 160.82 MHz |
+
+Both seeds meet 160 MHz, with little to spare. The worst path of seed 2
+runs from the registered frame type through the frame tick select and a
+16-bit adder into `e_first` (6.22 ns, 2.15 ns of it logic).
+
 ## Unit testbenches
 
 `make -C tests/unit spatial_finder neighbour_tx boundary_merger spectra`:
