@@ -1,7 +1,8 @@
 // First-word-fall-through asynchronous FIFO with Gray pointers, reset as a unit from either side.
 module async_fifo #(
-    parameter WIDTH = 32,
-    parameter ADDR  = 4
+    parameter WIDTH      = 32,
+    parameter ADDR       = 4,
+    parameter WRITE_HOLD = 0     // a write side reset only holds the writer, written entries are still read
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst,
@@ -36,6 +37,11 @@ wire rd_reset_any = rd_rst | wr_rst_at_rd;
 // first cycle after both sides are released is accepted.
 assign wr_in_reset = wr_reset_any;
 assign rd_in_reset = rd_reset_any;
+
+// With WRITE_HOLD a reset of the write side clears no pointer. The writer
+// only sees the FIFO full, and the reader drains what was written before.
+wire wr_clear = WRITE_HOLD ? rd_rst_at_wr : wr_reset_any;
+wire rd_clear = WRITE_HOLD ? rd_rst : rd_reset_any;
 
 // STORAGE
 reg [WIDTH-1:0] mem [0:(1<<ADDR)-1];
@@ -88,8 +94,8 @@ always @(posedge wr_clk) begin
         mem[write_address] <= write_data;
 end
 
-always @(posedge wr_clk or posedge wr_reset_any)
-    if (wr_reset_any) begin
+always @(posedge wr_clk or posedge wr_clear)
+    if (wr_clear) begin
         wr_bin        <= 0;
         wr_gray       <= 0;
         write_pending <= 1'b0;
@@ -121,6 +127,7 @@ wire [ADDR:0] rd_bin_next = rd_bin + 1'b1;
 reg  [ADDR:0] wr_bin_at_rd = 0;
 // Either reset presets the empty flag and holds it, so the flag alone is
 // the reader's empty and no reset term reaches the read logic as data.
+// With WRITE_HOLD only the reader's own reset does.
 reg           empty_q = 1'b1;
 
 assign rd_count = wr_bin_at_rd - rd_bin;
@@ -130,8 +137,8 @@ assign rd_data  = mem[rd_bin[ADDR-1:0]];
 wire pop = rd_en && !rd_empty;
 wire [ADDR:0] rd_bin_after = pop ? rd_bin_next : rd_bin;
 
-always @(posedge rd_clk or posedge rd_reset_any)
-    if (rd_reset_any) begin
+always @(posedge rd_clk or posedge rd_clear)
+    if (rd_clear) begin
         rd_bin       <= 0;
         rd_gray      <= 0;
         wr_gray_meta <= 0;
