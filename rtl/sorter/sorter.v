@@ -75,12 +75,12 @@ sync_bit #(.WIDTH(1), .INIT(1'b1)) u_fit_reset (.clk(sort_clk), .d(fit_rst), .q(
 sync_bit #(.WIDTH(1), .INIT(1'b0)) u_fallback (.clk(sort_clk), .d(fallback), .q(fallback_sort));
 
 // SLOT
-// Every lane starts a read-modify-write on the same clocks, one in two.
+// Every lane starts a read-modify-write on the same clocks, one in two. The
+// phase runs through a reset, so a write in flight completes.
 reg slot = 1'b0;
 
-always @(posedge sort_clk or posedge sort_rst)
-    if (sort_rst) slot <= 1'b0;
-    else          slot <= ~slot;
+always @(posedge sort_clk)
+    slot <= ~slot;
 
 // READER
 /* verilator lint_off UNUSEDSIGNAL */
@@ -131,9 +131,12 @@ sorter_reader u_reader (
 );
 
 // LANES
+localparam DISCARD = LANE_FIFO_ADDR + 2;
+
 wire [7:0]     event_accepted, event_late, event_ahead, event_lost, event_marker;
 wire [48*8-1:0] event_tick;
 wire [16*8-1:0] event_count;
+wire [DISCARD*8-1:0] lane_discarded;
 
 genvar lane;
 generate
@@ -159,7 +162,8 @@ generate
             .sort_rst   (sort_rst),
             .pop        (pop),
             .entry      (entry),
-            .empty      (empty)
+            .empty      (empty),
+            .discarded  (lane_discarded[DISCARD*lane +: DISCARD])
         );
 
         sorter_rmw u_rmw (
@@ -205,28 +209,21 @@ endgenerate
 // Each kind gives the number of lanes that saw it and the tick of the
 // lowest such lane. The lane events are registered once more first,
 // because the lanes sit next to their own block RAMs across the device.
+// Events on their way to the counters have no reset, so a reset never
+// loses the count of a cluster already popped. Pending records are still
+// cleared by it.
 reg [7:0]       lane_accepted = 8'd0, lane_late = 8'd0, lane_ahead = 8'd0, lane_lost = 8'd0, lane_marker = 8'd0;
 reg [48*8-1:0]  lane_tick = 384'd0;
 reg [16*8-1:0]  lane_count = 128'd0;
 
-always @(posedge sort_clk or posedge sort_rst)
-    if (sort_rst) begin
-        lane_accepted <= 8'd0;
-        lane_late     <= 8'd0;
-        lane_ahead    <= 8'd0;
-        lane_lost     <= 8'd0;
-        lane_marker   <= 8'd0;
-    end else begin
-        lane_accepted <= event_accepted;
-        lane_late     <= event_late;
-        lane_ahead    <= event_ahead;
-        lane_lost     <= event_lost;
-        lane_marker   <= event_marker;
-    end
-
 always @(posedge sort_clk) begin
-    lane_tick  <= event_tick;
-    lane_count <= event_count;
+    lane_accepted <= event_accepted;
+    lane_late     <= event_late;
+    lane_ahead    <= event_ahead;
+    lane_lost     <= event_lost;
+    lane_marker   <= event_marker;
+    lane_tick     <= event_tick;
+    lane_count    <= event_count;
 end
 function [3:0] ones;
     input [7:0] bits;
@@ -262,7 +259,7 @@ function [47:0] tick_of;
 endfunction
 
 reg [3:0]  late_number = 4'd0, ahead_number = 4'd0, accepted_number = 4'd0;
-reg [7:0]  lost_number = 8'd0;
+reg [9:0]  lost_number = 10'd0;
 reg [47:0] late_tick = 48'd0, ahead_tick = 48'd0, lost_tick = 48'd0, overflow_tick = 48'd0;
 reg [18:0] overflow_number = 19'd0;
 reg        prim_built = 1'b0;
@@ -274,17 +271,13 @@ reg [18*2-1:0] marker_quad = 36'd0;
 reg [47:0]     marker_tick = 48'd0;
 
 integer i;
-always @(posedge sort_clk or posedge sort_rst)
-    if (sort_rst) begin
-        marker_pair <= 68'd0;
-        marker_quad <= 36'd0;
-    end else begin
-        for (i = 0; i < 4; i = i + 1)
-            marker_pair[17*i +: 17] <= (lane_marker[2*i]   ? {1'b0, lane_count[16*(2*i) +: 16]}   : 17'd0)
-                                     + (lane_marker[2*i+1] ? {1'b0, lane_count[16*(2*i+1) +: 16]} : 17'd0);
-        for (i = 0; i < 2; i = i + 1)
-            marker_quad[18*i +: 18] <= {1'b0, marker_pair[17*(2*i) +: 17]} + {1'b0, marker_pair[17*(2*i+1) +: 17]};
-    end
+always @(posedge sort_clk) begin
+    for (i = 0; i < 4; i = i + 1)
+        marker_pair[17*i +: 17] <= (lane_marker[2*i]   ? {1'b0, lane_count[16*(2*i) +: 16]}   : 17'd0)
+                                 + (lane_marker[2*i+1] ? {1'b0, lane_count[16*(2*i+1) +: 16]} : 17'd0);
+    for (i = 0; i < 2; i = i + 1)
+        marker_quad[18*i +: 18] <= {1'b0, marker_pair[17*(2*i) +: 17]} + {1'b0, marker_pair[17*(2*i+1) +: 17]};
+end
 
 // Lane events come at most every second clock, and the lane ticks hold for
 // two clocks, so the marker tick is picked in the clock after its event by
@@ -302,27 +295,80 @@ wire [47:0] shared_tick = tick_of(shared_lane, lane_tick);
 always @(posedge sort_clk)
     marker_tick <= shared_tick;
 
+// DISCARDS OF A RESET
+// The lane FIFOs report the clusters a reset emptied from them a few clocks
+// after it ends. The builder reports the clusters of the primitives it held
+// in the first clock after a reset, in the same clock as the reader's
+// discarded window, and its tick is the older one.
+wire [5:0]  pipe_number;
+wire [47:0] pipe_tick;
+
+reg [4*(DISCARD+1)-1:0] discard_pair = 0;
+reg [2*(DISCARD+2)-1:0] discard_quad = 0;
+reg [DISCARD+2:0]       fifo_number  = 0;
+
+integer k;
+always @(posedge sort_clk) begin
+    for (k = 0; k < 4; k = k + 1)
+        discard_pair[(DISCARD+1)*k +: DISCARD+1] <= {1'b0, lane_discarded[DISCARD*(2*k) +: DISCARD]}
+                                                  + {1'b0, lane_discarded[DISCARD*(2*k+1) +: DISCARD]};
+    for (k = 0; k < 2; k = k + 1)
+        discard_quad[(DISCARD+2)*k +: DISCARD+2] <= {1'b0, discard_pair[(DISCARD+1)*(2*k) +: DISCARD+1]}
+                                                  + {1'b0, discard_pair[(DISCARD+1)*(2*k+1) +: DISCARD+1]};
+    fifo_number <= {1'b0, discard_quad[DISCARD+1:0]} + {1'b0, discard_quad[2*DISCARD+3:DISCARD+2]};
+end
+
+// Lane FIFO discards of a reset that included sort_clk come within a few
+// clocks of its end and are recorded from the reader's pointer at the reset,
+// which stands still while the reset is held. Those of a reset of fit_clk
+// alone are counted only, because the range record of that reset covers
+// them.
+reg [3:0]  restart_age  = 4'd0;
+reg [47:0] restart_tick = 48'd0;
+
 always @(posedge sort_clk or posedge sort_rst)
-    if (sort_rst) begin
-        accepted_number <= 4'd0;
-        late_number     <= 4'd0;
-        ahead_number    <= 4'd0;
-        lost_number     <= 8'd0;
-        overflow_number <= 19'd0;
-        prim_built      <= 1'b0;
-    end else begin
-        accepted_number <= ones(lane_accepted);
-        late_number     <= ones(lane_late);
-        ahead_number    <= ones(lane_ahead);
-        lost_number     <= {4'd0, ones(lane_lost)} + {1'b0, sweep_lost_number};
-        overflow_number <= {1'b0, marker_quad[17:0]} + {1'b0, marker_quad[35:18]};
-        prim_built      <= prim_valid;
-    end
+    if (sort_rst)                  restart_age <= 4'd0;
+    else if (restart_age != 4'd15) restart_age <= restart_age + 1'b1;
+
+always @(posedge sort_clk)
+    if (sort_rst)
+        restart_tick <= read_bin[48:1];
+
+wire restarting = (restart_age != 4'd15);
+
+// The reader's numbers are added to the discards in a register of their
+// own, so the lost number keeps a single addition after the lane count.
+wire fifo_recorded = restarting && (fifo_number != 0);
+
+reg [DISCARD+2:0] discard_number = 0;   // sweep, window and reset discards
+reg [47:0]        discard_tick   = 48'd0;
+reg [DISCARD+2:0] quiet_number   = 0;   // counted without a record
+reg [10:0]        lost_counted   = 11'd0;
+
+always @(posedge sort_clk) begin
+    discard_number <= {3'd0, sweep_lost_number} + {{(DISCARD-3){1'b0}}, pipe_number}
+                    + (restarting ? fifo_number : {(DISCARD+3){1'b0}});
+    discard_tick   <= (pipe_number != 6'd0) ? pipe_tick : fifo_recorded ? restart_tick : sweep_lost_tick;
+    quiet_number   <= restarting ? {(DISCARD+3){1'b0}} : fifo_number;
+end
+
+always @(posedge sort_clk) begin
+    accepted_number <= ones(lane_accepted);
+    late_number     <= ones(lane_late);
+    ahead_number    <= ones(lane_ahead);
+    lost_number     <= {6'd0, ones(lane_lost)} + discard_number;
+    overflow_number <= {1'b0, marker_quad[17:0]} + {1'b0, marker_quad[35:18]};
+    lost_counted    <= {1'b0, lost_number} + {1'b0, quiet_number};
+end
+
+always @(posedge sort_clk or posedge sort_rst)
+    if (sort_rst) prim_built <= 1'b0;
+    else          prim_built <= prim_valid;
 
 always @(posedge sort_clk) begin
     late_tick     <= shared_tick;
     ahead_tick    <= tick_of(ahead_lane, lane_tick);
-    lost_tick     <= (lane_lost != 8'd0) ? tick_of(lost_lane, lane_tick) : sweep_lost_tick;
+    lost_tick     <= (lane_lost != 8'd0) ? tick_of(lost_lane, lane_tick) : discard_tick;
     overflow_tick <= marker_tick;
 end
 
@@ -341,7 +387,7 @@ always @(posedge sort_clk) begin
     count_accepted   <= count_accepted + {28'd0, accepted_number};
     count_late       <= count_late + {28'd0, late_number};
     count_ahead      <= count_ahead + {28'd0, ahead_number};
-    count_lost       <= count_lost + {24'd0, lost_number};
+    count_lost       <= count_lost + {21'd0, lost_counted};
     count_primitives <= count_primitives + {31'd0, prim_built};
     count_overflow   <= count_overflow + {13'd0, overflow_number};
 end
@@ -402,7 +448,9 @@ sorter_builder #(
     .fifo_count      (fifo_count),
     .fifo_write      (fifo_write),
     .fifo_data       (fifo_data),
-    .count_dropped   (count_dropped)
+    .count_dropped   (count_dropped),
+    .discard_number  (pipe_number),
+    .discard_tick    (pipe_tick)
 );
 
 // CROSSING TO ETH_CLK
@@ -412,9 +460,12 @@ wire                    prim_wr_in_reset, prim_rd_in_reset;
 wire [PRIM_FIFO_ADDR:0] prim_rd_count;
 /* verilator lint_on UNUSEDSIGNAL */
 
+// A reset of sort_clk alone leaves the primitives already written to be
+// sent, so none of them is lost uncounted.
 async_fifo #(
-    .WIDTH (65),
-    .ADDR  (PRIM_FIFO_ADDR)
+    .WIDTH      (65),
+    .ADDR       (PRIM_FIFO_ADDR),
+    .WRITE_HOLD (1)
 ) u_prim_fifo (
     .wr_clk      (sort_clk),
     .wr_rst      (sort_rst),

@@ -25,7 +25,7 @@ module sorter_builder #(
     input  wire [47:0]  late_tick,
     input  wire [3:0]   ahead_number,
     input  wire [47:0]  ahead_tick,
-    input  wire [7:0]   lost_number,
+    input  wire [9:0]   lost_number,
     input  wire [47:0]  lost_tick,
     input  wire [18:0]  overflow_number,
     input  wire [47:0]  overflow_tick,
@@ -46,7 +46,11 @@ module sorter_builder #(
     output wire         fifo_write,
     output wire [64:0]  fifo_data,             // {special, word}
 
-    output reg  [31:0]  count_dropped = 32'd0
+    output reg  [31:0]  count_dropped = 32'd0,
+
+    // primitives emptied from the pipeline by a reset, in the first clock after it
+    output reg  [5:0]   discard_number = 6'd0,
+    output reg  [47:0]  discard_tick = 48'd0
 );
 
 localparam [7:0] TYPE_OVERFLOW = 8'd1,
@@ -200,7 +204,7 @@ sorter_record u_ahead (
 
 sorter_record u_lost (
     .sort_clk (sort_clk), .sort_rst (sort_rst),
-    .add_number ({11'd0, lost_number}), .adding (lost_number != 8'd0), .add_tick (lost_tick),
+    .add_number ({9'd0, lost_number}), .adding (lost_number != 10'd0), .add_tick (lost_tick),
     .flush (flush), .take (take_lost),
     .ready_next (lost_ready_next),
     .count (lost_count), .tick (lost_first)
@@ -242,7 +246,7 @@ end
 reg late_flag     = 1'b0;
 reg overflow_flag = 1'b0;
 
-wire late_event     = (late_number != 4'd0) || (ahead_number != 4'd0) || (lost_number != 8'd0)
+wire late_event     = (late_number != 4'd0) || (ahead_number != 4'd0) || (lost_number != 10'd0)
                       || range_pending;
 wire overflow_event = overflow_adding || (left_number != 16'd0) || (right_number != 16'd0);
 
@@ -255,22 +259,65 @@ always @(posedge sort_clk or posedge sort_rst)
         overflow_flag <= overflow_event || (overflow_flag && !prim_valid);
     end
 
-// SELECT
-wire [2:0]  shift       = (energy_shift > 3'd4) ? 3'd4 : energy_shift;
-wire [19:0] shifted     = prim_energy >> shift;
-wire [15:0] energy_out  = (shifted[19:16] != 4'd0) ? 16'hFFFF : shifted[15:0];
+// RESET OF THE PIPELINE
+// The valid bits of the select and word stages, like the reader's primitive
+// valid, have no asynchronous reset. They clear on the first clock edge of
+// a reset, and on that edge the clusters of the primitives they hold are
+// kept with the tick of the oldest, to be counted as lost once the reset
+// ends. The words themselves cannot reach the FIFO, which is full while
+// the reset is held.
+reg live = 1'b0;
+
+always @(posedge sort_clk or posedge sort_rst)
+    if (sort_rst) live <= 1'b0;
+    else          live <= 1'b1;
 
 reg        select_valid   = 1'b0;
 reg        select_special = 1'b0;
 reg [47:0] select_tick    = 48'd0;
 reg [31:0] select_fields  = 32'd0;
 
-always @(posedge sort_clk or posedge sort_rst)
-    if (sort_rst)
-        select_valid <= 1'b0;
-    else
-        select_valid <= prim_valid || take_overflow || take_left || take_right || take_late || take_ahead
-                        || take_lost || take_range;
+reg        word_valid   = 1'b0;
+reg        word_special = 1'b0;
+reg [63:0] word         = 64'd0;
+reg [47:0] word_tick    = 48'd0;
+
+wire       word_primitive   = word_valid && !word_special;
+wire       select_primitive = select_valid && !select_special;
+
+wire [5:0] pipe_clusters = {2'd0, prim_valid ? prim_count : 4'd0}
+                         + {2'd0, select_primitive ? select_fields[23:20] : 4'd0}
+                         + {2'd0, word_primitive ? word[23:20] : 4'd0};
+
+wire [47:0] pipe_first = word_primitive   ? word_tick
+                       : select_primitive ? select_tick
+                       :                    prim_bin[48:1];
+
+reg [5:0]  held_number = 6'd0;
+reg [47:0] held_tick   = 48'd0;
+
+always @(posedge sort_clk) begin
+    if (!live && !sort_rst) begin
+        discard_number <= held_number;
+        discard_tick   <= held_tick;
+        held_number    <= 6'd0;
+    end else begin
+        discard_number <= 6'd0;
+        if (!live && pipe_clusters != 6'd0) begin
+            held_number <= pipe_clusters;
+            held_tick   <= pipe_first;
+        end
+    end
+end
+
+// SELECT
+wire [2:0]  shift       = (energy_shift > 3'd4) ? 3'd4 : energy_shift;
+wire [19:0] shifted     = prim_energy >> shift;
+wire [15:0] energy_out  = (shifted[19:16] != 4'd0) ? 16'hFFFF : shifted[15:0];
+
+always @(posedge sort_clk)
+    select_valid <= live && (prim_valid || take_overflow || take_left || take_right || take_late || take_ahead
+                             || take_lost || take_range);
 
 always @(posedge sort_clk)
     if (prim_valid) begin
@@ -312,16 +359,8 @@ wire [47:0] since_previous = select_tick - base_previous;
 /* verilator lint_on UNUSEDSIGNAL */
 wire [31:0] relative       = since_current[47] ? since_previous[31:0] : since_current[31:0];
 
-reg        word_valid   = 1'b0;
-reg        word_special = 1'b0;
-reg [63:0] word         = 64'd0;
-reg [47:0] word_tick    = 48'd0;
-
-always @(posedge sort_clk or posedge sort_rst)
-    if (sort_rst)
-        word_valid <= 1'b0;
-    else
-        word_valid <= select_valid;
+always @(posedge sort_clk)
+    word_valid <= live && select_valid;
 
 always @(posedge sort_clk) begin
     word_special <= select_special;

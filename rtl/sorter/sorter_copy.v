@@ -3,7 +3,6 @@
 (* keep_hierarchy *)
 module sorter_copy (
     input  wire        sort_clk,
-    input  wire        sort_rst,
     input  wire        slot,             // shared phase register
     input  wire [48:0] late_limit_next,  // shared limits, next values
     input  wire [13:0] ahead_limit_next,
@@ -15,9 +14,8 @@ module sorter_copy (
 // The phase toggles in every clock, so the inverted shared register is the
 // value it takes next. The limits load the same next values as the shared
 // registers, so every copy equals its shared register in every clock.
-always @(posedge sort_clk or posedge sort_rst)
-    if (sort_rst) slot_here <= 1'b0;
-    else          slot_here <= !slot;
+always @(posedge sort_clk)
+    slot_here <= !slot;
 
 always @(posedge sort_clk) begin
     late_limit_here  <= late_limit_next;

@@ -18,7 +18,8 @@ module sorter_lane_input #(
     input  wire        sort_rst,
     input  wire        pop,
     output wire [76:0] entry,         // {marker, flags, energy, fine, tick}
-    output wire        empty
+    output wire        empty,
+    output reg  [ADDR+1:0] discarded = 0  // clusters emptied by a reset, one clock after it ends
 );
 
 // FIFO DEPTH
@@ -107,8 +108,8 @@ wire [76:0] wr_data = write_marker ? {1'b1, 4'd0, drop_count, 8'd0, drop_tick}
 // CROSSING
 /* verilator lint_off UNUSEDSIGNAL */
 wire [ADDR:0] rd_count;
-wire          rd_in_reset;
 /* verilator lint_on UNUSEDSIGNAL */
+wire          rd_in_reset;
 
 // Block RAM (three DP16KD) rather than LUT RAM, which needed about 300
 // logic cells per lane for the storage and its read multiplexer.
@@ -131,5 +132,67 @@ async_fifo_block #(
     .rd_count    (rd_count),
     .rd_in_reset (rd_in_reset)
 );
+
+// DISCARD COUNT
+// Clusters written and clusters read or discarded are counted in registers
+// that no reset clears. A reset of either side empties the FIFO, so the
+// difference when the read side leaves reset is what the reset discarded.
+// Markers are not counted.
+// Both counts are kept in Gray code, because their enables follow the
+// asynchronous assertion of a reset, and then only one bit can be caught
+// changing. A cluster taken in the clock the FIFO's reset begins counts as
+// written and so as discarded.
+localparam COUNT = ADDR + 2;
+
+function [COUNT-1:0] to_binary;
+    input [COUNT-1:0] g;
+    integer i;
+    begin
+        to_binary[COUNT-1] = g[COUNT-1];
+        for (i = COUNT - 2; i >= 0; i = i - 1)
+            to_binary[i] = to_binary[i+1] ^ g[i];
+    end
+endfunction
+
+function [COUNT-1:0] to_gray;
+    input [COUNT-1:0] b;
+    begin
+        to_gray = b ^ (b >> 1);
+    end
+endfunction
+
+reg [COUNT-1:0] written_gray = 0;
+
+always @(posedge fit_clk)
+    if (store)
+        written_gray <= to_gray(to_binary(written_gray) + 1'b1);
+
+wire [COUNT-1:0] written_seen;
+
+gray_sync #(.WIDTH(COUNT)) u_written (
+    .src_clk   (fit_clk),
+    .src_count (to_binary(written_gray)),
+    .dst_clk   (sort_clk),
+    .dst_count (written_seen)
+);
+
+// The end of the reset is taken from registers two clocks after the read
+// side is released. Clusters written after the release reach written_seen
+// two clocks later than that, those written before it within five clocks
+// of the reset's start.
+reg [COUNT-1:0] settled_gray = 0;    // clusters read or discarded
+reg             held = 1'b1, held_was = 1'b1;
+
+wire reset_over = held_was && !held;
+
+always @(posedge sort_clk) begin
+    held      <= rd_in_reset;
+    held_was  <= held;
+    discarded <= reset_over ? written_seen - to_binary(settled_gray) : {COUNT{1'b0}};
+    if (reset_over)
+        settled_gray <= to_gray(written_seen);
+    else if (pop && !empty && !entry[76])
+        settled_gray <= to_gray(to_binary(settled_gray) + 1'b1);
+end
 
 endmodule

@@ -306,11 +306,10 @@ wire close          = window_open && ((bin_valid && window_left == 4'd1) || swee
 // clock after the reset it is discarded and its clusters counted as lost.
 wire discard = window_open && !live && !sort_rst;
 
-always @(posedge sort_clk or posedge sort_rst)
-    if (sort_rst)
-        prim_valid <= 1'b0;
-    else
-        prim_valid <= live && (open_and_close || close);
+// The primitive valid clears on the first edge of a reset rather than at
+// once, so the builder can count a primitive closed just before it.
+always @(posedge sort_clk)
+    prim_valid <= live && (open_and_close || close);
 
 always @(posedge sort_clk)
     if (!live)

@@ -38,7 +38,6 @@ wire [13:0] ahead_limit;
 
 sorter_copy u_copy (
     .sort_clk         (sort_clk),
-    .sort_rst         (sort_rst),
     .slot             (slot),
     .late_limit_next  (late_limit_next),
     .ahead_limit_next (ahead_limit_next),
@@ -98,20 +97,17 @@ wire is_marker = head_marker;
 wire is_lost   = !is_marker && clearing;
 wire accept    = start && !is_marker && !clearing && !is_late && !is_ahead;
 
-always @(posedge sort_clk or posedge sort_rst)
-    if (sort_rst) begin
-        event_accepted <= 1'b0;
-        event_late     <= 1'b0;
-        event_ahead    <= 1'b0;
-        event_lost     <= 1'b0;
-        event_marker   <= 1'b0;
-    end else begin
-        event_accepted <= accept;
-        event_marker   <= start && is_marker;
-        event_lost     <= start && is_lost;
-        event_late     <= start && !is_marker && !clearing && is_late;
-        event_ahead    <= start && !is_marker && !clearing && !is_late && is_ahead;
-    end
+// The events and the read-modify-write of a cluster already popped have no
+// reset, so a reset neither loses its count nor its write. No cluster starts
+// while the reset is held, and the slot phase runs on, so the write lands
+// ahead of the clear that follows and is counted there.
+always @(posedge sort_clk) begin
+    event_accepted <= accept;
+    event_marker   <= start && is_marker;
+    event_lost     <= start && is_lost;
+    event_late     <= start && !is_marker && !clearing && is_late;
+    event_ahead    <= start && !is_marker && !clearing && !is_late && is_ahead;
+end
 
 always @(posedge sort_clk) begin
     event_tick  <= head_tick;
@@ -125,10 +121,8 @@ reg [7:0]  read_fine = 8'd0;
 reg [15:0] read_energy = 16'd0;
 reg [3:0]  read_flags = 4'd0;
 
-always @(posedge sort_clk or posedge sort_rst)
-    if (sort_rst)
-        read_valid <= 1'b0;
-    else if (slot_here)
+always @(posedge sort_clk)
+    if (slot_here)
         read_valid <= accept;
 
 always @(posedge sort_clk)
@@ -169,10 +163,8 @@ wire [19:0] new_energy = energy_sum[20] ? 20'hFFFFF : energy_sum[19:0];
 wire [7:0]  new_fine   = (old_count != 4'd0 && old_fine < read_fine) ? old_fine : read_fine;
 wire [3:0]  new_flags  = old_flags | read_flags;
 
-always @(posedge sort_clk or posedge sort_rst)
-    if (sort_rst)
-        sum_valid <= 1'b0;
-    else if (slot_here)
+always @(posedge sort_clk)
+    if (slot_here)
         sum_valid <= read_valid;
 
 always @(posedge sort_clk)
