@@ -28,11 +28,13 @@ reg  [3:0]  clu_flags = 4'd0;
 reg         pop = 1'b0;
 wire [76:0] entry;
 wire        empty;
+wire [6:0]  discarded;
 
 sorter_lane_input #(.ADDR(5)) dut (
     .fit_clk(fit_clk), .fit_rst(fit_rst), .clu_valid(clu_valid), .clu_ready(clu_ready),
     .clu_tick(clu_tick), .clu_fine(clu_fine), .clu_energy(clu_energy), .clu_flags(clu_flags),
-    .sort_clk(sort_clk), .sort_rst(sort_rst), .pop(pop), .entry(entry), .empty(empty));
+    .sort_clk(sort_clk), .sort_rst(sort_rst), .pop(pop), .entry(entry), .empty(empty),
+    .discarded(discarded));
 
 // SENDER
 // The tick field carries a sequence number, so every taken cluster is known
@@ -76,6 +78,35 @@ always @(posedge sort_clk) begin
         got.push_back(entry);
     pop <= !sort_rst && (($unsigned($random(seed_read)) % 100) < read_rate);
 end
+
+// TOTALS
+// Every cluster taken is either read or reported as discarded by a reset.
+integer taken_total = 0, read_total = 0, marker_total = 0, discarded_total = 0;
+integer stray_reports = 0;
+reg     reporting = 1'b0;                // from a reset's end for ten sort clocks
+
+always @(posedge fit_clk)
+    if (clu_valid && clu_ready)
+        taken_total = taken_total + 1;
+
+always @(posedge sort_clk) begin
+    if (pop && !empty) begin
+        if (entry[76]) marker_total = marker_total + 1;
+        else           read_total = read_total + 1;
+    end
+    if (discarded != 7'd0) begin
+        discarded_total = discarded_total + discarded;
+        if (!reporting) stray_reports = stray_reports + 1;
+    end
+end
+
+task automatic clear_totals;
+    taken_total = 0;
+    read_total = 0;
+    marker_total = 0;
+    discarded_total = 0;
+    stray_reports = 0;
+endtask
 
 // CHECK
 // The output must be the taken clusters in order, where every gap is
@@ -131,6 +162,8 @@ task automatic drain;
 endtask
 
 integer edges_after, late_takes;
+integer cycle, held_before;
+integer discards [0:7];
 
 initial begin
     repeat (10) @(posedge fit_clk);
@@ -207,6 +240,42 @@ initial begin
     repeat (1500) @(posedge fit_clk);
     drain();
     check_stream("after sort reset", 1);
+    clear_scoreboard();
+
+    // Resets of either side while the FIFO holds clusters and never fills:
+    // the clusters a reset empties are counted exactly, shortly after it ends.
+    drain();
+    clear_totals();
+    read_rate = 50;
+    send_rate = 30;
+    for (cycle = 0; cycle < 8; cycle = cycle + 1) begin
+        sending = 1'b1;
+        repeat (60 + ($unsigned($random(seed)) % 120)) @(posedge fit_clk);
+        held_before = discarded_total;
+        if (cycle % 2 == 0) begin
+            #1000 fit_rst = 1'b1;
+            repeat (4 + cycle * 3) @(posedge fit_clk);
+            #1000 fit_rst = 1'b0;
+        end else begin
+            @(negedge sort_clk);
+            sort_rst = 1'b1;
+            repeat (3 + cycle * 2) @(posedge sort_clk);
+            @(negedge sort_clk);
+            sort_rst = 1'b0;
+        end
+        @(negedge sort_clk) reporting = 1'b1;
+        repeat (10) @(posedge sort_clk);
+        @(negedge sort_clk) reporting = 1'b0;
+        discards[cycle] = discarded_total - held_before;
+    end
+    drain();
+    $display("exact discards: %0d taken, %0d read, %0d discarded (%0d %0d %0d %0d %0d %0d %0d %0d), %0d markers",
+             taken_total, read_total, discarded_total, discards[0], discards[1], discards[2], discards[3],
+             discards[4], discards[5], discards[6], discards[7], marker_total);
+    note(marker_total == 0, "exact discards: no marker without a full FIFO");
+    note(discarded_total > 0, "exact discards: resets found clusters in the FIFO");
+    note(stray_reports == 0, "exact discards: reported within ten sort clocks of the reset's end");
+    note(taken_total == read_total + discarded_total, "exact discards: every cluster taken is read or discarded");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1);
