@@ -15,7 +15,7 @@ RUN       := $(PYTHON) $(CURDIR)/run_bench.py --timeout $(BENCH_TIMEOUT)
 COMMON := $(RTL)/common/reset_sync.v $(RTL)/common/sync_bit.v $(RTL)/common/sync_pulse.v \
           $(RTL)/common/gray_sync.v $(RTL)/common/async_fifo.v $(RTL)/common/async_fifo_block.v
 
-BENCHES := pins secded async_fifo async_fifo_block async_fifo_prefetch gray_sync counter_bank regs_lane clock_monitor command_decoder \
+BENCHES := pins secded async_fifo async_fifo_hold async_fifo_block async_fifo_prefetch gray_sync counter_bank regs_lane clock_monitor command_decoder \
            timing_unit sample_loss sample_link_rx fit_engine sorter sorter_lane_input sorter_replay spatial_finder neighbour_tx \
            boundary_merger neighbour_loss spectra
 BENCHES += prim_framer
@@ -70,6 +70,16 @@ async_fifo_block: | $(BUILD)
 	   $(call build,async_fifo_block,tb_async_fifo,$(BUILD)/tb_async_fifo_block.sv $(RTL)/common/async_fifo_block.v \
 	     $(RTL)/common/reset_sync.v) && \
 	   $(RUN) --name async_fifo_block --log $(BUILD)/async_fifo_block.log -- $(BUILD)/async_fifo_block/tb \
+	 ) $(VERDICT)
+
+# The LUT RAM FIFO with WRITE_HOLD, as the primitive FIFO uses it: a reset
+# of the write side alone empties nothing.
+async_fifo_hold: | $(BUILD)
+	@( sed 's/^async_fifo #(/async_fifo #(.WRITE_HOLD(1), /' tb_async_fifo.sv > $(BUILD)/tb_async_fifo_hold.sv && \
+	   grep -q '^async_fifo #(.WRITE_HOLD(1), ' $(BUILD)/tb_async_fifo_hold.sv && \
+	   $(call build,async_fifo_hold,tb_async_fifo,-DWRITE_HOLD $(BUILD)/tb_async_fifo_hold.sv $(RTL)/common/async_fifo.v \
+	     $(RTL)/common/reset_sync.v) && \
+	   $(RUN) --name async_fifo_hold --log $(BUILD)/async_fifo_hold.log -- $(BUILD)/async_fifo_hold/tb \
 	 ) $(VERDICT)
 
 # The prefetching form of the block RAM FIFO, read as the sample aligner reads

@@ -61,6 +61,16 @@ reg             watch_release = 1'b0;
 
 always @* any_reset = wr_rst | rd_rst;
 
+// Built with WRITE_HOLD the FIFO keeps its words through a reset of the
+// write side alone, so only a reset of the read side empties it.
+`ifdef WRITE_HOLD
+localparam HOLD = 1;
+wire       emptying = rd_rst;
+`else
+localparam HOLD = 0;
+wire       emptying = any_reset;
+`endif
+
 task automatic note(input ok, input [8*80-1:0] what);
     if (ok)
         passed = passed + 1;
@@ -78,7 +88,7 @@ always @(posedge wr_clk) begin
         pushed = pushed + 1;
         if (watch_release) begin
             watch_release = 1'b0;
-            note(wr_data == {epoch, 24'd0}, "first word after release");
+            if (wr_seq == 24'd1) note(wr_data == {epoch, 24'd0}, "first word after release");
         end
     end
     if (watch_release && !any_reset)
@@ -105,7 +115,7 @@ wire    pop_allowed = 1'b1;
 `endif
 
 always @(posedge rd_clk) begin
-    if (any_reset && !(rd_empty && rd_in_reset)) empty_violations = empty_violations + 1;
+    if (emptying && !(rd_empty && rd_in_reset)) empty_violations = empty_violations + 1;
     if (rd_en && !rd_empty) begin
         if (expected.size() == 0) begin
             note(1'b0, "read from a FIFO that holds nothing");
@@ -122,16 +132,22 @@ always @(posedge rd_clk) begin
 end
 
 // RESET OF ONE SIDE
-// The bench forgets the unread words when either reset is asserted, then
-// holds it for a while. The other side keeps trying to transfer.
-task automatic side_reset(input integer side, input integer length);
-    #1000;
-    if (side == 0) wr_rst = 1'b1; else rd_rst = 1'b1;
+// The bench forgets the unread words when a reset that empties the FIFO is
+// asserted, then holds it for a while. The other side keeps trying to
+// transfer.
+task automatic forget;
     expected.delete();
     epoch   = epoch + 1;
     wr_seq  = 0;
     pushed  = 0;
     popped  = 0;
+endtask
+
+task automatic side_reset(input integer side, input integer length);
+    #1000;
+    if (side == 0) wr_rst = 1'b1; else rd_rst = 1'b1;
+    if (side == 1 || !HOLD) forget();
+    else begin pushed = 0; popped = 0; end
     #(length);
     if (side == 0) @(posedge wr_clk); else @(posedge rd_clk);
     #100;
@@ -205,7 +221,7 @@ initial begin : sequence_
             if (side == 2) begin
                 fork
                     side_reset(0, length);
-                    begin #(length / 3); rd_rst = 1'b1; #(length); rd_rst = 1'b0; end
+                    begin #(length / 3); rd_rst = 1'b1; if (HOLD) forget(); #(length); rd_rst = 1'b0; end
                 join
             end else
                 side_reset(side, length);
