@@ -54,6 +54,13 @@ sed 's/^    wire \[ADDR-1:0\] ahead_address = empty_q ? .*/    wire [ADDR-1:0] a
 sed 's/^async_fifo #(/async_fifo_block #(.PREFETCH(1), /' "$HERE/tb_async_fifo.sv" > "$PLANT/tb_async_fifo_prefetch.sv"
 plant async_fifo_prefetch tb_async_fifo "-DPREFETCH $PLANT/tb_async_fifo_prefetch.sv $PLANT/async_fifo_prefetch.v $RTL/common/reset_sync.v" "read data"
 
+# CROSSING FIFO WITH WRITE_HOLD: the write side's reset clears the pointers as before
+sed -e 's/^wire wr_clear = .*/wire wr_clear = wr_reset_any;/' -e 's/^wire rd_clear = .*/wire rd_clear = rd_reset_any;/' \
+    "$RTL/common/async_fifo.v" > "$PLANT/async_fifo_hold.v"
+sed 's/^async_fifo #(/async_fifo #(.WRITE_HOLD(1), /' "$HERE/tb_async_fifo.sv" > "$PLANT/tb_async_fifo_hold.sv"
+plant async_fifo_hold tb_async_fifo "-DWRITE_HOLD $PLANT/tb_async_fifo_hold.sv $PLANT/async_fifo_hold.v $RTL/common/reset_sync.v" \
+    "read data|every word"
+
 # COUNTER BANK: a narrow source carries into bit 8 one step early
 sed "s/(wrap \&\& old\[7:4\] == 4'hF)/(wrap \&\& old[7:4] == 4'hE)/" "$RTL/common/counter_bank.v" > "$PLANT/counter_bank.v"
 plant counter_bank tb_counter_bank "$HERE/tb_counter_bank.sv $PLANT/counter_bank.v $ROOT/sim/ecp5/DP16KD.v" "recent count|exact|wrapped|carried"
@@ -153,6 +160,12 @@ sed 's/^        ready <= !wr_in_reset \&\& !(drop_pending_next \&\& space_next);
     "$RTL/sorter/sorter_lane_input.v" > "$PLANT/sorter_lane_input.v"
 plant sorter_lane_input tb_sorter_lane_input "$HERE/tb_sorter_lane_input.sv $PLANT/sorter_lane_input.v $COMMON $ROOT/sim/ecp5/DP16KD.v" \
     "gaps reported by markers"
+
+# SORTER LANE INPUT: a pop of an empty FIFO counted as a cluster read
+sed 's/^    else if (pop \&\& !empty \&\& !entry\[76\])/    else if (pop \&\& !entry[76])/' \
+    "$RTL/sorter/sorter_lane_input.v" > "$PLANT/sorter_lane_discard.v"
+plant sorter_lane_discard tb_sorter_lane_input "$HERE/tb_sorter_lane_input.sv $PLANT/sorter_lane_discard.v $COMMON $ROOT/sim/ecp5/DP16KD.v" \
+    "read or discarded"
 
 # NEIGHBOUR RECEIVER: the watermark kept through a burst frame, unused payload bits and rows 12 to 15
 # accepted, a train frame after data taken as harmless
