@@ -93,8 +93,11 @@ Review of the plan
      - high
      - Every crossing FIFO is reset as a unit from both sides. The reader
        sees empty and the writer full until both are released. Discarded
-       entries are reported as lost data.
-     - covered for the FIFO: unit bench ``async_fifo`` (writer at 300,
+       entries are reported as lost data. The primitive FIFO clears no
+       pointer at a reset of ``sort_clk`` alone and only holds its writer,
+       so nothing is replayed and nothing is lost there.
+     - covered for the FIFO: unit benches ``async_fifo`` and
+       ``async_fifo_hold`` (writer at 300,
        reader at 290, each side reset alone, no stale entry, first transfer
        after release) and top-level case ``reset_first_access`` (each domain
        held during traffic, accesses while held and at the release, traffic

@@ -331,7 +331,9 @@ spectrum shift are clamped to their ranges as whole values.
      - 0
      - sort
      - clusters accepted, late clusters, clusters too far ahead, clusters lost
-       during a clear (arriving or erased from the ring), primitives built,
+       during a clear (arriving or erased from the ring) or discarded by a
+       reset (in a lane FIFO, an open window or the primitive builder),
+       primitives built,
        clusters refused by a full lane FIFO, records refused by a full
        primitive FIFO
    * - ``0x0400``, ``0x0401``

@@ -1116,7 +1116,8 @@ Address                 Domain  Acc.  Reset     Meaning
 ``0x0310``              sort    RC    0         clusters accepted
 ``0x0311``              sort    RC    0         late clusters
 ``0x0312``              sort    RC    0         clusters too far ahead
-``0x0313``              sort    RC    0         clusters lost during a clear
+``0x0313``              sort    RC    0         clusters lost during a clear or
+                                                discarded by a reset
 ``0x0314``              sort    RC    0         primitives built
 ``0x0315``              sort    RC    0         clusters refused by a full lane FIFO
 ``0x0316``              sort    RC    0         records refused by a full primitive
@@ -1150,8 +1151,10 @@ onwards. Every crossing FIFO is reset as a unit from both of its sides: while
 either side is in reset the reader sees it empty and the writer sees it full,
 so no port accepts a transfer while the logic behind it is in reset, and no
 stale entry is replayed. Entries discarded this way are reported as lost data
-with their tick range. A register access to a domain in reset returns status 2
-and has no effect.
+with their tick range. The primitive FIFO towards ``eth_clk`` is the one
+exception: a reset of ``sort_clk`` alone only holds its writer off, and the
+primitives already in it are still sent. A register access to a domain in
+reset returns status 2 and has no effect.
 
 ===============  ============================================================
 Domain reset     Effect
@@ -1172,25 +1175,31 @@ Domain reset     Effect
 ``fit_clk``      empties the aligner, the fit pipelines, the finder, the
                  transmit queues, the merger holds and the lane FIFOs
                  towards the sorter. What it may have discarded is reported
-                 as one tick range (see Lost data of a fit_clk reset).
+                 as one tick range (see Lost data of a fit_clk reset). The
+                 clusters emptied from the lane FIFOs are counted at
+                 ``0x0313`` (see Clusters discarded by a reset).
                  Transmitter drops not yet passed to the sorter are
                  discarded. The lanes of every link see the link buffers
                  empty and the links acquire again. A spectrum update in
                  flight is lost.
-``sort_clk``     empties the rings' input FIFOs and the window logic, then
-                 clears all 4096 bins of every ring (4096 ``sort_clk``
-                 cycles, 51.1 us) before any cluster is accepted. Clusters
-                 arriving meanwhile are dropped, counted (``0x0313``) and
-                 reported as lost. While the reset is asserted the lane
-                 FIFOs refuse clusters and the mergers wait, so the
-                 clusters held there are lost in the clear, never counted
-                 as lane FIFO overflows. A window open at the reset is
-                 discarded; its clusters are counted at 0x0313 and reported
-                 as lost. The bins already read from the rings go with it,
-                 and its count saturates at 15 as in a primitive. Pending
-                 special records other than the range of a ``fit_clk``
-                 reset, and the transmitter drops in their crossing, are
-                 discarded.
+``sort_clk``     empties the lane FIFOs, the window logic and the
+                 primitive builder, then clears all 4096 bins of every ring
+                 (4096 ``sort_clk`` cycles, 51.1 us) before any cluster is
+                 accepted. Clusters arriving meanwhile are dropped, counted
+                 (``0x0313``) and reported as lost. While the reset is
+                 asserted the lane FIFOs refuse clusters and the mergers
+                 wait, so the clusters held there are lost in the clear,
+                 never counted as lane FIFO overflows. A window open at the
+                 reset is discarded, and its clusters are counted at
+                 ``0x0313`` and reported as lost. The bins already read from
+                 the rings go with it, and its count saturates at 15 as in a
+                 primitive. The clusters in the lane FIFOs and in the
+                 primitives held by the builder are counted and reported the
+                 same way, and a cluster already taken from a lane FIFO is
+                 still written to its ring and found by the clear. Primitives
+                 already in the primitive FIFO are sent. Pending special
+                 records other than the range of a ``fit_clk`` reset, and
+                 the transmitter drops in their crossing, are discarded.
 ``lane_clk``     per side. Drops the alignment of that side's three sample
                  links and its neighbour receiver, which acquire again from
                  live frames. The neighbour transmitter restarts with
@@ -1229,6 +1238,47 @@ cluster after power-up is not reported, so the resets of start-up give no
 record. A count that reaches 65280 makes the sorter send the record and open
 a new one at the bin the reader then aims at, so a reset longer than about
 1.6 ms gives overlapping records.
+
+Clusters discarded by a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every cluster counted at ``0x01A0`` ends in exactly one of ``0x0310``,
+``0x0311``, ``0x0312``, ``0x0313`` and ``0x0315``. The exceptions are
+clusters that a clear erases from a ring after they were accepted, which are
+counted at ``0x0310`` and again at ``0x0313``, and the drops of a lane FIFO
+overflow marker that a reset discards with the FIFO, which are counted
+nowhere.
+
+Each lane input counts the clusters written into its FIFO (``fit_clk``) and
+the clusters read from it or discarded (``sort_clk``). Neither count is
+cleared by a reset, and both are kept in Gray code, because a reset that is
+asserted asynchronously can then catch only one bit changing. The written
+count crosses into ``sort_clk`` by ``gray_sync``. A cluster taken by a lane
+in the clock its FIFO's reset begins counts as written. Two ``sort_clk``
+cycles after the read side of the FIFO leaves reset, the difference between
+the counts is reported as discarded and the read count is set to the written
+count. A reset holds the read side for at least four ``sort_clk`` cycles
+(50 ns, the two synchronizers of the reset tree), so with the two cycles
+before the difference is taken (75 ns in all) every cluster written before
+the reset has crossed, which takes at most one ``fit_clk`` and four
+``sort_clk`` cycles (59 ns). A cluster written after the reset reaches
+``sort_clk`` at least two cycles after the difference is taken.
+
+The lane FIFO discards are counted at ``0x0313``. Those that come within 15
+``sort_clk`` cycles of the end of a ``sort_clk`` reset also go into the
+sorter's lost-data record (type 3, source 3), with the tick of the bin the
+reader was reading when the reset came, because the pointer stands still
+while the reset is held. Those of a reset of ``fit_clk`` alone are counted
+only, because the range record of that reset covers them.
+
+The valid bits of the reader's closed window and of the builder's two stages
+clear on the first clock edge of a ``sort_clk`` reset rather than at once.
+On that edge the builder keeps the clusters of the primitives they held and
+the tick of the oldest, and reports them in the first clock after the reset
+together with the discarded window, so the lost-data record opens at that
+tick. The read-modify-write of a cluster already taken from a lane FIFO and
+the events on their way to the counters have no reset, so the cluster is
+written to its ring while the reset is held and is counted by the clear.
 
 Reset tree
 ~~~~~~~~~~
@@ -1275,7 +1325,7 @@ FIFO leaves reset and in every clock that writes a marker. A reset of the
 sort side reaches the fit side through the FIFO's reset synchronizer and
 then the ready register, so the lane can take one more cluster after the
 FIFO's reset flag is set. That cluster meets a FIFO in reset and is
-discarded with the FIFO's contents.
+discarded and counted with the FIFO's contents.
 
 Clock crossings
 ---------------
@@ -1355,6 +1405,12 @@ which keeps a Gray-coded value within one step of its true value.
      - ``sort_clk``
      - ``fit_clk`` reset level for its lost-data range
      - ``sync_bit``
+     - 8.3 ns
+   * - ``fit_clk``
+     - ``sort_clk``
+     - clusters written into each lane FIFO, for the count of a reset's
+       discards
+     - ``gray_sync``
      - 8.3 ns
    * - ``eth_clk``
      - ``sort_clk``
