@@ -1246,8 +1246,8 @@ Every cluster counted at ``0x01A0`` ends in exactly one of ``0x0310``,
 ``0x0311``, ``0x0312``, ``0x0313`` and ``0x0315``. The exceptions are
 clusters that a clear erases from a ring after they were accepted, which are
 counted at ``0x0310`` and again at ``0x0313``, and the drops of a lane FIFO
-overflow marker that a reset discards with the FIFO, which are counted
-nowhere.
+overflow that a reset discards, in a marker or before the marker is
+written, which are counted nowhere.
 
 Each lane input counts the clusters written into its FIFO (``fit_clk``) and
 the clusters read from it or discarded (``sort_clk``). Neither count is

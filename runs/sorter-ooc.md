@@ -189,3 +189,30 @@ the builder (8.26 ns).
   the port B address and write enable of each ring from registers loaded
   with their next values would remove the worst path of seeds 1 and 3. It
   was not tried in this round.
+
+## Reset discards
+
+The count of reset discards adds to each lane input two 7-bit Gray counters
+and a `gray_sync`, and to the sorter an adder tree of the eight lane counts,
+the builder's capture of its stages and a 48-bit tick multiplexer. The slot
+phase, the read-modify-write valids and the lane events lose their
+asynchronous reset. Seeds 1 and 2, synthesized from `6962a2d` and from
+`c1e28e8` with `syn/sorter/sorter.ys`:
+
+| | `6962a2d` | `c1e28e8` |
+|---|---|---|
+| TRELLIS_COMB | 7,622 | 8,621 |
+| TRELLIS_FF | 8,030 | 8,793 |
+| `sort_clk`, seeds 1 and 2 (MHz, target 107) | 105.85, 107.58 | 102.56, 97.09 |
+| `fit_clk`, seeds 1 and 2 (MHz, target 160) | 127.06, 116.10 | 120.38, 120.22 |
+
+About 1,000 LUT4 and 760 registers are added. The worst `fit_clk` path is
+the same on every run, the enable of a transmitter drop input's pending tick
+(7.2 ns of routing), which the change does not touch. On `sort_clk` the
+worst path of seed 1 is a lane's slot copy to its port B address, as before,
+and of seed 2 the builder's record selection into `select_tick` (9.0 ns of
+routing from one side of the device to the other). The builder's discard
+capture reads `select_tick`, `word_tick` and `prim_bin`, which may pull these
+registers apart. Neither seed meets the third above `sort_clk` now; the
+whole design was not placed and routed with this change.
+

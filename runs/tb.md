@@ -16,6 +16,37 @@ clock scenarios outside CI. A scenario listed in `tests/tb/known_failures.txt`
 is run and reported but does not fail the target, and a listed scenario that
 passes fails it. Listed scenarios of `make tb-long` are left to that target.
 
+## Reset discards on c1e28e8
+
+The two known failures of the CI list came from clusters that a one-sided
+reset emptied out of the sorter without a count. We now count every cluster
+that a lane FIFO, the reader's window or the primitive builder loses at a
+reset (specification, Clusters discarded by a reset), and the primitive FIFO
+keeps its contents through a reset of `sort_clk` alone.
+
+- At the `fit_clk` reset of `fit_reset_discards` one cluster waited in a
+  lane FIFO. Each lane input now counts clusters written and clusters read or
+  discarded in registers that no reset clears, and reports the difference
+  two `sort_clk` cycles after the FIFO's read side leaves reset.
+- At the `sort_clk` reset of `sort_reset_window` a primitive of four
+  clusters (tick 615) had left the reader but not the sorter. It is now
+  sent from the primitive FIFO, and primitives caught in the builder's
+  stages are counted and recorded from the oldest one's tick.
+
+`make -C tests/tb all JOBS=4` on `c1e28e8`, on a machine shared with other jobs:
+
+| Scenario | `6962a2d` | `c1e28e8` |
+|---|---|---|
+| `fit_reset_discards` | fail, listed: 0x01A0 163, 0x0310 + 0x0311 + 0x0313 + 0x0315 162 | pass: 163 and 162 + 0 + 1 + 0 |
+| `sort_reset_window` | fail, listed: 56 primitives missing, 0x0313 106 of their 110 clusters, one primitive with no record | pass: 55 primitives missing, 0x0313 108 of their 108 clusters |
+| the other 14 scenarios and `stub_loopback` | pass | pass (357 to 505 s each) |
+
+    tb: 16 passed, 0 failed
+
+The long scenarios (`make tb-long`) were not run on `c1e28e8`; the clock
+loss scenarios there reset both domains and now count the lane FIFO
+discards at `0x0313` as well.
+
 ## Runs on 2d9bac2 and 33a98b8
 
 The CI list has sixteen scenarios now: the eleven below, and

@@ -16,6 +16,21 @@ time is Verilator compilation (5 to 27 s per bench); the simulations take
 under 1.5 s each. `diagnose` reruns the failing benches with one known fault
 set aside, and `plant` builds every bench with a planted fault.
 
+## Reset discards
+
+`make -C tests/unit -j4` on `f268796` (with `PYTHON=/usr/bin/python3` for
+`pins`): 31 benches, every one passes except the three listed runs of
+`sample_aligner`. `make -C tests/unit plant` catches every plant, the two new
+ones included.
+
+| Bench | What it checks | Broken input | Result |
+|---|---|---|---|
+| `sorter_lane_input` (new phase) | eight resets of either side with clusters in a FIFO that never fills: every cluster taken is read or reported as discarded, each report within ten `sort_clk` cycles of the reset's end | a pop of an empty FIFO counted as read (planted, `sorter_lane_discard`): 719 discarded for 55; the report delayed by 16 cycles: reported outside the ten cycles | 22 pass (55 of 327 clusters discarded) |
+| `async_fifo_hold` (new) | the crossing FIFO bench on the `WRITE_HOLD` form: a reset of the write side alone keeps every word in order, a reset of the read side empties the FIFO | the FIFO without `WRITE_HOLD`: 3,745 of 16,429 fail (words lost at a write reset) | 16,694 pass |
+
+The old lane input has no discard output, so the extended bench does not
+build against it.
+
 ## Repairs of resets, restarts, neighbour bursts, framer and status
 
 `make unit` on `33a98b8`: 30 benches, every one passes except three runs of
