@@ -64,6 +64,25 @@ fell to 118.20 MHz, because it put the block RAM output in front of the
 subtraction; on the corrected harness the difference between the two RTLs
 is within the spread of seeds.
 
+## Pop registers and load-cycle flags
+
+`6962a2d` lets the pop registers also load the drop count and `c92a699`
+registers the flag terms of the compare cycle in the load cycle (runs/pnr.md,
+seventh round). `syn/aligner/run_ooc.sh` on each:
+
+| RTL | Seed | `fit_clk` (160 MHz) | `lane_clk` (187 MHz) |
+|---|---|---|---|
+| `6962a2d` | 1 | 177.30 MHz | 234.47 MHz |
+| `6962a2d` | 2 | 171.56 MHz | 233.21 MHz |
+| `c92a699` | 1 | 166.69 MHz | 268.89 MHz |
+| `c92a699` | 2 | 167.84 MHz | 233.64 MHz |
+
+`c92a699` packs to 2,965 TRELLIS_COMB, 3,077 TRELLIS_FF and 12 DP16KD. Its
+worst path on seed 1 is the reference count of the lowest joined link in the
+load cycle (5.78 ns), not the compare cycle. Out of context the aligner
+and its buffers sit together, so this run does not show the placement
+that the whole design gives them.
+
 ## Not done
 
 - The head path keeps only 0.27 ns of slack out of context, because the

@@ -8,6 +8,49 @@ aligner held in the middle of the device (fourth round). No routed run of
 the current RTL has met every clock (fifth and sixth rounds). nextpnr's ECP5
 timing analysis checks setup only, so hold was not analysed on any run.
 
+## Seventh round (`6962a2d`)
+
+`6962a2d` repairs three structures behind the late paths of the sixth
+round. Each pop register now also loads the aligner's drop count, so it is
+no longer placed by its buffer. The neighbour receiver forms its entry
+ticks with each of the four bases and selects among the sums, and both
+crossing FIFOs form the level after a push and without one from registers,
+so the push only selects the full flag. The netlist packs to 67,699
+TRELLIS_COMB (80 %) and 59,992 TRELLIS_FF. Six seeds were placed without a
+region in 13 to 16 minutes.
+
+| Clock | Target MHz | Seed 2 | Seed 5 | Seed 6 | Met |
+|---|---|---|---|---|---|
+| `fit_clk` | 120.24 | 113.56 | 107.08 | 119.27 | no |
+| `lane_clk_left` | 140.28 | 159.29 | 161.13 | 154.73 | all |
+| `lane_clk_right` | 140.28 | 143.02 | 146.80 | 152.21 | all |
+| `eth_clk` | 125.00 | 132.10 | 135.65 | 139.12 | all |
+| `sort_clk` | 80.16 | 118.02 | 112.64 | 113.82 | all |
+| `tick_clk` | 40.08 | 117.50 | 116.06 | 122.07 | all |
+| clock pairs within bound | | 32 of 32 | 32 of 32 | 32 of 32 | |
+
+Seeds 1, 3 and 4 were stopped while routing, to free cores for the next
+netlist. The right lane clock met on all three seeds and the neighbour
+receiver left the list but for one endpoint 0.03 ns late on seed 5. The
+aligner is still the limit. Its compare logic was placed at the left edge
+of the device on every seed (X 9 to 36), beside links 0 to 2, because the
+head registers that hold the samples follow the fit engines:
+
+```
+seed 2:  head[5][62] (13,64) -> (13,28) 2.10 ns, four LUTs, emit_next (29,30) -> pop (9,26)   8.81 ns
+seed 5:  head[3][62] (53,26) -> (10,26) 1.92 ns, emit_next (11,23) -> pop[5] (57,48) 3.33 ns  9.34 ns
+seed 6:  link 5 empty flag (108,71) -> aligner (9,29) 5.90 ns, four LUTs                         8.38 ns
+```
+
+The compare cycle started from the restart and live bits of the head
+registers, which sit by the fit engines, and the right-hand buffers are a
+device width away from logic at the left edge. `c92a699` registers the
+five flag terms that the compare cycle needs in the load cycle, so it
+starts from small registers of its own. A placement-only trial of the
+aligner region (`FLOORPLAN_PLAN=aligner`) on `6962a2d` legalised in 10.7
+minutes with the heap limit lifted and put the pop registers at X 49 to 57,
+so the next round places both with and without it.
+
 ## Sixth round (`1bcdff8`)
 
 `1bcdff8` registers the neighbour receiver's FIFO output before its entry
