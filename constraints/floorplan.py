@@ -6,9 +6,11 @@ import re
 
 IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 SLACK = 1.3  # logic tiles per tile of the unit's own logic
-# A region alone in the middle of the device is given more room, because at
-# 1.3 the heap legaliser found no place for some of the aligner's cells.
-REGION_SLACK = {"aligner": 2.5}
+# A region alone in the middle of the device is given more room. The heap
+# placer seeds every cell on a free site at random, so other cells take
+# about the device's utilisation of the region's sites before the aligner's
+# are seeded; at 2.5 three of four seeds found no free site for some of them.
+REGION_SLACK = {"aligner": 6.0}
 LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
 
 
