@@ -16,6 +16,25 @@ clock scenarios outside CI. A scenario listed in `tests/tb/known_failures.txt`
 is run and reported but does not fail the target, and a listed scenario that
 passes fails it. Listed scenarios of `make tb-long` are left to that target.
 
+## Runs on 6962a2d, c92a699 and a993cb1
+
+The two timing commits and the status bit change no rule, so the scenarios
+were run again on each RTL, beside place and route jobs.
+
+| Run | RTL | Result |
+|---|---|---|
+| `make -C tests/tb all JOBS=8` | `6962a2d` | 14 pass, `fit_reset_discards` and `sort_reset_window` listed known failures |
+| `make -C tests/tb long LONG_JOBS=3` | `6962a2d` | 9 pass, `every_candidate` and `neighbour_over_capacity` listed known failures, `standalone_oscillator` passes |
+| `make -C tests/tb all JOBS=5` | `c92a699` | 14 pass, the same two listed known failures |
+| `make -C tests/tb all JOBS=4` | `a993cb1`, the RTL of `030691c` (with the reset-discard repair below) | 16 of 16 pass, 162 to 457 s each |
+
+`standalone_oscillator` was a known failure since `c580ce6` for one record
+with no pulse behind it, from a slipping lane whose wrong bits formed a code
+word between two clean frames (review finding 29). On `6962a2d` it passes
+on both boards, so it left `tests/tb/known_failures.txt`. Why the slip no
+longer gives that word was not traced. No change closes the weakness
+itself, so a wrong code word between clean frames remains possible.
+
 ## Reset discards on c1e28e8
 
 The two known failures of the CI list came from clusters that a one-sided

@@ -16,6 +16,23 @@ time is Verilator compilation (5 to 27 s per bench); the simulations take
 under 1.5 s each. `diagnose` reruns the failing benches with one known fault
 set aside, and `plant` builds every bench with a planted fault.
 
+## Timing commits
+
+`6962a2d` and `c92a699` change the aligner, the neighbour receiver and the
+crossing FIFOs' full flag without changing a rule. The affected benches
+(`async_fifo`, `async_fifo_block`, `async_fifo_prefetch`, `sample_aligner`,
+`neighbour_burst`, `neighbour_loss`, `neighbour_train`, `boundary_merger`,
+`sample_link_rx`) gave the same results on `6962a2d` as before, and the whole
+set on `c92a699` passes but the three listed `sample_aligner` runs. On
+`a993cb1` (with the reset-discard repair) all 31 benches pass but the same
+three. Two new simulation checks came with the timing commits, each seen to
+fire on a mutated input:
+
+| Check | Mutation | Seen |
+|---|---|---|
+| `neighbour_rx`: entry ticks equal the base register plus the frame ticks | the catch left out of the select of `e_first` | 7 of 9 `neighbour_burst` runs stop at the check |
+| `sample_aligner`: the load-cycle flags equal their terms formed from the head registers in the compare cycle | `steady_member_pre` without the restart term | every `sample_aligner` run stops at the check |
+
 ## Reset discards
 
 `make -C tests/unit -j4` on `f268796` (with `PYTHON=/usr/bin/python3` for
