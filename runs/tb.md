@@ -27,6 +27,7 @@ were run again on each RTL, beside place and route jobs.
 | `make -C tests/tb long LONG_JOBS=3` | `6962a2d` | 9 pass, `every_candidate` and `neighbour_over_capacity` listed known failures, `standalone_oscillator` passes |
 | `make -C tests/tb all JOBS=5` | `c92a699` | 14 pass, the same two listed known failures |
 | `make -C tests/tb all JOBS=4` | `a993cb1`, the RTL of `030691c` (with the reset-discard repair below) | 16 of 16 pass, 162 to 457 s each |
+| `make -C tests/tb long LONG_JOBS=3` | `a993cb1` | 10 pass (`standalone_oscillator` among them, and both clock loss scenarios with the lane FIFO discards now counted), `every_candidate` and `neighbour_over_capacity` listed known failures, 332 to 599 s each |
 
 `standalone_oscillator` was a known failure since `c580ce6` for one record
 with no pulse behind it, from a slipping lane whose wrong bits formed a code
