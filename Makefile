@@ -1,6 +1,6 @@
 PYTHON   ?= /usr/bin/python3
 BUILD    ?= build
-SEED     ?= 1
+SEED     ?= 2
 ROUTER   ?= router1
 export TMPDIR ?= /tmp
 
@@ -70,12 +70,12 @@ pack: $(BUILD)/synth/$(TOP).json
 	$(PYTHON) tools/check_pack.py $(BUILD)/synth/pack.log
 
 # FULL PLACE AND ROUTE (outside CI)
-# FLOORPLAN=constraints/floorplan.py places with the region constraints. It is
-# off by default because the heap placer does not legalise the whole design
-# inside them (runs/pnr.md).
-FLOORPLAN ?=
-# FLOORPLAN_PLAN=aligner holds only the sample aligner in the middle of the device.
-FLOORPLAN_PLAN ?= full
+# The sample aligner is held in the middle of the device, between the link
+# buffers at both edges; without it the placer pulls the aligner towards the
+# fit engines (runs/pnr.md). FLOORPLAN= places without regions, and
+# FLOORPLAN_PLAN=full gives every unit a region, which does not legalise.
+FLOORPLAN ?= constraints/floorplan.py
+FLOORPLAN_PLAN ?= aligner
 export FLOORPLAN_PLAN
 
 # The heap legaliser gives up on a cell after 10,000 attempts by default, which

@@ -106,8 +106,7 @@ list is in the port table of the interface document.
 Floorplan
 ---------
 
-``constraints/floorplan.py`` runs in nextpnr before placement (``make pnr
-FLOORPLAN=constraints/floorplan.py``). It reads the bel grid of the device
+``constraints/floorplan.py`` runs in nextpnr before placement. It reads the bel grid of the device
 and the pin plan, derives each region from them and constrains every cell of
 a unit to its region. A region is grown from its
 anchor until it holds 1.3 times the logic tiles that its cells need, where a
@@ -140,11 +139,20 @@ their nets. Two regions may overlap only where together they still hold
 both units. The script writes its regions to ``floorplan.json`` in the seed
 folder, and the placement picture draws them.
 
-The floorplan is not applied by default. With it, the heap placer's first
-strict legalisation did not finish on the whole design: it stalls on the
-carry chains of the fit engines, which must find a free run of slices along
-a row inside their region once the other units' chains and flip-flops have
-filled it (see the place and route record).
+``make pnr`` applies only the aligner plan (``FLOORPLAN_PLAN=aligner``),
+which holds the sample aligner in a region in the middle of the device,
+between the link buffers at both edges. Placed freely, the aligner is pulled
+towards the fit engines at one edge, a device width away from the other
+side's buffers. The region holds six times the aligner's logic, because the
+heap placer first seeds every cell on a free site at random, so the other
+units take about the device's utilisation of the region's sites before all
+of the aligner's cells are seeded.
+
+The full plan (``FLOORPLAN_PLAN=full``) is kept but not used. With it, the
+heap placer's first strict legalisation did not finish on the whole design:
+it stalls on the carry chains of the fit engines, which must find a free run
+of slices along a row inside their region once the other units' chains and
+flip-flops have filled it (see the place and route record).
 
 Checks
 ------

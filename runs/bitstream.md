@@ -27,6 +27,7 @@ routed JSON is read for the clock net.
 |---|---|---|---|
 | routed seed 1 of `7e0e743` | whole design | 24 | fails: every register `NONE`, GSR enabled |
 | routed seed 1 of `0cb554c` | whole design | 24 | passes; `ecppack --compress` wrote a 1,856,317-byte bitstream in under 10 s |
+| routed seed 2 of `a993cb1`, the closed run (runs/pnr.md, eighth round) | whole design | 24 | passes; `ecppack --compress` wrote a 1,912,303-byte bitstream |
 | `tests/flow/mult_probe.v`, seed 1 | three `fit_multiply` | 3 | passes |
 | the same with one `REG_PIPELINE_CLK` set to `NONE` | | 3 | fails on that word |
 | the same checked against `fit_clk` | | 3 | fails on the clock net of all three |
@@ -52,8 +53,9 @@ not in the database, not checked: MULT18_1.REG_OUTPUT_RST, MULT18_5.REG_OUTPUT_R
 check_bitstream: passed
 ```
 
-No run has met every clock yet, so no bitstream of a closed run exists.
-The probe places and routes
+The routed config of the closed run of `a993cb1` (seed 2, eighth round of
+`runs/pnr.md`) gives the same lines, and `ecppack` wrote its bitstream,
+which stays in the build folder. The probe places and routes
 the same `fit_multiply` at 120.24 MHz on the LFE5U-85F (about 4 s) and
 passes:
 

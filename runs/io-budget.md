@@ -44,13 +44,33 @@ four routed seeds of `0cb554c`:
 | `sample_rx` | fabric to I/O register | `lane_clk_left` | 3.00 | 3.26 | 2.80 | 2.51 | 7.13 |
 | `sample_rx` | fabric to I/O register | `lane_clk_right` | 2.26 | 3.26 | 2.38 | 2.70 | 7.13 |
 
-Every transfer between an I/O register and the fabric arrives within 3.3 ns,
-less than half of the shortest period (7.13 ns). On `7e0e743` the paths
+Every transfer between an I/O register and the fabric arrives within 3.3 ns on
+these seeds, less than half of the shortest period (7.13 ns). On `7e0e743` the paths
 from the left lane clock's fabric into the lane I/O cells (DELAYF controls
 and the ODDRX2F data of the neighbour transmitter) had taken 7.21 to
 7.91 ns, over the period, as part of its failing `lane_clk_left`. On
 `0cb554c` the same paths take at most 3.26 ns; which change of the netlists
 between the two shortened them was not traced.
+
+### The closed run of `a993cb1`
+
+`tools/io_paths.py` on the routed report of `a993cb1`, seed 2, with the
+aligner region (runs/pnr.md, eighth round), latest arrival in ns:
+
+| Ports | Direction | Clock | Latest | Period |
+|---|---|---|---|---|
+| `cmd_in` | I/O register to fabric | `exp_clk` | 2.13 | 24.95 |
+| `nb_left_rx` | fabric to I/O register | `lane_clk_left` | 2.25 | 7.13 |
+| `nb_left_tx` | fabric to I/O register | `lane_clk_left` | 2.40 | 7.13 |
+| `nb_right_rx` | fabric to I/O register | `lane_clk_right` | 2.61 | 7.13 |
+| `nb_right_tx` | fabric to I/O register | `lane_clk_right` | 2.76 | 7.13 |
+| `rgmii_rx_ctl`, `rgmii_rxd` | I/O register to fabric | `rgmii_rxc` | 2.52, 2.67 | 8.00 |
+| `rgmii_tx_ctl`, `rgmii_txd` | fabric to I/O register | `eth_clk` | 1.12, 2.00 | 8.00 |
+| `sample_rx` | I/O register to fabric | `lane_clk_left`, `lane_clk_right` | 3.24, 2.59 | 7.13 |
+| `sample_rx` | fabric to I/O register | `lane_clk_left`, `lane_clk_right` | 2.87, 3.55 | 7.13 |
+
+The neighbour receive paths into the fabric take 0.60 ns as before. Every
+transfer arrives within 3.55 ns, under half of the shortest period.
 
 ## Budgets
 
