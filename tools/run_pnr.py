@@ -60,6 +60,13 @@ def check_clocks(report, log_text, constrained):
     logged = {match.group(1): float(match.group(4)) for match in LOG_CLOCK.finditer(log_text)}
     if not logged:
         failed.append("(no clock result in the log)")
+    # The report rounds the reached frequency, so a path a few picoseconds
+    # late can read as equal to the target there; the log's own verdict of
+    # the last timing pass is kept too.
+    verdicts = {match.group(1): match.group(3) for match in LOG_CLOCK.finditer(log_text)}
+    for clock in sorted(clock for clock, verdict in verdicts.items() if verdict == "FAIL"):
+        if not any(entry.startswith(clock + " ") for entry in failed):
+            failed.append(f"{clock} (FAIL in the log)")
     for clock in sorted(set(logged) ^ set(fmax)):
         failed.append(f"{clock} (in only one of the log and the report)")
 

@@ -86,6 +86,15 @@ def test_clock_missing_from_log_fails(tmp_path):
     assert judge(tmp_path, report, log=log) == ["$glbnet$sort_clk (in only one of the log and the report)"]
 
 
+def test_clock_equal_to_target_but_failed_in_log_fails(tmp_path):
+    # nextpnr's report gave achieved == constraint for a path 4 ps late,
+    # while its log said FAIL
+    report = good_report()
+    report["fmax"]["$glbnet$fit_clk"]["achieved"] = 120.25
+    log = log_of(report).replace("120.25 MHz (PASS at 120.25 MHz)", "120.25 MHz (FAIL at 120.25 MHz)")
+    assert judge(tmp_path, report, log=log) == ["$glbnet$fit_clk (FAIL in the log)"]
+
+
 def test_log_without_clock_lines_fails(tmp_path):
     assert "(no clock result in the log)" in judge(tmp_path, good_report(), log="Info: done\n")
 
