@@ -3,10 +3,97 @@
 The whole board is placed and routed with nextpnr-ecp5 0.11.1 (router1,
 heap placer with threaded refinement) on the LFE5U-85F-8BG381 from
 `make pnr SEED=n`, with `constraints/board.lpf` and `constraints/clocks.lpf`.
-One run has met every clock: the RTL of `fbbe41f`, seed 3, with the sample
-aligner held in the middle of the device (fourth round). No routed run of
-the current RTL has met every clock (fifth and sixth rounds). nextpnr's ECP5
+The current RTL (`a993cb1`) met every clock on seed 2 with the sample
+aligner held in the middle of the device (eighth round). Earlier, the RTL
+of `fbbe41f` had met every clock on seed 3 with the same region (fourth
+round). nextpnr's ECP5
 timing analysis checks setup only, so hold was not analysed on any run.
+
+## Eighth round (`c92a699` and `a993cb1`)
+
+### `c92a699`
+
+`c92a699` registers the compare cycle's flag terms in the load cycle and
+packs to 67,580 TRELLIS_COMB (80 %) and 60,020 TRELLIS_FF. Seeds 1 to 4
+were placed with the aligner region at 2.5 times the aligner's logic and
+seeds 5 and 6 without a region. Seeds 1, 2 and 4 stopped in the heap
+placer's seeding (`Unable to find legal placement for all cells`), and
+seed 3 was stopped while routing to free a core for the next netlist.
+
+| Clock | Target MHz | Seed 5 | Seed 6 |
+|---|---|---|---|
+| `fit_clk` | 120.24 | 118.44 | 117.19 |
+| `lane_clk_left` | 140.28 | 145.01 | 152.35 |
+| `lane_clk_right` | 140.28 | 147.75 | 149.48 |
+| `eth_clk` | 125.00 | 135.12 | 139.68 |
+| `sort_clk` | 80.16 | 109.45 | 116.43 |
+| `tick_clk` | 40.08 | 118.16 | 123.55 |
+| clock pairs within bound | | 32 of 32 | 31 of 32 |
+
+The aligner's compare cycle left the list. What remains are single
+endpoints of other units: the right merger's scan (8.44 ns on seed 5,
+local logic at the right edge), the left neighbour receiver's entry tick
+(8.53 ns on seed 6, the frame type through the tick select and an adder)
+and one aligner load-cycle flag (8.41 ns), with link 5's aligned flag into
+`tick_clk` again over its bound on seed 6 (7.33 ns of 7.13).
+
+### `a993cb1`
+
+`a993cb1` adds the count of a one-sided reset's discards (runs/tb.md) and
+packs to 68,634 TRELLIS_COMB (82 %), 60,783 TRELLIS_FF and 203 DP16KD. The
+heap placer seeds every cell on a free site at random, so at 2.5 times the
+other cells had taken the region's sites. `030691c` gives the region six
+times the aligner's logic (X42 to 84, Y26 to 68), and all three region
+seeds placed, in 12 to 14 minutes beside five other jobs. Seeds 4 to 6
+were placed without a region.
+
+| Clock | Target MHz | Seed 2, region | Seed 1, region | Seed 5, no region |
+|---|---|---|---|---|
+| `fit_clk` | 120.24 | **129.08** | 128.88 | 120.25, FAIL in the log |
+| `lane_clk_left` | 140.28 | **154.37** | 164.34 | 157.63 |
+| `lane_clk_right` | 140.28 | **142.65** | 151.81 | 140.51 |
+| `eth_clk` | 125.00 | **142.71** | 141.98 | 143.35 |
+| `sort_clk` | 80.16 | **101.34** | 96.11 | 102.99 |
+| `tick_clk` | 40.08 | **124.92** | 124.86 | 118.20 |
+| `rgmii_rxc`, `exp_clk`, `osc_clk` | 125, 40.08, 40.08 | 218.96, 178.99, 233.65 | 220.22, 208.20, 247.46 | |
+| clock pairs within bound | | **32 of 32** | 31 of 32 | 32 of 32 |
+
+```
+| $glbnet$fit_clk | 120.25 | 129.08 | yes |
+| $glbnet$lane_clk_left | 140.29 | 154.37 | yes |
+| $glbnet$lane_clk_right | 140.29 | 142.65 | yes |
+| $glbnet$sort_clk | 80.16 | 101.34 | yes |
+Clocks judged failing: none
+32 of 32 clock pairs within the bound
+```
+
+Seed 2 meets every clock and every crossing bound. Seed 1 meets every
+clock too, but link 5's aligned flag reaches the first register of its
+`tick_clk` synchronizer in 7.29 ns against the bound of 7.13, the same
+placement-set path as on seed 6 of `c92a699` and earlier rounds:
+
+```
+| $glbnet$lane_clk_right | tick_clk | 3 | 7.29 | 7.13 | NO: link_aligned[5] -> u_timing.u_tick.u_sync.meta_TRELLIS_FF_Q.M |
+```
+
+The flag leaves a register of the link at the right edge and has no logic
+on its way, so only where the placer puts the synchronizer sets it. Taking
+the six flags into `tick_clk` from their `fit_clk` copies in the aligner,
+which sits in the middle, would bound the path by the aligner region; it
+was not tried. Seeds 3 and 4 (region) and 6 (no region) were still routing
+when this record was written. Its worst `fit_clk` path
+is the left neighbour receiver's entry tick (7.75 ns). `make bitstream
+SEED=2` passes the multiplier check and `ecppack` wrote the bitstream
+(`runs/bitstream.md`); its I/O register paths arrive within 3.55 ns
+(`runs/io-budget.md`). The placement is `runs/pnr/placement.png`, with the
+aligner region drawn.
+
+On seed 5 the report gave `fit_clk` 120.2501 MHz, equal to its target, and
+the summary took it as met, while nextpnr's log said `FAIL at 120.25 MHz`
+for a path about 4 ps late (the left neighbour receiver's entry tick).
+`2ba297d` makes `make pnr` fail on the log's verdict too, and seed 5 is
+counted as missing `fit_clk`. It was placed without the region, so it is
+not one of the sign-off seeds either way.
 
 ## Seventh round (`6962a2d`)
 
