@@ -104,7 +104,7 @@ judgement (`2ba297d`, with its flow test), documents and run records only.
 14. **Simulation models:** the DELAYF model mishandles delays longer than one bit under Verilator (taps above 71); the DP16KD model warns of read collisions whose data are not used.
 15. **Behaviour moved by the path changes:** seven scalers read over the register bus count one or two clocks later; under back pressure a merger lane releases its next cluster only after `clu_valid` has fallen.
 16. **Synthesis warnings:** yosys reports "Drivers conflicting with a constant" and latches for module-level integer loop variables; they drive no logic.
-17. **CI takes about 20 minutes, at its target.** `.ci/run` took 20 min 7 s on `a288265` beside four place and route jobs, and 21 to 24 minutes on earlier commits; the sixteen top-level scenarios set the time (160 to 490 s of wall time each, side by side).
+17. **CI takes about 20 minutes, just over its aim.** `.ci/run` took 20 min 7 s on `a288265` beside four place and route jobs, and 21 to 24 minutes on earlier commits; the sixteen top-level scenarios set the time (160 to 490 s of wall time each, side by side).
 18. **The skew between the edge clocks of the two banks of a side is not checked.** The lower bank of each side (sample links 2 and 5, `sample_rx[10]` to `[14]` and `[25]` to `[29]`, and the eight neighbour pairs) captures or launches on its own edge clock with the word clock divided from the upper bank's, so that skew decides the ECLK-to-SCLK transfer of its IDDRX2F and ODDRX2F, and the DELAYF centring does not take it out. nextpnr reports no delay for clock nets that end only at I/O registers. The clock and reset plan assumes a skew below 0.30 ns against a window of ± 0.89 ns; neither figure is checked.
 19. **The count of reset discards misses overflow drops and costs sorter margin.** The drops that a lane FIFO overflow marker carries are lost, uncounted, when a reset discards the marker or the lane's pending drop count (specification, Clusters discarded by a reset). The count added about 1,000 LUT4 and 760 registers to the sorter (item 3). The primitive FIFO now keeps its contents through a reset of `sort_clk` alone, the one crossing FIFO not reset as a unit (specification, Resets). The lane input bench that checks the count was extended together with the repair rather than written apart from it; the two top-level scenarios that the repair makes pass were written before it.
 20. **The neighbour receiver's catch of a lost `burst` frame needs bursts longer than 512 ticks**, and a frame of the previous burst in flight at the start of burst is extended with the new base when the previous burst's length lies within 256 ticks of a multiple of 65,536 ticks (specification, Neighbour link).
