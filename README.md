@@ -49,19 +49,19 @@ committed files.
 
 ## Status
 
-The current RTL (`a993cb1`) met every clock and every crossing bound on
-seed 2 with the sample aligner held in the middle of the device, which
-`make pnr` now does by default (`runs/pnr.md`, eighth round). The sign-off
-asks for a second seed as well: seed 1 met every clock but one crossing
-bound (link 5's aligned flag into `tick_clk`, 7.29 ns of 7.13), and seeds
-3 and 4 were still routing when this status was written (known issue 1).
+The board is closed on the current RTL (`a993cb1`): every clock and every
+crossing bound is met on the committed seed 2 and on seed 4, with the
+sample aligner held in the middle of the device, which `make pnr` now does
+by default (`runs/pnr.md`, eighth round). Seed 1 met every clock but one
+crossing bound (known issue 1).
 This RTL repairs the restart, membership, neighbour burst, reset, framer
 and status defects found in top-level simulation, counts every cluster that
 a one-sided reset discards, and packs to 82 %. Test, synthesis and packing
-figures are from `.ci/run` on a clean clone of `a288265` with an empty
+figures are from `.ci/run` on a clean clone of `5a09d42` with an empty
 `HOME`; place and route figures are from the netlist of `a993cb1` and the
-flow of `030691c`. The commits after `a288265` change the flow's clock
-judgement (`2ba297d`, with its flow test), documents and run records only.
+flow of `030691c`. The commits between them change the flow's clock
+judgement (`2ba297d`, with its flow test), documents and run records, and
+the commits after `5a09d42` documents and run records only.
 
 ### Met
 
@@ -79,16 +79,16 @@ judgement (`2ba297d`, with its flow test), documents and run records only.
 | Out of context, a third above the clock: fit engine 224.8 and 225.5 MHz, eight engines 211.7 and 215.1, spectra 165.3 and 177.7 (160 MHz target each), aligner with six prefetching link buffers 166.7 and 167.8 (`c92a699`), neighbour receiver 163.2 and 160.8 (`6962a2d`) | `runs/fit-ooc.md`, `runs/cluster-ooc.md`, `runs/aligner-ooc.md` |
 | Whole design synthesizes and packs for the LFE5U-85F | `make synth pack` on `a993cb1`: TRELLIS_COMB 68,634 of 83,640 (82 %), TRELLIS_FF 60,783 (72 %), DP16KD 203 of 208, MULT18X18D 24 of 156 |
 | Resources by unit against the requirements' table | `make area`, `runs/area.md` (RTL of `63435ad`) |
-| Every clock and every crossing bound met on the current RTL | `runs/pnr.md`, eighth round: `a993cb1`, seed 2, aligner region: `fit_clk` 129.08 MHz, lane clocks 154.37 and 142.65, `eth_clk` 142.71, `sort_clk` 101.34, `tick_clk` 124.92; 32 of 32 clock pairs within their bounds; `runs/pnr/placement.png` is this run |
-| Multiplier registers in the bitstream | `make bitstream`, `runs/bitstream.md`: the routed configs of `0cb554c` seed 1, `fbbe41f` seed 3 and `a993cb1` seed 2 each have 24 MULT18X18D with every register on `fit_clk`; `ecppack` wrote the bitstream of `a993cb1` seed 2 (not committed) |
-| I/O timing budgets | specification, External interface timing; `runs/io-budget.md` (routed I/O register paths within 3.3 ns on the four `0cb554c` seeds and within 3.55 ns on `a993cb1` seed 2, with the assumed figures marked); the skew between the edge clocks of the two banks of a side is not checked (item 18) |
+| Every clock and every crossing bound met on the current RTL, on the committed seed and a second | `runs/pnr.md`, eighth round, `a993cb1` with the aligner region: seed 2 `fit_clk` 129.08 MHz, lane clocks 154.37 and 142.65, `eth_clk` 142.71, `sort_clk` 101.34, `tick_clk` 124.92; seed 4 `fit_clk` 120.63, lane clocks 158.65 and 147.65, `eth_clk` 145.07, `sort_clk` 95.02, `tick_clk` 129.95; 32 of 32 clock pairs within their bounds on both; `runs/pnr/placement.png` is seed 2 |
+| Multiplier registers in the bitstream | `make bitstream`, `runs/bitstream.md`: the routed configs of `0cb554c` seed 1, `fbbe41f` seed 3 and `a993cb1` seeds 2 and 4 each have 24 MULT18X18D with every register on `fit_clk`; `ecppack` wrote the bitstreams of `a993cb1` seeds 2 and 4 (not committed) |
+| I/O timing budgets | specification, External interface timing; `runs/io-budget.md` (routed I/O register paths within 3.3 ns on the four `0cb554c` seeds and within 3.55 and 3.60 ns on `a993cb1` seeds 2 and 4, with the assumed figures marked); the skew between the edge clocks of the two banks of a side is not checked (item 18) |
 | Flow checks | `make flow-test` (in `make test`): `make pnr` fails on a clock checked at nextpnr's default, below target, missing or marked FAIL in the log (review finding 17); the structural crossing check (`tools/crossing_structure.py`); each seen to fail on a bad input |
 | Planted faults in RTL and constraints caught by the checks | `tests/mutation/table.csv`, `make mutation`, `make -C tests/unit plant` |
-| CI passes | `.ci/run` on a clean clone of `a288265` with an empty `HOME`: 20 min 7 s beside four place and route jobs, every unit bench passing but the three listed runs and 16 of 16 top-level scenarios |
+| CI passes | `.ci/run` on clean clones with an empty `HOME`: `5a09d42` in 19 min 5 s beside three place and route jobs, and `a288265` in 20 min 7 s beside four; every unit bench passes but the three listed runs, and 16 of 16 top-level scenarios |
 
 ### Known issues
 
-1. **Timing sign-off is met on one seed, not yet on a second.** The closure target is every clock and every crossing bound on the committed seed and on one of three others. On `a993cb1` with the aligner region, seed 2 (the committed seed) meets every clock (`fit_clk` 129.08 MHz) and all 32 crossing bounds; seed 1 meets every clock (`fit_clk` 128.88 MHz) but link 5's aligned flag reaches its `tick_clk` synchronizer in 7.29 ns against the bound of 7.13, a path without logic that only the placement sets, and the same path missed on earlier seeds. Seeds 3 and 4 were still routing. Taking the six aligned flags into `tick_clk` from their `fit_clk` copies in the aligner, which the region holds in the middle, would bound that path; it was not tried. Without the region, seed 5 reached `fit_clk` with one path about 4 ps late (`runs/pnr.md`, eighth round). nextpnr's ECP5 timing analysis checks setup only, so hold was not analysed on any run.
+1. **One crossing bound is placement-dependent.** On `a993cb1` seed 1 met every clock but link 5's aligned flag reached its `tick_clk` synchronizer in 7.29 ns against the bound of 7.13, a path without logic that only the placement sets; the same path missed on seed 6 of `c92a699` and on earlier rounds. Taking the six aligned flags into `tick_clk` from their `fit_clk` copies in the aligner, which the region holds in the middle, would bound it; it was not tried. Without the region, seed 5 reached `fit_clk` with one path about 4 ps late. nextpnr's ECP5 timing analysis checks setup only, so hold was not analysed on any run (`runs/pnr.md`, eighth round).
 2. **Utilisation is above the estimates.** The requirements estimate 51,500 LUTs; `a993cb1` packs to 68,634 TRELLIS_COMB (82 %) and 60,783 TRELLIS_FF (72 %). The six link receivers take about 14,000 LUTs against an estimate of 4,200 and the sorter 96 block RAMs against 48 (`runs/area.md`, RTL of `63435ad`); 203 of 208 DP16KD are used. The count of reset discards added about 1,000 LUTs to the sorter.
 3. **Out-of-context margins not met everywhere** (a third above the clock): the side of three sample link receivers reaches 171.0 to 179.6 MHz on `lane_clk` against 187 (earlier RTL); the sorter reaches 102.6 and 97.1 MHz on `sort_clk` against 107 and 120.4 and 120.2 on its `fit_clk` side against 160 (`runs/sorter-ooc.md`, the RTL of the reset-discard count). In the whole design `sort_clk` routed at 101.34 MHz against 80.16.
 4. **Floorplan.** `make pnr` holds only the aligner in a region, of six times its logic; at 2.5 times three of four seeds of `c92a699` stopped in the heap placer's seeding. The full region plan never legalised and is not used.
@@ -104,7 +104,7 @@ judgement (`2ba297d`, with its flow test), documents and run records only.
 14. **Simulation models:** the DELAYF model mishandles delays longer than one bit under Verilator (taps above 71); the DP16KD model warns of read collisions whose data are not used.
 15. **Behaviour moved by the path changes:** seven scalers read over the register bus count one or two clocks later; under back pressure a merger lane releases its next cluster only after `clu_valid` has fallen.
 16. **Synthesis warnings:** yosys reports "Drivers conflicting with a constant" and latches for module-level integer loop variables; they drive no logic.
-17. **CI takes about 20 minutes, just over its aim.** `.ci/run` took 20 min 7 s on `a288265` beside four place and route jobs, and 21 to 24 minutes on earlier commits; the sixteen top-level scenarios set the time (160 to 490 s of wall time each, side by side).
+17. **CI time is at its aim with little room:** 19 min 5 s on `5a09d42` and 20 min 7 s on `a288265`, each beside place and route jobs; the sixteen top-level scenarios set it (160 to 490 s of wall time each, side by side).
 18. **The skew between the edge clocks of the two banks of a side is not checked.** The lower bank of each side (sample links 2 and 5, `sample_rx[10]` to `[14]` and `[25]` to `[29]`, and the eight neighbour pairs) captures or launches on its own edge clock with the word clock divided from the upper bank's, so that skew decides the ECLK-to-SCLK transfer of its IDDRX2F and ODDRX2F, and the DELAYF centring does not take it out. nextpnr reports no delay for clock nets that end only at I/O registers. The clock and reset plan assumes a skew below 0.30 ns against a window of ± 0.89 ns; neither figure is checked.
 19. **The count of reset discards misses overflow drops and costs sorter margin.** The drops that a lane FIFO overflow marker carries are lost, uncounted, when a reset discards the marker or the lane's pending drop count (specification, Clusters discarded by a reset). The count added about 1,000 LUT4 and 760 registers to the sorter (item 3). The primitive FIFO now keeps its contents through a reset of `sort_clk` alone, the one crossing FIFO not reset as a unit (specification, Resets). The lane input bench that checks the count was extended together with the repair rather than written apart from it; the two top-level scenarios that the repair makes pass were written before it.
 20. **The neighbour receiver's catch of a lost `burst` frame needs bursts longer than 512 ticks**, and a frame of the previous burst in flight at the start of burst is extended with the new base when the previous burst's length lies within 256 ticks of a multiple of 65,536 ticks (specification, Neighbour link).

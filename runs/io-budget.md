@@ -70,7 +70,8 @@ aligner region (runs/pnr.md, eighth round), latest arrival in ns:
 | `sample_rx` | fabric to I/O register | `lane_clk_left`, `lane_clk_right` | 2.87, 3.55 | 7.13 |
 
 The neighbour receive paths into the fabric take 0.60 ns as before. Every
-transfer arrives within 3.55 ns, under half of the shortest period.
+transfer arrives within 3.55 ns, under half of the shortest period. On
+seed 4, the second closed seed, the latest arrival is 3.60 ns.
 
 ## Budgets
 

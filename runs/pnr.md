@@ -3,8 +3,9 @@
 The whole board is placed and routed with nextpnr-ecp5 0.11.1 (router1,
 heap placer with threaded refinement) on the LFE5U-85F-8BG381 from
 `make pnr SEED=n`, with `constraints/board.lpf` and `constraints/clocks.lpf`.
-The current RTL (`a993cb1`) met every clock on seed 2 with the sample
-aligner held in the middle of the device (eighth round). Earlier, the RTL
+The current RTL (`a993cb1`) met every clock and every crossing bound on
+seeds 2 and 4 with the sample aligner held in the middle of the device
+(eighth round). Earlier, the RTL
 of `fbbe41f` had met every clock on seed 3 with the same region (fourth
 round). nextpnr's ECP5
 timing analysis checks setup only, so hold was not analysed on any run.
@@ -47,16 +48,16 @@ times the aligner's logic (X42 to 84, Y26 to 68), and all three region
 seeds placed, in 12 to 14 minutes beside five other jobs. Seeds 4 to 6
 were placed without a region.
 
-| Clock | Target MHz | Seed 2, region | Seed 1, region | Seed 5, no region |
-|---|---|---|---|---|
-| `fit_clk` | 120.24 | **129.08** | 128.88 | 120.25, FAIL in the log |
-| `lane_clk_left` | 140.28 | **154.37** | 164.34 | 157.63 |
-| `lane_clk_right` | 140.28 | **142.65** | 151.81 | 140.51 |
-| `eth_clk` | 125.00 | **142.71** | 141.98 | 143.35 |
-| `sort_clk` | 80.16 | **101.34** | 96.11 | 102.99 |
-| `tick_clk` | 40.08 | **124.92** | 124.86 | 118.20 |
-| `rgmii_rxc`, `exp_clk`, `osc_clk` | 125, 40.08, 40.08 | 218.96, 178.99, 233.65 | 220.22, 208.20, 247.46 | |
-| clock pairs within bound | | **32 of 32** | 31 of 32 | 32 of 32 |
+| Clock | Target MHz | Seed 2, region | Seed 4, region | Seed 1, region | Seed 5, no region |
+|---|---|---|---|---|---|
+| `fit_clk` | 120.24 | **129.08** | **120.63** | 128.88 | 120.25, FAIL in the log |
+| `lane_clk_left` | 140.28 | **154.37** | **158.65** | 164.34 | 157.63 |
+| `lane_clk_right` | 140.28 | **142.65** | **147.65** | 151.81 | 140.51 |
+| `eth_clk` | 125.00 | **142.71** | **145.07** | 141.98 | 143.35 |
+| `sort_clk` | 80.16 | **101.34** | **95.02** | 96.11 | 102.99 |
+| `tick_clk` | 40.08 | **124.92** | **129.95** | 124.86 | 118.20 |
+| `rgmii_rxc`, `exp_clk`, `osc_clk` | 125, 40.08, 40.08 | 218.96, 178.99, 233.65 | 229.67, 200.60, 211.10 | 220.22, 208.20, 247.46 | |
+| clock pairs within bound | | **32 of 32** | **32 of 32** | 31 of 32 | 32 of 32 |
 
 ```
 | $glbnet$fit_clk | 120.25 | 129.08 | yes |
@@ -67,8 +68,11 @@ Clocks judged failing: none
 32 of 32 clock pairs within the bound
 ```
 
-Seed 2 meets every clock and every crossing bound. Seed 1 meets every
-clock too, but link 5's aligned flag reaches the first register of its
+Seeds 2 and 4 meet every clock and every crossing bound, so the sign-off
+of the committed seed (2) and one of three others holds for `a993cb1`. The
+worst `fit_clk` path of seed 4 is the register file's read data from the
+spectrum clear decode (8.29 ns). `make bitstream SEED=4` passes as well.
+Seed 1 meets every clock too, but link 5's aligned flag reaches the first register of its
 `tick_clk` synchronizer in 7.29 ns against the bound of 7.13, the same
 placement-set path as on seed 6 of `c92a699` and earlier rounds:
 
@@ -80,8 +84,8 @@ The flag leaves a register of the link at the right edge and has no logic
 on its way, so only where the placer puts the synchronizer sets it. Taking
 the six flags into `tick_clk` from their `fit_clk` copies in the aligner,
 which sits in the middle, would bound the path by the aligner region; it
-was not tried. Seeds 3 and 4 (region) and 6 (no region) were still routing
-when this record was written. Its worst `fit_clk` path
+was not tried. Seeds 3 (region) and 6 (no region) were still routing when
+this record was written. Its worst `fit_clk` path
 is the left neighbour receiver's entry tick (7.75 ns). `make bitstream
 SEED=2` passes the multiplier check and `ecppack` wrote the bitstream
 (`runs/bitstream.md`); its I/O register paths arrive within 3.55 ns
