@@ -92,7 +92,7 @@ the commits after `5a09d42` documents and run records only.
 2. **Utilisation is above the estimates.** The requirements estimate 51,500 LUTs; `a993cb1` packs to 68,634 TRELLIS_COMB (82 %) and 60,783 TRELLIS_FF (72 %). The six link receivers take about 14,000 LUTs against an estimate of 4,200 and the sorter 96 block RAMs against 48 (`runs/area.md`, RTL of `63435ad`); 203 of 208 DP16KD are used. The count of reset discards added about 1,000 LUTs to the sorter.
 3. **Out-of-context margins not met everywhere** (a third above the clock): the side of three sample link receivers reaches 171.0 to 179.6 MHz on `lane_clk` against 187 (earlier RTL); the sorter reaches 102.6 and 97.1 MHz on `sort_clk` against 107 and 120.4 and 120.2 on its `fit_clk` side against 160 (`runs/sorter-ooc.md`, the RTL of the reset-discard count). In the whole design `sort_clk` routed at 101.34 MHz against 80.16.
 4. **Floorplan.** `make pnr` holds only the aligner in a region, of six times its logic; at 2.5 times three of four seeds of `c92a699` stopped in the heap placer's seeding. The full region plan never legalised and is not used.
-5. **The model predates the repairs and has no acquisition timing.** The model (`model/calomodel`) was not updated for the rules of this release: an all-zero sample word as an uncorrectable frame, a restart on some links as their fault, the neighbour receiver's pairing of `burst` frames with the own starts of burst, the window of a `sort_clk` reset counted at `0x0313` and the `fit_clk` reset's range record; the top-level scenarios that exercise them check counters and records by rule, not against the model. The model predicts no lost-data record of the sample links' acquisition, so `lane_reset` and `reset_first_access` accept one to six such records in a window, accepts a neighbour idle frame below the watermark, and marks nothing unknown before the first neighbour frame after a reset.
+5. **The model predates the repairs and has no acquisition timing.** The model (`model/calomodel`) was not updated for the rules of this release: an all-zero sample word as an uncorrectable frame, a restart on some links as their fault, the neighbour receiver's pairing of `burst` frames with the own starts of burst, the window of a `sort_clk` reset counted at `0x0313`, the count of lane FIFO discards and the `fit_clk` reset's range record; the top-level scenarios that exercise them check counters and records by rule, not against the model. The model predicts no lost-data record of the sample links' acquisition, so `lane_reset` and `reset_first_access` accept one to six such records in a window, accepts a neighbour idle frame below the watermark, and marks nothing unknown before the first neighbour frame after a reset.
 6. **Re-acquisition times differ from the specification's estimates:** a sample link took about 950 ticks to return after a lane reset in the top-level bench, against about 5 us in the specification; after a clock switch and return the sample links took 890 to 1025 ticks to align again.
 7. **A link that drops its alignment loses the good frames still in its buffer** (`sample_aligner` runs `zero_one_link`, `zero_every_link` and `zero_then_burst` in `tests/unit/known_failures.txt`). The aligner drops the heads of a link that is not aligned, so when lanes go low the last good frames before the outage (up to the link latency) are lost and the lost-data record starts up to that much early; the specification states it (Lost sample frames). Also: a start of burst whose restart frame is lost while every link is out is placed when the free-running tick minus the nominal latency register reaches the new base; a gap at the very first start of burst whose restart frame is lost is not reported.
 8. **Standalone operation could pass one wrong record** (review finding 29): a slipping lane can give a word whose wrong bits form a code word between two clean frames. `standalone_oscillator`, which failed on that since `c580ce6`, passes on `6962a2d` and `a993cb1`; why the slip no longer forms such a word was not traced, and no change closes the weakness.
