@@ -84,8 +84,8 @@ The flag leaves a register of the link at the right edge and has no logic
 on its way, so only where the placer puts the synchronizer sets it. Taking
 the six flags into `tick_clk` from their `fit_clk` copies in the aligner,
 which sits in the middle, would bound the path by the aligner region; it
-was not tried. Seeds 3 (region) and 6 (no region) were still routing when
-this record was written. Its worst `fit_clk` path
+was not tried. Seeds 3 (region, about 30,000 arcs left) and 6 (no region, 21
+arcs left) were stopped while routing once seeds 2 and 4 had closed. Its worst `fit_clk` path
 is the left neighbour receiver's entry tick (7.75 ns). `make bitstream
 SEED=2` passes the multiplier check and `ecppack` wrote the bitstream
 (`runs/bitstream.md`); its I/O register paths arrive within 3.55 ns
