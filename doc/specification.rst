@@ -427,8 +427,18 @@ joins again, also after every link dropped at once. The wait raises the
 latency of the other links by its length, because sets never leave faster
 than one per tick.
 
-A link that is not aligned delivers ``set_live`` low, and its four channels
-find no peak until four live samples have been seen again.
+A link that drops its alignment stays joined until it has delivered the
+entries that its buffer held when it dropped: they were written while the
+link was aligned and wait only for the slower links, so their live samples
+go into their sets like any others. The aligner counts them from the buffer
+level once the last entry written before the drop has crossed (12
+``fit_clk`` cycles after the drop is seen; the receiver writes nothing more
+until it locks again, at least 20 frames later), and the link leaves once
+that many entries have been popped, also when it has locked again
+meanwhile; its later entries are read as those of a link that locks again.
+While it drains, a set does not wait for it. A link that is not aligned and
+not draining delivers ``set_live`` low, and its four channels find no peak
+until four live samples have been seen again.
 
 Lost sample frames
 ------------------
@@ -441,16 +451,21 @@ domain is reset, when its buffer stayed empty until the aligner let it go,
 or when it left for a restart of its own. A word of all zeros, which lanes
 held low give, is an uncorrectable frame, so a link whose lanes go low
 delivers placeholders until it drops its alignment and loses its ticks from
-then on. Entries still in its buffer when it drops are discarded, so the
-loss can start up to the link latency before the drop, at the last good
-frames before the outage.
+then on. The entries still in its buffer when it drops are delivered (see
+Aligned sample set), and a placeholder among them counts as a lost tick like
+the frames after the drop. So the loss starts at the first bad frame of the
+outage whose set is emitted after the drop, which is the first bad frame
+itself when the other links are slower by four ticks or more, and at the
+latest the fourth bad frame, which drops the link. No live sample received
+before the outage is lost.
 A set placed from its count after ticks with no set at all, because every
 link was out, also loses every tick between the previous set and this one.
 This holds for a restart placed from the new base too. The step at the first
 start of burst, from the senders' own count to the board's base, is not a
 loss. At a later start of burst a step forward reports the skipped ticks as
 lost, and a step back loses nothing.
-The placeholder of a bad or refused frame on an aligned link is not a loss,
+The placeholder of a bad or refused frame that reaches its set while its link
+is aligned is not a loss,
 because the link's own counters (``0x0200 + 16l + 2``, ``+ 3`` and ``+ 4``)
 already count it.
 
@@ -1087,7 +1102,8 @@ Address                 Domain  Acc.  Reset     Meaning
 ``0x0164``              fit     RW    4         spectrum shift, 0 to 6
 ``0x0165``              fit     RW    8         nominal sample-link latency, ticks
 ``0x0180 + c``          fit     RC    0         peaks of channel ``c``
-``0x01A0``              fit     RC    0         clusters
+``0x01A0``              fit     RC    0         clusters taken by the lane
+                                                inputs
 ``0x01A1``              fit     RC    0         left transmitter peaks dropped
 ``0x01A2``              fit     RC    0         right transmitter peaks dropped
 ``0x01A3``              fit     RC    0         left merger timeouts
@@ -1248,6 +1264,14 @@ clusters that a clear erases from a ring after they were accepted, which are
 counted at ``0x0310`` and again at ``0x0313``, and the drops of a lane FIFO
 overflow that a reset discards, in a marker or before the marker is
 written, which are counted nowhere.
+
+A merger counts a cluster at ``0x01A0`` in the clock its lane input takes
+it. A cluster that a reset of ``fit_clk`` clears from the merger while it
+waits for the lane input is not counted; the range record of that reset
+covers its tick. The read-modify-write of a lane registers the FIFO head in
+the clock before its slot and takes the cluster at the slot only if the
+FIFO still shows it then, so a cluster whose FIFO's read side enters reset
+in between stays in the FIFO and is counted with the reset's discards.
 
 Each lane input counts the clusters written into its FIFO (``fit_clk``) and
 the clusters read from it or discarded (``sort_clk``). Neither count is

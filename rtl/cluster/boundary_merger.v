@@ -536,7 +536,8 @@ generate
                 clu_flags[4*gl +: 4]    <= {s_fallback, unknown_flag, 2'b00};
             end
 
-        // counter events, a cycle late
+        // counter events, a cycle late. A cluster is counted when the lane
+        // input takes it, so one that a reset clears while it waits is not.
         reg  counted_timeout = 1'b0;
         reg  counted_flagged = 1'b0;
         reg  counted_cluster = 1'b0;
@@ -544,7 +545,7 @@ generate
         always @(posedge fit_clk) begin
             counted_timeout <= done && by_time;
             counted_flagged <= emit && unknown_flag;
-            counted_cluster <= emit;
+            counted_cluster <= clu_valid[gl] && clu_ready[gl];
         end
 
         assign lane_timeout[gl] = counted_timeout;

@@ -6,6 +6,7 @@ module sample_aligner (
     input  wire [5:0]   link_empty,
     output wire [5:0]   link_pop,
     input  wire [5:0]   link_aligned,     // receiver lock, lane_clk domains
+    input  wire [35:0]  link_level,       // link l at [6l+5:6l]: entries in its buffer, a clock late
     input  wire [47:0]  fit_tick,
     input  wire [47:0]  sob_tick,
     input  wire         sob_valid,
@@ -27,10 +28,11 @@ module sample_aligner (
 // A round takes three cycles: heads are registered, compared, and then either
 // one set is emitted or the heads that are behind are dropped. Links that
 // have been read in step are joined. A link that locks again is joined when
-// its head reaches the count of the others, and leaves when its receiver
-// loses lock or its buffer stays empty for cfg_timeout rounds. While its live
-// head is behind the joined heads, the joined links wait for it, so a link of
-// more latency than the joined ones can join. Counts are compared modulo 64
+// its head reaches the count of the others, and leaves once it has delivered
+// the entries that its buffer held when its receiver lost lock, or when its
+// buffer stays empty for cfg_timeout rounds. While its live head is
+// behind the joined heads, the joined links wait for it, so a link of more
+// latency than the joined ones can join. Counts are compared modulo 64
 // within half a cycle, so links more than 31 frames apart are not ordered
 // correctly.
 //
@@ -149,6 +151,71 @@ always @(posedge fit_clk or posedge fit_rst)
     else if (base_taken)
         base_used <= 1'b1;
 
+// DRAINING
+// A joined link whose receiver loses lock still holds entries that were
+// written while it was locked, and those belong in their sets. The receiver
+// writes nothing more until it locks again, at least LOCK_FRAMES frames
+// later, so once the last entries written before the loss have crossed, the
+// buffer level is the number of entries the link still has to deliver. The
+// level is taken in a decide cycle at least 12 cycles after the loss was
+// seen, from the value it had in the load cycle of that round, when no pop
+// was pending, and the pop of the round is taken off. An entry written
+// before the loss reaches the level within two lane clocks and three fit_clk
+// cycles of the loss, and the loss reaches this register two to three
+// fit_clk cycles after it, so 12 cycles leave more than 40 ns of margin.
+// The link stays a member until that many entries have been popped, even if
+// its receiver locks again meanwhile, and then leaves; entries written after
+// a new lock are read as those of a link that is not joined. While it
+// drains, a set does not wait for it: an empty buffer means that the link
+// has nothing left for the set.
+reg  [5:0] draining = 6'd0;     // joined, and its receiver has lost lock since it joined
+reg  [5:0] counted  = 6'd0;     // the entries left have been taken from the level
+reg  [35:0] level_seen = 36'd0;
+reg  [35:0] left      = 36'd0;  // link l at [6l+5:6l]: entries still to deliver
+reg  [23:0] drain_age = 24'd0;  // link l at [4l+3:4l]: cycles since the loss was seen, to 15
+reg  [5:0] joined   = 6'd0;     // membership, set in the decide cycle
+reg  [5:0] pop      = 6'd0;     // pops of the decide cycle
+wire [5:0] in_service;          // draining and still holding entries to deliver
+wire [5:0] usable;              // a joined link is read from its buffer
+integer k;
+
+generate
+    genvar d;
+    for (d = 0; d < 6; d = d + 1) begin : g_drain
+        assign in_service[d] = !counted[d] || (left[6*d +: 6] != 6'd0);
+        assign usable[d]     = draining[d] ? in_service[d] : aligned[d];
+    end
+endgenerate
+
+always @(posedge fit_clk)
+    if (phase[1])
+        level_seen <= link_level;
+
+always @(posedge fit_clk or posedge fit_rst)
+    if (fit_rst) begin
+        draining  <= 6'd0;
+        counted   <= 6'd0;
+        left      <= 36'd0;
+        drain_age <= 24'd0;
+    end else
+        for (k = 0; k < 6; k = k + 1)
+            if (!joined[k]) begin
+                draining[k]         <= 1'b0;
+                counted[k]          <= 1'b0;
+                left[6*k +: 6]      <= 6'd0;
+                drain_age[4*k +: 4] <= 4'd0;
+            end else begin
+                if (!aligned_early[k])
+                    draining[k] <= 1'b1;
+                if (draining[k] && drain_age[4*k +: 4] != 4'd15)
+                    drain_age[4*k +: 4] <= drain_age[4*k +: 4] + 4'd1;
+                if (draining[k] && !counted[k] && drain_age[4*k +: 4] >= 4'd12 && phase[2]) begin
+                    counted[k]     <= 1'b1;
+                    left[6*k +: 6] <= level_seen[6*k +: 6] - {5'd0, pop[k]};
+                end else if (counted[k] && pop[k] && left[6*k +: 6] != 6'd0)
+                    left[6*k +: 6] <= left[6*k +: 6] - 6'd1;
+            end
+
 // HEADS
 reg [63:0] head [0:5];
 reg [5:0]  available = 6'd0;
@@ -165,14 +232,14 @@ always @(posedge fit_clk or posedge fit_rst)
         available <= 6'd0;
         occupied  <= 6'd0;
     end else if (phase[0]) begin
-        available <= ~link_empty & aligned;
+        available <= ~link_empty & usable;
         occupied  <= ~link_empty;
     end
 
 // Membership does not change between the decide cycles, so the joined links
-// that have a head, and whether every joined link has one, are registered
-// with the heads. The second is set in the compare cycle only.
-reg  [5:0] joined   = 6'd0;
+// that have a head, and whether every joined link that is not draining has
+// one, are registered with the heads. The second is set in the compare cycle
+// only.
 reg  [5:0] member   = 6'd0;
 reg        complete = 1'b0;
 
@@ -182,8 +249,9 @@ always @(posedge fit_clk or posedge fit_rst)
         complete <= 1'b0;
     end else begin
         if (phase[0])
-            member <= joined & ~link_empty & aligned;
-        complete <= phase[0] && (joined != 6'd0) && ((joined & (link_empty | ~aligned)) == 6'd0);
+            member <= member_next;
+        complete <= phase[0] && (member_next != 6'd0) &&
+                    ((joined & ~draining & (link_empty | ~usable)) == 6'd0);
     end
 
 // COMPARE
@@ -198,7 +266,8 @@ reg  [41:0] reference_down = 42'd0;
 reg  [5:0]  set_low        = 6'd0;
 reg         set_real       = 1'b0;
 
-// The reference is the lowest joined link. The base switches when any
+// The reference is the lowest joined link, leaving out draining links whose
+// entries are not yet counted or all delivered, which may be empty. The base switches when any
 // joined live head carries the restart. Both are used only in a round that
 // emits a set, where every joined link has a head, so the reference link is
 // chosen from the membership alone and its count is registered with the
@@ -217,13 +286,27 @@ reg  [5:0] newer_pair [0:5];        // [a][b]: count b is 1 to 31 ahead of count
 reg  [5:0] same_pair  [0:5];        // [a][b]: counts a and b are equal
 reg  [5:0] low_pair   [0:5];        // [a][b]: low five bits of counts a and b differ
 reg  [5:0] follows_pre = 6'd0;      // count a is the count that follows
-reg  [5:0] reference_pre = 6'd0;    // count of the lowest joined link
+reg  [5:0] reference_pre = 6'd0;    // count of the reference link
 reg  [5:0] reference_sum;
+reg  [5:0] member_next;             // joined links that have a head
+reg  [5:0] reference_links;         // links the reference is chosen from
+reg  [5:0] holding;                 // draining links with counted entries left
 
+// The reference is chosen from registers only, so that the buffers' empty
+// flags do not reach the count multiplexer. A draining link is left out
+// while it may be empty. When every joined link is draining before its
+// entries are counted, the lowest joined link is taken, which may be empty;
+// such a set is placed from its count only after a restart or a gap.
 always @* begin
+    member_next = joined & ~link_empty & usable;
+    for (i = 0; i < 6; i = i + 1)
+        holding[i] = counted[i] && (left[6*i +: 6] != 6'd0);
+    reference_links = joined & ~(draining & ~holding);
+    if (reference_links == 6'd0)
+        reference_links = joined;
     reference_sum = 6'd0;
     for (i = 0; i < 6; i = i + 1)
-        if ((joined & (~joined + 6'd1)) == (6'd1 << i))
+        if ((reference_links & (~reference_links + 6'd1)) == (6'd1 << i))
             reference_sum = link_data[64*i+56 +: 6];
 end
 
@@ -262,8 +345,7 @@ reg  [5:0] restart_member_pre = 6'd0;   // joined heads that restart
 reg  [5:0] plain_member_pre   = 6'd0;   // joined live heads that do not
 reg  [5:0] steady_member_pre  = 6'd0;   // joined heads that do not restart
 reg  [5:0] restart_live_pre   = 6'd0;   // joined links whose live head restarts
-reg  [5:0] compared_pre       = 6'd0;   // joined links whose count is compared
-reg  [5:0] member_next;
+reg  [5:0] compared_pre       = 6'd0;   // members whose count is compared
 reg  [5:0] restart_next;
 reg  [5:0] live_next;
 reg        tick_known_next;
@@ -273,7 +355,6 @@ always @* begin
         restart_next[i] = link_data[64*i+62];
         live_next[i]    = link_data[64*i+63];
     end
-    member_next     = joined & ~link_empty & aligned;
     tick_known_next = (idle_cycles == 7'd120) ? 1'b0 : (set_valid || tick_known);
 end
 
@@ -282,8 +363,8 @@ always @(posedge fit_clk)
         restart_member_pre <= member_next & restart_next;
         plain_member_pre   <= member_next & live_next & ~restart_next;
         steady_member_pre  <= member_next & ~restart_next;
-        restart_live_pre   <= joined & live_next & restart_next;
-        compared_pre       <= joined & ~(restart_next & {6{tick_known_next}});
+        restart_live_pre   <= member_next & live_next & restart_next;
+        compared_pre       <= member_next & ~(restart_next & {6{tick_known_next}});
     end
 
 always @* begin
@@ -367,8 +448,8 @@ always @* begin
         live_heads[i] = head[i][63];
 end
 
-wire [5:0] take_ready_next = joined | (available & same_now);
-wire [5:0] drop_ready_next = (available & behind_now & ~restart_member) | (occupied & ~aligned_early);
+wire [5:0] take_ready_next = member | (available & same_now);
+wire [5:0] drop_ready_next = (available & behind_now & ~restart_member) | (occupied & ~aligned_early & ~joined);
 
 always @(posedge fit_clk)
     if (phase[1]) begin
@@ -433,7 +514,8 @@ reg       round_restart     = 1'b0;     // a joined live head restarts the count
 reg       restart_continues = 1'b0;
 reg       count_continues   = 1'b0;
 reg       continued         = 1'b0;     // the set on the output went on from the last one
-reg [5:0] set_links         = 6'd0;     // links that delivered an entry to the set on the output
+reg [5:0] set_links         = 6'd0;     // links that delivered an entry to the set on the output,
+                                        // other than a placeholder of a draining link
 reg       on_axis           = 1'b0;     // the set on the output is placed from a burst base
 reg       axis_before       = 1'b0;     // so was the set before it
 
@@ -476,7 +558,6 @@ wire [41:0] set_high          = (!offset_negative && offset_borrow) ? reference_
 wire continue_run = round_restart ? restart_continues : count_continues;
 
 wire [5:0] take = emit ? (take_ready & ~excluded) : 6'd0;
-reg  [5:0] pop     = 6'd0;
 reg  [5:0] dropped = 6'd0;
 reg  [2:0] drops;
 
@@ -532,8 +613,8 @@ always @(posedge fit_clk)
     if (!fit_rst && phase[1] && (restart_member_pre != (member & head_restart) ||
                                  plain_member_pre != (member & head_live & ~head_restart) ||
                                  steady_member_pre != (member & ~head_restart) ||
-                                 restart_live_pre != (joined & head_live & head_restart) ||
-                                 compared_pre != (joined & ~(head_restart & {6{tick_known}}))))
+                                 restart_live_pre != (member & head_live & head_restart) ||
+                                 compared_pre != (member & ~(head_restart & {6{tick_known}}))))
         $error("%m: load-cycle flags %b %b %b %b %b differ from the heads %b %b, members %b, joined %b",
                restart_member_pre, plain_member_pre, steady_member_pre, restart_live_pre, compared_pre,
                head_restart, head_live, member, joined);
@@ -556,7 +637,7 @@ always @(posedge fit_clk or posedge fit_rst)
         if (joined == 6'd0) begin
             joined <= available;
         end else begin
-            joined <= (joined | take) & aligned & ~excluded;
+            joined <= (joined | take) & usable & ~excluded;
             for (i = 0; i < 6; i = i + 1)
                 if (joined[i] && !available[i]) begin
                     waited[i] <= waited[i] + 1'b1;
@@ -658,7 +739,7 @@ always @(posedge fit_clk or posedge fit_rst)
             continued   <= continue_run;
             on_axis     <= continue_run ? (on_axis || pending_valid) : set_real;
             axis_before <= on_axis;
-            set_links   <= take_ready & ~excluded;
+            set_links   <= take_ready & ~excluded & (live_ready | ~draining);
             set_tick    <= continue_run ? expected_corrected : {set_high, set_low};
             set_restart <= (restart_heads != 6'd0);
             set_live    <= live_ready & ~excluded;

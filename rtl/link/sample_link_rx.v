@@ -29,7 +29,8 @@ module sample_link_rx #(
     input  wire         fit_rst,
     input  wire         frame_pop,
     output wire [63:0]  frame_data,           // {live, restart, count[5:0], s3, s2, s1, s0}
-    output wire         frame_empty
+    output wire         frame_empty,
+    output reg  [FIFO_ADDR:0] frame_level = 0    // entries in the buffer, a fit_clk cycle late
 );
 
 // Acquisition algorithm. A hypothesis is a bit offset and a skew of 0 to 3
@@ -539,7 +540,7 @@ wire held_keep   = held_fixed ? (frame_clean && held_trusted) : (frame_clean || 
 wire       fifo_full;
 wire       fifo_wr_in_reset;
 wire [FIFO_ADDR:0] unused_wr_level;
-wire [FIFO_ADDR:0] unused_rd_level;
+wire [FIFO_ADDR:0] rd_level;
 wire       unused_rd_in_reset;
 
 always @(posedge lane_clk)
@@ -768,9 +769,14 @@ async_fifo_block #(.WIDTH(64), .ADDR(FIFO_ADDR), .PREFETCH(1)) u_buffer (
     .rd_en       (frame_pop),
     .rd_data     (frame_data),
     .rd_empty    (frame_empty),
-    .rd_count    (unused_rd_level),
+    .rd_count    (rd_level),
     .rd_in_reset (unused_rd_in_reset)
 );
+
+// The level is registered here, so that the path to the aligner starts
+// from a register at the buffer.
+always @(posedge fit_clk)
+    frame_level <= rd_level;
 
 // COUNTERS
 // Only the low bits of each count are kept here, and the register file

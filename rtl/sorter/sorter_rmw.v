@@ -54,7 +54,9 @@ sorter_copy u_copy (
 
 // HEAD
 // The FIFO head is registered in the clock before the slot. Nothing pops in
-// between, so it is still the head when the slot pops it.
+// between, so it is still the head when the slot pops it, unless the FIFO's
+// read side has entered reset meanwhile: then the FIFO shows empty, the
+// cluster is not started, and the reset's discard count takes it.
 reg        head_valid = 1'b0;
 reg [76:0] head = 77'd0;
 
@@ -78,7 +80,7 @@ wire [47:0] head_tick   = head[47:0];
 wire [48:0] head_bin    = {head_tick, head_fine[7]};
 
 // CLOCK 2K: LATE RULE AND READ
-wire start = slot_here && head_valid;
+wire start = slot_here && head_valid && !empty;
 
 assign pop = start;
 

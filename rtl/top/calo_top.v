@@ -136,6 +136,7 @@ wire        trig_pop;
 wire [31:0] trig_head;
 wire [10:0] trig_level;
 wire [5:0]  link_aligned;     // lane_clk of each link
+wire [35:0] link_level;       // fit_clk: entries in each link buffer
 
 timing_unit #(
     .WINDOW_LOG2(FAST_SIM ? 8 : 12),
@@ -245,7 +246,7 @@ generate
             .aligned(link_aligned[g]),
             .fit_clk(fit_clk), .fit_rst(fit_rst_link[g]),
             .frame_pop(link_pop[g]), .frame_data(link_frame[64*g +: 64]),
-            .frame_empty(link_empty[g]));
+            .frame_empty(link_empty[g]), .frame_level(link_level[6*g +: 6]));
     end
 endgenerate
 
@@ -267,7 +268,7 @@ wire [47:0]  lost_record;
 sample_aligner u_aligner (
     .fit_clk(fit_clk), .fit_rst(fit_rst_aligner),
     .link_data(link_frame), .link_empty(link_empty), .link_pop(link_pop),
-    .link_aligned(link_aligned), .fit_tick(fit_tick),
+    .link_aligned(link_aligned), .link_level(link_level), .fit_tick(fit_tick),
     .sob_tick(fit_base), .sob_valid(fit_base_valid),
     .cfg_latency({8'd0, link_latency}), .cfg_timeout(8'd16),
     .set_valid(set_valid), .set_tick(set_tick), .set_live(set_live),

@@ -166,6 +166,7 @@ end
 wire [191:0] status;
 wire [383:0] link_frame;
 wire [5:0]   link_empty, link_pop, link_aligned;
+wire [35:0]  link_level;
 
 generate
     for (genvar g = 0; g < 6; g++) begin : link
@@ -177,7 +178,7 @@ generate
             .count_acquisitions(), .count_prbs_errors(),
             .delay_taps(), .aligned(link_aligned[g]),
             .fit_clk(fit_clk), .fit_rst(fit_rst), .frame_pop(link_pop[g]), .frame_data(link_frame[64 * g +: 64]),
-            .frame_empty(link_empty[g]));
+            .frame_empty(link_empty[g]), .frame_level(link_level[6 * g +: 6]));
     end
 endgenerate
 
@@ -219,6 +220,7 @@ wire [31:0]  count_dropped, count_tick_steps;
 sample_aligner dut (
     .fit_clk(fit_clk), .fit_rst(fit_rst),
     .link_data(link_frame), .link_empty(link_empty), .link_pop(link_pop), .link_aligned(link_aligned),
+    .link_level(link_level),
     .fit_tick(fit_tick), .sob_tick(sob_tick), .sob_valid(sob_valid),
     .cfg_latency(16'(LATENCY)), .cfg_timeout(8'(TIMEOUT)),
     .set_valid(set_valid), .set_tick(set_tick), .set_live(set_live), .set_restart(set_restart),

@@ -29,6 +29,7 @@ reg  [383:0] link_data = '0;
 reg  [5:0]   link_empty = 6'h3F;
 wire [5:0]   link_pop;
 reg  [5:0]   link_aligned = 6'h00;
+reg  [35:0]  link_level = '0;        // entries in each buffer, as the receivers report them
 reg  [47:0]  fit_tick = 48'h00A0_FFFE_F000;
 reg  [47:0]  sob_tick = '0;
 reg          sob_valid = 1'b0;
@@ -43,6 +44,7 @@ wire [31:0]  count_dropped, count_tick_steps;
 sample_aligner dut (
     .fit_clk(fit_clk), .fit_rst(fit_rst),
     .link_data(link_data), .link_empty(link_empty), .link_pop(link_pop), .link_aligned(link_aligned),
+    .link_level(link_level),
     .fit_tick(fit_tick), .sob_tick(sob_tick), .sob_valid(sob_valid),
     .cfg_latency(16'(LAG)), .cfg_timeout(8'(TIMEOUT)),
     .set_valid(set_valid), .set_tick(set_tick), .set_live(set_live), .set_restart(set_restart),
@@ -106,6 +108,7 @@ endtask
 function automatic void present();
     for (int l = 0; l < 6; l++) begin
         link_empty[l] = level(l) == 0;
+        link_level[6*l +: 6] = level(l) > 63 ? 6'd63 : 6'(level(l));
         link_data[64*l +: 64] = link_empty[l] ? 64'd0 : ring_word[l][ring_head[l] % 1024];
     end
 endfunction
