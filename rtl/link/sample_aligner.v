@@ -170,6 +170,7 @@ always @(posedge fit_clk or posedge fit_rst)
 // has nothing left for the set.
 reg  [5:0] draining = 6'd0;     // joined, and its receiver has lost lock since it joined
 reg  [5:0] counted  = 6'd0;     // the entries left have been taken from the level
+reg  [5:0] holding  = 6'd0;     // counted, and entries are left
 reg  [35:0] level_seen = 36'd0;
 reg  [35:0] left      = 36'd0;  // link l at [6l+5:6l]: entries still to deliver
 reg  [23:0] drain_age = 24'd0;  // link l at [4l+3:4l]: cycles since the loss was seen, to 15
@@ -182,7 +183,7 @@ integer k;
 generate
     genvar d;
     for (d = 0; d < 6; d = d + 1) begin : g_drain
-        assign in_service[d] = !counted[d] || (left[6*d +: 6] != 6'd0);
+        assign in_service[d] = !counted[d] || holding[d];
         assign usable[d]     = draining[d] ? in_service[d] : aligned[d];
     end
 endgenerate
@@ -195,6 +196,7 @@ always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) begin
         draining  <= 6'd0;
         counted   <= 6'd0;
+        holding   <= 6'd0;
         left      <= 36'd0;
         drain_age <= 24'd0;
     end else
@@ -202,6 +204,7 @@ always @(posedge fit_clk or posedge fit_rst)
             if (!joined[k]) begin
                 draining[k]         <= 1'b0;
                 counted[k]          <= 1'b0;
+                holding[k]          <= 1'b0;
                 left[6*k +: 6]      <= 6'd0;
                 drain_age[4*k +: 4] <= 4'd0;
             end else begin
@@ -212,8 +215,11 @@ always @(posedge fit_clk or posedge fit_rst)
                 if (draining[k] && !counted[k] && drain_age[4*k +: 4] >= 4'd12 && phase[2]) begin
                     counted[k]     <= 1'b1;
                     left[6*k +: 6] <= level_seen[6*k +: 6] - {5'd0, pop[k]};
-                end else if (counted[k] && pop[k] && left[6*k +: 6] != 6'd0)
+                    holding[k]     <= level_seen[6*k +: 6] != {5'd0, pop[k]};
+                end else if (holding[k] && pop[k]) begin
                     left[6*k +: 6] <= left[6*k +: 6] - 6'd1;
+                    holding[k]     <= left[6*k +: 6] != 6'd1;
+                end
             end
 
 // HEADS
@@ -290,21 +296,16 @@ reg  [5:0] reference_pre = 6'd0;    // count of the reference link
 reg  [5:0] reference_sum;
 reg  [5:0] member_next;             // joined links that have a head
 reg  [5:0] reference_links;         // links the reference is chosen from
-reg  [5:0] holding;                 // draining links with counted entries left
 
 // The reference is chosen from registers only, so that the buffers' empty
 // flags do not reach the count multiplexer. A draining link is left out
-// while it may be empty. When every joined link is draining before its
-// entries are counted, the lowest joined link is taken, which may be empty;
-// such a set is placed from its count only after a restart or a gap.
+// while it may be empty. With every joined link in that state the count
+// reads 0, which matters only to a set placed from its count (a restart or
+// a gap) in the few rounds after every link dropped at once.
 always @* begin
-    member_next = joined & ~link_empty & usable;
-    for (i = 0; i < 6; i = i + 1)
-        holding[i] = counted[i] && (left[6*i +: 6] != 6'd0);
+    member_next     = joined & ~link_empty & usable;
     reference_links = joined & ~(draining & ~holding);
-    if (reference_links == 6'd0)
-        reference_links = joined;
-    reference_sum = 6'd0;
+    reference_sum   = 6'd0;
     for (i = 0; i < 6; i = i + 1)
         if ((reference_links & (~reference_links + 6'd1)) == (6'd1 << i))
             reference_sum = link_data[64*i+56 +: 6];

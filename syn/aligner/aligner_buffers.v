@@ -29,12 +29,14 @@ module aligner_buffers (
 
 wire [383:0] link_data;
 wire [5:0]   link_empty, link_pop;
+wire [35:0]  link_level;
 
 genvar link;
 generate
     for (link = 0; link < 6; link = link + 1) begin : g_link
         /* verilator lint_off UNUSEDSIGNAL */
         wire [5:0] wr_count, rd_count;
+        reg  [5:0] level = 6'd0;
         wire       wr_in_reset, rd_in_reset;
         /* verilator lint_on UNUSEDSIGNAL */
 
@@ -54,13 +56,18 @@ generate
             .rd_count    (rd_count),
             .rd_in_reset (rd_in_reset)
         );
+
+        always @(posedge fit_clk)
+            level <= rd_count;
+
+        assign link_level[6*link +: 6] = level;
     end
 endgenerate
 
 sample_aligner u_aligner (
     .fit_clk(fit_clk), .fit_rst(fit_rst),
     .link_data(link_data), .link_empty(link_empty), .link_pop(link_pop),
-    .link_aligned(link_aligned), .fit_tick(fit_tick),
+    .link_aligned(link_aligned), .link_level(link_level), .fit_tick(fit_tick),
     .sob_tick(sob_tick), .sob_valid(sob_valid),
     .cfg_latency(cfg_latency), .cfg_timeout(cfg_timeout),
     .set_valid(set_valid), .set_tick(set_tick), .set_live(set_live),
