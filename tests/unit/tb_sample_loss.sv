@@ -8,6 +8,7 @@ localparam integer MIN_AGE  = 1024;
 localparam integer MAX_AGE  = 4095;
 localparam integer SLACK    = 16;      // cycles allowed from a record falling due to its write
 localparam integer AXIS     = 5;       // senders' count lags the board's axis before the first start of burst
+localparam integer RELOCK   = 20;      // ticks from a drop to the next lock: 4 settle frames and 16 clean frames
 
 integer passed = 0, failed = 0;
 longint cycle = 0;
@@ -62,6 +63,7 @@ integer    ring_tail [6] = '{0, 0, 0, 0, 0, 0};
 bit [5:0]  plan [longint];            // links whose entry for a sample tick entered a buffer
 reg [5:0]  deliver = 6'h00;
 reg [5:0]  placeholder = 6'h00;
+integer    slower [6] = '{0, 0, 0, 0, 0, 0};   // ticks a link's entries arrive after those of the fastest
 longint    sender_sob [$] = '{AXIS};   // senders' starts of burst on the board's axis
 longint    board_sob [$];              // starts of burst still to reach the aligner
 longint    first_burst = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -92,9 +94,11 @@ function automatic integer level(input integer l);
     return ring_tail[l] - ring_head[l];
 endfunction
 
-task automatic push(input longint t);
+task automatic push(input longint newest);
+    longint t;
     for (int l = 0; l < 6; l++)
         if (deliver[l] && !fit_rst) begin
+            t = newest - slower[l];
             if (level(l) >= 1024) note(1'b0, "bench buffer overflow");
             ring_tick[l][ring_tail[l] % 1024] = t;
             ring_word[l][ring_tail[l] % 1024] = placeholder[l] ? {1'b0, 1'b0, count_of(t), 56'd0} :
@@ -108,10 +112,22 @@ endtask
 function automatic void present();
     for (int l = 0; l < 6; l++) begin
         link_empty[l] = level(l) == 0;
-        link_level[6*l +: 6] = level(l) > 63 ? 6'd63 : 6'(level(l));
         link_data[64*l +: 64] = link_empty[l] ? 64'd0 : ring_word[l][ring_head[l] % 1024];
     end
 endfunction
+
+// The receivers report their level a clock late.
+reg [35:0] level_now = '0;
+
+always @(posedge fit_clk) begin
+    #3;
+    link_level = level_now;
+    for (int l = 0; l < 6; l++) level_now[6*l +: 6] = level(l) > 63 ? 6'd63 : 6'(level(l));
+end
+
+// A link that drops its alignment keeps the entries in its buffer, and they
+// reach their sets; the placeholders among them are lost ticks.
+integer drain_left [6] = '{0, 0, 0, 0, 0, 0};
 
 // Entries still in a buffer when it is reset never reach a set. The most
 // entries of one link are returned.
@@ -123,6 +139,7 @@ function automatic integer discard(input logic [5:0] mask);
                 plan[ring_tick[l][i % 1024]] = plan[ring_tick[l][i % 1024]] & ~6'(1 << l);
             if (level(l) > most) most = level(l);
             ring_head[l] = ring_tail[l];
+            drain_left[l] = 0;
         end
     present();
     return most;
@@ -148,6 +165,7 @@ integer  sets = 0, misplaced = 0, misdelivered = 0, skipped = 0, aligner_drops =
 // Pops at one edge belong to the set presented in the next cycle.
 bit      popped [6];
 longint  popped_tick [6];
+bit      popped_lost [6];             // a placeholder that the link held when it dropped
 
 task automatic check_record();
     longint count, tick, opened, sum;
@@ -194,7 +212,7 @@ endtask
 task automatic observe();
     longint t, mask, gap;
     bit     missing, live_found;
-    logic [5:0] delivered;
+    logic [5:0] delivered, drained_placeholders;
 
     if (fit_rst) begin
         losses.delete();
@@ -210,6 +228,7 @@ task automatic observe();
     if (lost_write) check_record();
 
     delivered = 6'd0;
+    drained_placeholders = 6'd0;
     if (set_valid) begin
         live_found = 0;
         t = 0;
@@ -224,8 +243,10 @@ task automatic observe();
         end
         sets = sets + 1;
         for (int l = 0; l < 6; l++)
-            if (popped[l] && popped_tick[l] == t) delivered[l] = 1'b1;
-            else if (popped[l]) aligner_drops = aligner_drops + 1;
+            if (popped[l] && popped_tick[l] == t) begin
+                delivered[l] = 1'b1;
+                drained_placeholders[l] = popped_lost[l];
+            end else if (popped[l]) aligner_drops = aligner_drops + 1;
 
         if (set_tick != 48'(board_tick_of(t))) begin
             misplaced = misplaced + 1;
@@ -243,8 +264,9 @@ task automatic observe();
             for (longint u = previous_sample + 1; u < t; u++)
                 if (plan.exists(u) && plan[u] != 0) skipped = skipped + 1;
 
-        // The rules of the record: a watched link missing, or ticks with no set at all
-        missing = (watched & ~6'(mask)) != 0;
+        // The rules of the record: a watched link missing or draining a
+        // placeholder, or ticks with no set at all
+        missing = (watched & ~(6'(mask) & ~drained_placeholders)) != 0;
         gap = (have_previous && watched != 0 && t - previous_sample > 1) ? longint'(set_tick) - previous_tick - 1 : 0;
         if (missing || gap > 0)
             losses.push_back('{cycle, previous_tick + 1, gap + missing});
@@ -261,6 +283,8 @@ task automatic observe();
     for (int l = 0; l < 6; l++) begin
         popped[l] = link_pop[l] && level(l) != 0;
         popped_tick[l] = popped[l] ? ring_tick[l][ring_head[l] % 1024] : 0;
+        popped_lost[l] = popped[l] && drain_left[l] > 0 && !ring_word[l][ring_head[l] % 1024][63];
+        if (popped[l] && drain_left[l] > 0) drain_left[l] = drain_left[l] - 1;
     end
 
     // A record is due once it is 1024 cycles old and the latest set was
@@ -321,24 +345,43 @@ task automatic run_to(input longint t);
     while (next_push() < t) run(1);
 endtask
 
-// A link that loses its alignment loses what is still in its buffer too, so
-// its first undelivered tick can lie before the stop.
+// First tick of the latest stop that a stopped link did not deliver
 longint lost_from = 0;
 longint lost_extra = 0;
+longint stopped_at [6] = '{0, 0, 0, 0, 0, 0};
 
-// The aligner registers a head a round before it pops it, so the buffers
-// are emptied just after the pops of a round, when no entry is in flight.
+// The buffer of a stopped link keeps its entries, and the link sends its
+// first lost tick next.
 task automatic stop(input logic [5:0] mask);
     @(round_end);
     #2;
     deliver = deliver & ~mask;
     link_aligned = link_aligned & ~mask;
-    lost_extra = discard(mask);
-    lost_from = next_push() - lost_extra;
+    lost_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    for (int l = 0; l < 6; l++)
+        if (mask[l]) begin
+            stopped_at[l] = next_push();
+            drain_left[l] = level(l);
+            if (next_push() - slower[l] < lost_from) lost_from = next_push() - slower[l];
+        end
 endtask
 
-// A link aligns one tick before its frames arrive again.
+// A lane reset empties the buffers as it drops the links, so the first
+// undelivered tick can lie before the stop. The aligner registers a head a
+// round before it pops it, so the buffers are emptied just after the pops
+// of a round, when no entry is in flight.
+task automatic lane_reset(input logic [5:0] mask);
+    stop(mask);
+    lost_extra = discard(mask);
+    lost_from = lost_from - lost_extra;
+endtask
+
+// A link aligns one tick before its frames arrive again, and no receiver
+// locks within RELOCK ticks of its drop.
 task automatic resume(input logic [5:0] mask);
+    for (int l = 0; l < 6; l++)
+        if (mask[l] && next_push() - stopped_at[l] < RELOCK)
+            note(1'b0, $sformatf("stimulus: link %0d locks %0d ticks after its drop", l, next_push() - stopped_at[l]));
     link_aligned = link_aligned | mask;
     run(1);
     deliver = deliver | mask;
@@ -365,6 +408,7 @@ endfunction
 task automatic fit_reset();
     fit_rst = 1'b1;
     void'(discard(6'h3F));
+    plan.delete();
     repeat (4) @(posedge fit_clk);
     #2;
     fit_rst = 1'b0;
@@ -379,6 +423,7 @@ task automatic new_case(input string name);
     placeholder = 6'h00;
     deliver = 6'h3F;
     link_aligned = 6'h3F;
+    for (int l = 0; l < 6; l++) slower[l] = 0;
     fit_reset();
     case_name = name;
     got.delete();
@@ -422,6 +467,21 @@ task automatic finish_case();
         note(total == want_total, $sformatf("%0d lost ticks in the records, expected %0d", total, want_total));
 endtask
 
+// The other links' entries arrive n ticks after those of link l. The
+// change is made across a reset, because the slower links send some of
+// their ticks again, and link l locks once the others are joined, as a
+// link that locks again.
+task automatic set_lead(input integer l, input integer n);
+    for (int k = 0; k < 6; k++) slower[k] = k == l ? 0 : n;
+    deliver[l] = 1'b0;
+    link_aligned[l] = 1'b0;
+    fit_reset();
+    run(30);
+    link_aligned[l] = 1'b1;
+    run(1);
+    deliver[l] = 1'b1;
+endtask
+
 function automatic record_t record(input longint count, input longint tick);
     record_t r;
     r.count = count;
@@ -431,7 +491,7 @@ endfunction
 
 // CASES
 initial begin
-    longint s1, s2, s3, s4, s5, first, extra;
+    longint s1, s2, s3, s4, s5, first;
 
     repeat (6) @(posedge fit_clk);
     #2;
@@ -463,29 +523,29 @@ initial begin
     run(20);
     finish_case();
 
-    new_case("one watched link out for 5 ticks");
-    out_for(6'b000100, 5);
-    want.push_back(record(5 + lost_extra, relative(lost_from)));
+    new_case("one watched link out for 22 ticks");
+    out_for(6'b000100, 22);
+    want.push_back(record(22, relative(lost_from)));
     finish_case();
 
     new_case("two links out over the same ticks");
     stop(6'b010001);
-    run(6);
+    run(24);
     resume(6'b000001);
     run(2);
     resume(6'b010000);
-    want.push_back(record(10 + lost_extra, relative(lost_from)));
+    want.push_back(record(28, relative(lost_from)));
     finish_case();
 
     new_case("a link out for 600 ticks");
     out_for(6'b100000, 600);
-    want.push_back(record(600 + lost_extra, relative(lost_from)));
+    want.push_back(record(600, relative(lost_from)));
     finish_case();
 
     new_case("a link out for 5000 ticks");
     out_for(6'b001000, 5000);
     want_records = 4;
-    want_total = 5000 + lost_extra;
+    want_total = 5000;
     finish_case();
     note(got.size() != 0 && got[0].tick == relative(lost_from),
          "the first record of a long absence starts at its first tick");
@@ -501,18 +561,53 @@ initial begin
     want.push_back(record(40, relative(first)));
     finish_case();
 
-    new_case("every link out for 20 ticks");
-    out_for(6'h3F, 20);
-    want.push_back(record(20 + lost_extra, relative(lost_from)));
+    // DRAINING LINKS
+    new_case("a link 8 ticks ahead drops with live entries buffered");
+    set_lead(2, 8);
+    run(100);
+    note(level(2) >= 8, $sformatf("link 2 holds %0d entries before its drop", level(2)));
+    out_for(6'b000100, 30);
+    want.push_back(record(30, relative(lost_from)));
+    finish_case();
+
+    // The last frames before the drop are bad: three placeholders, and the
+    // fourth, which drops the link, stays in the frame hold.
+    new_case("a link 8 ticks ahead drops with placeholders buffered");
+    set_lead(2, 8);
+    run(100);
+    first = next_push();
+    placeholder = 6'b000100;
+    run(3);
+    placeholder = 6'b000000;
+    out_for(6'b000100, 30);
+    want.push_back(record(33, relative(first)));
+    finish_case();
+
+    new_case("a link 26 ticks ahead locks again before it has drained");
+    set_lead(4, 26);
+    run(100);
+    note(level(4) >= 26, $sformatf("link 4 holds %0d entries before its drop", level(4)));
+    stop(6'b010000);
+    run(RELOCK);
+    note(level(4) != 0, $sformatf("link 4 still holds %0d entries as it locks again", level(4)));
+    resume(6'b010000);
+    want.push_back(record(RELOCK + 1, relative(lost_from)));
+    finish_case();
+
+    new_case("every link out for 25 ticks");
+    out_for(6'h3F, 25);
+    want.push_back(record(25, relative(lost_from)));
     finish_case();
 
     new_case("every link out for 100 ticks");
     out_for(6'h3F, 100);
-    want.push_back(record(100 + lost_extra, relative(lost_from)));
+    want.push_back(record(100, relative(lost_from)));
     finish_case();
 
     new_case("lane reset of the left side for 30 ticks");
-    out_for(6'b000111, 30);
+    lane_reset(6'b000111);
+    run(29);
+    resume(6'b000111);
     want.push_back(record(30 + lost_extra, relative(lost_from)));
     finish_case();
 
@@ -538,10 +633,10 @@ initial begin
     schedule_burst(s2);
     run_to(s2 - 5);
     out_for(6'b010000, 25);
-    want.push_back(record(25 + lost_extra, lost_from - s1));
+    want.push_back(record(25, lost_from - s1));
     run(400);
-    out_for(6'b000100, 3);
-    want.push_back(record(3 + lost_extra, lost_from - s2));
+    out_for(6'b000100, 22);
+    want.push_back(record(22, lost_from - s2));
     finish_case();
 
     new_case("every link out across a start of burst");
@@ -551,25 +646,24 @@ initial begin
     schedule_burst(s3);
     run_to(s3 - 10);
     out_for(6'h3F, 25);
-    want.push_back(record(25 + lost_extra, lost_from - s2));
+    want.push_back(record(25, lost_from - s2));
     finish_case();
 
+    // The FIFO fills before the record of the first outage falls due.
     new_case("a record held back by a full FIFO");
-    out_for(6'b000010, 5);
+    out_for(6'b000010, 22);
     first = lost_from;
-    extra = lost_extra;
-    run(300);
+    run(280);
     lost_full = 1'b1;
     run(300);
-    out_for(6'b001000, 4);
-    extra = extra + lost_extra;
+    out_for(6'b001000, 21);
     run(400);
     lost_full = 1'b0;
-    want.push_back(record(9 + extra, relative(first)));
+    want.push_back(record(43, relative(first)));
     finish_case();
 
     new_case("a fit_clk reset clears the record and the watched links");
-    out_for(6'b000100, 5);
+    out_for(6'b000100, 22);
     run(150);
     stop(6'b100000);
     fit_reset();
@@ -577,8 +671,8 @@ initial begin
     note(got.size() == 0, "no record from before the reset, none for a link not seen since");
     resume(6'b100000);
     run(50);
-    out_for(6'b100000, 4);
-    want.push_back(record(4 + lost_extra, relative(lost_from)));
+    out_for(6'b100000, 21);
+    want.push_back(record(21, relative(lost_from)));
     finish_case();
 
     // The senders restart their count while every link is out, and the
@@ -603,7 +697,7 @@ initial begin
         schedule_burst(s5);
         run_to(s5 - 10);
         out_for(6'h3F, 25);
-        want.push_back(record(25 + lost_extra, lost_from - s3));
+        want.push_back(record(25, lost_from - s3));
         finish_case();
     end
 
