@@ -279,6 +279,13 @@ always @(posedge fit_clk)
         end
     end
 
+// Most entries seen in each link buffer since the last clear
+integer level_most [6] = '{0, 0, 0, 0, 0, 0};
+
+always @(posedge fit_clk)
+    for (int l = 0; l < 6; l++)
+        if (int'(link_level[6 * l +: 6]) > level_most[l]) level_most[l] = int'(link_level[6 * l +: 6]);
+
 // STIMULUS HELPERS
 task automatic wait_tick(input longint t);
     while (now_tick() < t) @(posedge fit_clk);
@@ -431,6 +438,29 @@ task automatic expect_record(input logic [5:0] mask, input longint t0, input lon
         end
 endtask
 
+// The first record written from tick t0 on starts at t0 exactly, and the
+// records from t0 on count the ticks up to last that the links of mask
+// did not deliver live, each of them once.
+task automatic expect_record_at(input logic [5:0] mask, input longint t0, input longint last, output integer n);
+    integer lacking;
+    longint total;
+    lacking = 0;
+    for (longint u = t0; u < last; u++)
+        if (!live_at.exists(u) || (live_at[u] & mask) != mask) lacking = lacking + 1;
+    n = 0;
+    total = 0;
+    foreach (records[i])
+        if (records[i].at >= t0 && records[i].at < now_tick()) begin
+            n = n + 1;
+            total = total + records[i].count;
+            if (n == 1)
+                note(records[i].tick == relative(t0), $sformatf("record starts at burst tick %0d, expected %0d",
+                                                               records[i].tick, relative(t0)));
+        end
+    note(n >= 1 && total == lacking, $sformatf("%0d records of %0d ticks from burst tick %0d, where links %b lack %0d",
+                                               n, total, relative(t0), mask, lacking));
+endtask
+
 // STATUS WORD
 // [0] aligned, [1] live, [5:2] bit offset of lane 0, 0 above. Every link
 // has its own bit delay, so lane 0's offset differs from link to link by
@@ -541,6 +571,36 @@ initial begin
                 expect_record(6'(1 << z), t0, t0 + 300 + 500, n);
                 note(n >= 1, "the ticks of the link are reported lost");
             end
+        end
+
+        // The fastest link goes low for 200 ticks while the others are 8 to
+        // 14 ticks behind it, so its buffer holds the last frames before
+        // the outage and the first zero words until they reach their sets.
+        "zero_fast_link": begin
+            integer z, lead;
+            logic [5:0] others;
+            z = 0;
+            for (int l = 1; l < 6; l++) if (latency[l] < latency[z]) z = l;
+            others = 6'h3F & ~6'(1 << z);
+            lead = 0;
+            for (int l = 0; l < 6; l++) if (latency[l] - latency[z] > lead) lead = latency[l] - latency[z];
+            t0 = tick_with_count(now_tick() + 300, 40);
+            new_case($sformatf("link %0d, %0d ticks ahead of the slowest, low from count 40 for 200 ticks", z, lead));
+            for (int l = 0; l < 6; l++) level_most[l] = 0;
+            damage(6'(1 << z), t0 + latency[z], 200, ZERO);
+            wait_tick(t0);
+            $display("  %0s: link %0d buffer held up to %0d entries", case_name, z, level_most[z]);
+            note(level_most[z] >= lead && level_most[z] < 32,
+                 $sformatf("link %0d buffer held up to %0d entries, expected %0d to 31", z, level_most[z], lead));
+            wait_tick(t0 + 200 + 600);
+            expect_whole(6'(1 << z), t0 - 300, t0, "the fast link up to its first zero word");
+            expect_whole(others, t0 - 300, t0 + 200 + 500, "the other links");
+            expect_whole(6'(1 << z), t0 + 200 + 300, t0 + 200 + 500, "the link back");
+            expect_on_axis("sets");
+            expect_no_step("tick axis");
+            note(repeated(t0 - 300, t0 + 700) == 0, "no tick carried by two sets");
+            wait_tick(t0 + 200 + 600 + RECORD_AGE);
+            expect_record_at(6'(1 << z), t0, t0 + 200 + 500, n);
         end
 
         // Every link goes low at once, from frames of count 20, 35 and 60,
