@@ -159,7 +159,8 @@ SAMPLE_ALIGNER_RUNS = restart_after_zero:4,4,4,4,4,4 restart_after_zero:1,2,3,4,
                       zero_every_link:4,4,4,4,4,4 zero_then_burst:4,4,4,4,4,4 \
                       drop_together:2,2,3,1,3,4 drop_together:1,3,6,2,5,4 \
                       close_bursts:4,4,4,4,4,4 close_bursts:1,2,3,4,5,6 \
-                      zero_fast_link:14,9,13,1,15,11 zero_fast_link:2,12,16,10,14,13
+                      zero_fast_link:14,9,13,1,15,11 zero_fast_link:2,12,16,10,14,13 \
+                      drop_far_ahead:1,25,26,25,26,25 drop_far_ahead:2,27,26,27,27,26 drop_far_ahead:1,26,29,25,28,27
 
 sample_aligner: | $(BUILD)
 	@( $(call build,sample_aligner,tb_sample_aligner,tb_sample_aligner.sv $(SAMPLE_LINK_RX_RTL) \

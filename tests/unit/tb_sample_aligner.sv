@@ -603,6 +603,53 @@ initial begin
             expect_record_at(6'(1 << z), t0, t0 + 200 + 500, n);
         end
 
+        // The fastest link, 24 to 28 ticks ahead of the others, takes four bad
+        // frames (double errors, then all-zero words) and drops. It locks
+        // again 20 frames later, while its buffer still holds entries from
+        // before the drop.
+        "drop_far_ahead": begin
+            integer z, lead;
+            logic [5:0] others;
+            longint dropped, head;
+            byte kinds [2] = '{DOUBLE, ZERO};
+            z = 0;
+            for (int l = 1; l < 6; l++) if (latency[l] < latency[z]) z = l;
+            others = 6'h3F & ~6'(1 << z);
+            lead = 0;
+            for (int l = 0; l < 6; l++) if (latency[l] - latency[z] > lead) lead = latency[l] - latency[z];
+            for (int round = 0; round < 2; round++) begin
+                t0 = tick_with_count(now_tick() + 300, 40);
+                new_case($sformatf("link %0d, %0d ticks ahead of the slowest, four %0s frames from count 40", z, lead,
+                                   kinds[round] == ZERO ? "all-zero" : "double-error"));
+                for (int l = 0; l < 6; l++) level_most[l] = 0;
+                damage(6'(1 << z), t0 + latency[z], 4, kinds[round]);
+                wait_tick(t0);
+                $display("  %0s: link %0d buffer held up to %0d entries", case_name, z, level_most[z]);
+                note(level_most[z] >= lead && level_most[z] < 32,
+                     $sformatf("link %0d buffer held up to %0d entries, expected %0d to 31", z, level_most[z], lead));
+
+                // The lock must come back while entries from before the drop wait.
+                while (link_aligned[z] && now_tick() < t0 + 100) @(posedge fit_clk);
+                dropped = now_tick();
+                while (!link_aligned[z] && now_tick() < t0 + 300) @(posedge fit_clk);
+                head = link_empty[z] ? -1 : longint'(link_frame[64 * z +: 48]);
+                $display("  %0s: link %0d locked again %0d ticks after its drop, its head at tick %0h", case_name, z,
+                         now_tick() - dropped, head);
+                note(head >= 0 && head < t0, $sformatf("link %0d locks again with an entry from before tick %0h at its head",
+                                                       z, t0));
+                wait_tick(t0 + 700);
+                note(joined_links[z], $sformatf("link %0d joined again (joined %b)", z, joined_links));
+                expect_whole(6'(1 << z), t0 - 300, t0, "the fast link up to its first bad frame");
+                expect_whole(others, t0 - 300, t0 + 600, "the other links");
+                expect_whole(6'(1 << z), t0 + 300, t0 + 600, "the link back");
+                expect_on_axis("sets");
+                expect_no_step("tick axis");
+                note(repeated(t0 - 300, t0 + 600) == 0, "no tick carried by two sets");
+                wait_tick(t0 + 700 + RECORD_AGE);
+                expect_record_at(6'(1 << z), t0, t0 + 600, n);
+            end
+        end
+
         // Every link goes low at once, from frames of count 20, 35 and 60,
         // for 170, 100 and 260 ticks.
         "zero_every_link": begin
