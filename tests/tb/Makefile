@@ -14,7 +14,7 @@ SCENARIOS += fit_reset_discards sort_reset_window
 # Scenarios outside CI: make long (or make tb-long at the top)
 LONG_SCENARIOS := every_candidate lane_max_cluster_rate rate_10M rate_14M87 rate_over_port \
 	neighbour_over_capacity tm_over_budget clock_loss_mid_burst clock_return_phase_step \
-	standalone_oscillator prbs_all_lanes scalers_readback
+	standalone_oscillator prbs_all_lanes scalers_readback fast_link_low
 SCENARIOS += neighbour_fit_reset_burst
 SCENARIOS += neighbour_lane_reset_burst
 LONG_JOBS    ?= 2

@@ -133,6 +133,13 @@ class Bench:
         phases = (310.0, 310.0 + 0.35 * bit, 310.0 + 0.7 * bit)
         return [int(phases[self.rng.integers(0, 3)] + self.rng.integers(0, 3) * bit) for _ in range(30)]
 
+    def sender_latency(self, board, link, ticks):
+        """Every lane of one sender later by whole ticks; the senders keep 16 tick edges, so 14 at most."""
+        if not 0 <= ticks <= 14:
+            raise ValueError(f"sender latency of {ticks} ticks")
+        for k in range(5):
+            self.skew[board][5 * link + k] += ticks * EXP_PERIOD_PS
+
     # SAMPLES
 
     def pulse(self, board, channel, tick, amplitude):
@@ -158,6 +165,13 @@ class Bench:
                 for k in range(5):
                     self.overrides[(board, t, 5 * link + k)] = links.TRAINING_WORD
         self.dropped_links.append((board, first, end, list(links_)))
+
+    def lanes_low(self, board, link, first, end, back):
+        """The lanes of one link held low over [first, end); the model takes nothing from it until ``back``."""
+        for t in range(first, end):
+            for k in range(5):
+                self.overrides[(board, t, 5 * link + k)] = 0
+        self.dropped_links.append((board, first, back, [link]))
 
     def prbs(self, board, link, first, end, error_ticks=()):
         words = links.prbs7_words(end - first, state=0x5A)
