@@ -26,6 +26,7 @@ BENCHES += neighbour_burst
 BENCHES += neighbour_train
 BENCHES += sample_aligner
 BENCHES += finder_reset
+BENCHES += merger_reset_count sorter_reset_count
 
 .PHONY: all $(BENCHES) summary diagnose plant
 all: summary
@@ -195,6 +196,12 @@ sorter_lane_input: | $(BUILD)
 	   $(RUN) --name sorter_lane_input --log $(BUILD)/sorter_lane_input.log -- $(BUILD)/sorter_lane_input/tb \
 	 ) $(VERDICT)
 
+# A fit_clk reset swept across the head register and the slot of every lane
+sorter_reset_count: | $(BUILD)
+	@( $(call build,sorter_reset_count,tb_sorter_reset_count,tb_sorter_reset_count.sv $(SORTER_RTL)) && \
+	   $(RUN) --name sorter_reset_count --log $(BUILD)/sorter_reset_count.log -- $(BUILD)/sorter_reset_count/tb \
+	 ) $(VERDICT)
+
 sorter_replay: | $(BUILD)
 	@( $(PYTHON) gen_sorter_replay.py $(BUILD)/sorter_replay.stim && \
 	   $(call build,sorter_replay,tb_sorter_replay,tb_sorter_replay.sv $(SORTER_RTL)) && \
@@ -221,6 +228,13 @@ boundary_merger: | $(BUILD)
 	     $(RTL)/cluster/merger_queue.v $(RTL)/cluster/neighbour_rx.v $(COMMON)) && \
 	   $(RUN) --name boundary_merger --log $(BUILD)/boundary_merger.log -- $(BUILD)/boundary_merger/tb \
 	     +cases=$(BUILD)/merger \
+	 ) $(VERDICT)
+
+# Clusters counted at the lane handshake, with resets swept across the wait
+merger_reset_count: | $(BUILD)
+	@( $(call build,merger_reset_count,tb_merger_reset_count,tb_merger_reset_count.sv \
+	     $(RTL)/cluster/boundary_merger.v $(RTL)/cluster/merger_queue.v $(COMMON)) && \
+	   $(RUN) --name merger_reset_count --log $(BUILD)/merger_reset_count.log -- $(BUILD)/merger_reset_count/tb \
 	 ) $(VERDICT)
 
 # Transmitter, serializer, a link that destroys frames, receiver and merger of

@@ -167,6 +167,29 @@ sed 's/^    else if (pop \&\& !empty \&\& !entry\[76\])/    else if (pop \&\& !e
 plant sorter_lane_discard tb_sorter_lane_input "$HERE/tb_sorter_lane_input.sv $PLANT/sorter_lane_discard.v $COMMON $ROOT/sim/ecp5/DP16KD.v" \
     "read or discarded"
 
+# MERGER COUNT: a cluster counted when it is presented rather than when the lane input takes it
+sed 's/^            counted_cluster <= clu_valid\[gl\] \&\& clu_ready\[gl\];/            counted_cluster <= emit;/' \
+    "$RTL/cluster/boundary_merger.v" > "$PLANT/boundary_merger_count.v"
+if cmp -s "$RTL/cluster/boundary_merger.v" "$PLANT/boundary_merger_count.v"; then
+    echo "PLANT merger_reset_count: the count pattern no longer matches boundary_merger.v"
+    missed=$((missed + 1))
+else
+    plant merger_reset_count tb_merger_reset_count "$HERE/tb_merger_reset_count.sv $PLANT/boundary_merger_count.v \
+        $RTL/cluster/merger_queue.v $COMMON" "count equals the handshakes"
+fi
+
+# SORTER COUNT: the slot starts from the registered head without asking the FIFO again
+sed 's/^wire start = slot_here \&\& head_valid \&\& !empty;/wire start = slot_here \&\& head_valid;/' \
+    "$RTL/sorter/sorter_rmw.v" > "$PLANT/sorter_rmw.v"
+if cmp -s "$RTL/sorter/sorter_rmw.v" "$PLANT/sorter_rmw.v"; then
+    echo "PLANT sorter_reset_count: the start pattern no longer matches sorter_rmw.v"
+    missed=$((missed + 1))
+else
+    plant sorter_reset_count tb_sorter_reset_count "$HERE/tb_sorter_reset_count.sv $PLANT/sorter_rmw.v \
+        $(ls "$RTL"/sorter/*.v | grep -v '/sorter_rmw\.v$' | tr '\n' ' ') $COMMON $ROOT/sim/ecp5/DP16KD.v" \
+        "exactly one counter"
+fi
+
 # NEIGHBOUR RECEIVER: the watermark kept through a burst frame, unused payload bits and rows 12 to 15
 # accepted, a train frame after data taken as harmless
 MERGER="$HERE/tb_boundary_merger.sv $RTL/cluster/boundary_merger.v $RTL/cluster/merger_queue.v $COMMON"

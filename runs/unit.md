@@ -16,6 +16,31 @@ time is Verilator compilation (5 to 27 s per bench); the simulations take
 under 1.5 s each. `diagnose` reruns the failing benches with one known fault
 set aside, and `plant` builds every bench with a planted fault.
 
+## Cluster count at resets
+
+Two benches check the rule that every cluster counted at `0x01A0` ends in
+exactly one outcome counter (specification, Clusters discarded by a reset)
+where a `fit_clk` reset meets a cluster in flight. Both were run on
+`9a9a7f3` and then built by hand against the two lines that `9a9a7f3`
+changed, taken back from `e51719e` (`boundary_merger.v` and `sorter_rmw.v`
+in a scratch folder, every other file as committed). The same two lines are
+now planted faults.
+
+| Bench | What it checks | `9a9a7f3` | Lines of `e51719e` |
+|---|---|---|---|
+| `merger_reset_count` | a merger without a neighbour on all four lanes: `clusters` equals the lane handshakes under random back pressure (1,203 clusters); clusters held at the output by a refusing lane input and cleared by `fit_rst` are not counted; a candidate in the first clock after the reset is counted; a reset started 0 to 23 clocks after the candidates with the lane input refusing, taking or taking at random (72 resets, 19 with a cluster waiting at the output) | 83 pass | 20 fail: every reset that met a waiting cluster counted it, 4 a reset, with no handshake |
+| `sorter_reset_count` | the whole sorter with `Wc = 1` and one bin per cluster, so each accepted cluster is a primitive of its own: 192 clusters without a reset, then 24 `fit_rst` pulses, each started 0.04 to 1.96 `sort_clk` cycles after the edge that registers the lane heads, with six clusters a lane in flight; accepted, late, far, lost and refused add up to the clusters taken, accepted equals the clusters found in primitives, and no cluster is in two | 13 pass (12 of 24 resets fell between a head register and its slot, 96 lane slots) | 2 fail: 1,344 taken, 648 accepted and 792 lost, the 96 clusters of those slots counted twice |
+
+A `sort_clk` reset is left out of the sorter bench. It clears the registered
+heads at once, so it cannot open the window, and its clear counts the
+clusters already in the rings a second time, which the specification allows.
+
+`make -C tests/unit -j3` on `9a9a7f3` with the two benches: 33 benches, 31
+pass. `sample_loss` fails 9 checks (its bench still follows the discard that
+`9a9a7f3` removed from the aligner), and `sample_aligner` fails because its
+three runs listed in `tests/unit/known_failures.txt` now pass. Neither bench
+was touched here.
+
 ## Timing commits
 
 `6962a2d` and `c92a699` change the aligner, the neighbour receiver and the
