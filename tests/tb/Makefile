@@ -15,6 +15,8 @@ SCENARIOS += fit_reset_discards sort_reset_window
 LONG_SCENARIOS := every_candidate lane_max_cluster_rate rate_10M rate_14M87 rate_over_port \
 	neighbour_over_capacity tm_over_budget clock_loss_mid_burst clock_return_phase_step \
 	standalone_oscillator prbs_all_lanes scalers_readback
+# fit_clk resets at many phases against the cluster count; each takes 6 to 10 min, so none is in CI
+LONG_SCENARIOS += fit_reset_count fit_reset_count_sweep_a fit_reset_count_sweep_b fit_reset_count_sweep_c
 SCENARIOS += neighbour_fit_reset_burst
 SCENARIOS += neighbour_lane_reset_burst
 LONG_JOBS    ?= 2

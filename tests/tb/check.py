@@ -555,13 +555,20 @@ def check_reset_discards(board, rule, want, received, frames, replies, result):
     missing, following = _missing_primitives(expected, received)
     if not missing:
         return [f"board {board}: nothing was lost around the reset, so the scenario shows nothing"]
+    # A rule names one reset's window, or several in "windows", each with its own record range.
+    windows = rule.get("windows") or [{key: rule[key] for key in ("first", "last", "record_first", "record_last")}]
     records, statuses, contents = [], [], []
+    covering = {w: [] for w in range(len(windows))}
     for number, (_, udp) in enumerate(frames):
         frame = ethernet.parse_primitive_payload(udp.payload)
         statuses.append(frame.status)
         contents.append(frame.primitives)
         for s in frame.specials:
-            if s.record_type == 3 and rule["record_first"] <= s.value <= rule["record_last"]:
+            hits = [w for w, window in enumerate(windows)
+                    if s.record_type == 3 and window["record_first"] <= s.value <= window["record_last"]]
+            for w in hits:
+                covering[w].append(s)
+            if hits:
                 records.append((number, s))
     result["numbers"][f"board{board}_reset_missing"] = len(missing)
     result["numbers"][f"board{board}_reset_lost_records"] = [(s.source, s.count, s.value) for _, s in records]
@@ -569,10 +576,11 @@ def check_reset_discards(board, rule, want, received, frames, replies, result):
     uncovered = []
     for i in missing:
         p = expected[i]
-        if not rule["first"] <= p["tick"] <= rule["last"]:
+        inside = [w for w, window in enumerate(windows) if window["first"] <= p["tick"] <= window["last"]]
+        if not inside:
             mismatches.append(f"board {board}: primitive {describe(primitive_key(p))} lost outside the reset's "
                               "window")
-        elif not any(s.value <= p["relative_tick"] for _, s in records):
+        elif not any(s.value <= p["relative_tick"] for w in inside for s in covering[w]):
             uncovered.append(p["relative_tick"])
     if uncovered:
         mismatches.append(f"board {board}: {len(uncovered)} primitives lost with no lost-data record from their "

@@ -121,7 +121,70 @@ def sort_reset_window(bench):
     bench.finish(end + DRAIN + 800)
 
 
+# Every outcome of a cluster taken by a lane input
+BALANCE = [(0x01A0, "clusters"), (0x0310, "clusters accepted"), (0x0311, "late clusters"),
+           (0x0312, "clusters too far ahead"), (0x0313, "clusters lost during a clear"),
+           (0x0315, "clusters refused by a full lane FIFO")]
+
+
+def fit_reset_count(bench, resets, seed):
+    """fit_clk held in reset once per entry of ``resets`` (ticks of pulses before it, ticks held), with no
+    neighbour on either side: every cluster counted at 0x01A0 ends in exactly one outcome counter."""
+    bench.bring_up(config_writes=[(0x0301, 1, {"wc": 1}),
+                                  (0x0163, 3, {"no_left": True, "no_right": True})])
+    for address, name in BALANCE:
+        bench.read(0, address, note=f"{name} before")
+    bench.at(BURST - 20)
+    bench.start_of_burst(BURST)
+    pulses(bench, BURST + 60, BURST + 400, 40, seed + 100, board=1, channels=COLUMN_1)
+
+    # Each reset meets the clusters of a pulse every 6 ticks at its own
+    # phase, since the register write that sets it is timed by eth_clk.
+    windows = []
+    start = BURST + 60
+    for number, (before, held) in enumerate(resets):
+        hold = start + before
+        release = hold + held
+        pulses(bench, start, release, 6, seed + number, channels=COLUMN_0 + COLUMN_1)
+        first = hold - 500
+        bench.may_lose(0, first, release)
+        # The first primitive after the range record is flagged too, and
+        # after a long reset that is the first pulse after the recovery.
+        bench.loose_flag(0, hold - 100, release + FIT_RECOVERY + 700, FLAG_LATE)
+        bench.expect_special(0, RECORD_LOST, range(6), value=(first - BURST, release - BURST),
+                             occurrences=(1, 12), why=f"clusters discarded by fit_clk reset {number}")
+        # The hold is not answered before the release is sent, so a reset
+        # shorter than a reply (about 75 ticks) keeps its length.
+        bench.at(hold)
+        bench.write(0, 0x0002, 1 << 1, wait=False, note=f"hold fit_clk, reset {number}")
+        bench.at(release)
+        bench.write(0, 0x0002, 0, note=f"release fit_clk, reset {number}")
+        windows.append({"first": first, "last": release, "record_first": first - BURST,
+                        "record_last": release - BURST})
+        start = release + FIT_RECOVERY
+    end = pulses(bench, start, start + 400, 6, seed + len(resets), channels=COLUMN_0 + COLUMN_1)
+
+    bench.at(end + DRAIN)
+    for address, name in BALANCE:
+        bench.read(0, address, note=f"{name} after")
+    bench.checks.append({"kind": "reset_discards", "boards": [0], "windows": windows,
+                         "counters": [f"{name} after" for _, name in BALANCE],
+                         "balance": [f"{name} after" for _, name in BALANCE]})
+    bench.finish(end + DRAIN + 800)
+
+
+# Ticks of pulses before each reset and ticks held (401 ticks is 10 us)
+COUNT_SHORT = [(700, 120)]
+COUNT_SWEEP_A = [(600, 401), (250, 40), (420, 240), (730, 160), (300, 320), (520, 120), (200, 401), (350, 200)]
+COUNT_SWEEP_B = [(650, 25), (300, 401), (480, 160), (220, 280), (760, 120), (330, 240), (560, 100), (270, 360)]
+COUNT_SWEEP_C = [(800, 200), (210, 140), (640, 401), (390, 60), (280, 300), (700, 180), (240, 120), (450, 260)]
+
+
 SCENARIOS = {
     "fit_reset_discards": fit_reset_discards,
     "sort_reset_window": sort_reset_window,
+    "fit_reset_count": lambda bench: fit_reset_count(bench, COUNT_SHORT, 11),
+    "fit_reset_count_sweep_a": lambda bench: fit_reset_count(bench, COUNT_SWEEP_A, 21),
+    "fit_reset_count_sweep_b": lambda bench: fit_reset_count(bench, COUNT_SWEEP_B, 31),
+    "fit_reset_count_sweep_c": lambda bench: fit_reset_count(bench, COUNT_SWEEP_C, 41),
 }

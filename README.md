@@ -39,7 +39,7 @@ Targets outside CI:
 | `make pnr SEED=2` | full place and route of the whole design: placement with the sample aligner held in a region in the middle of the device (`FLOORPLAN=` without it, `FLOORPLAN_PLAN=full` for a region per unit), then routing of the placed netlist (`ROUTER=router2` for the other router); report, summary, crossing table (`tools/check_crossings.py`) and placement picture in `build/pnr/seed2/`; fails unless every clock meets its target; `tools/failing_endpoints.py` groups the late endpoints of a report by unit; `SEED` defaults to 2 |
 | `make bitstream SEED=2` | checks the MULT18X18D register settings of a routed config (`tools/check_bitstream.py`) and packs the bitstream with `ecppack`; the bitstream stays in the build folder |
 | `make area` | resources by unit of the requirements' table from a `-noflatten` synthesis (`runs/area.md`) |
-| `make tb-long` | the top-level scenarios too slow for CI (full rates, clock loss, standalone, PRBS and scalers) |
+| `make tb-long` | the top-level scenarios too slow for CI (full rates, clock loss, standalone, PRBS and scalers, and `fit_clk` resets at 25 timings against the cluster count) |
 | `make -C tests/unit plant` | the planted faults of the unit benches |
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
 | `make study` | the fit resolution study (`runs/resolution/`) |

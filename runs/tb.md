@@ -16,6 +16,49 @@ clock scenarios outside CI. A scenario listed in `tests/tb/known_failures.txt`
 is run and reported but does not fail the target, and a listed scenario that
 passes fails it. Listed scenarios of `make tb-long` are left to that target.
 
+## Cluster count at fit_clk resets on 9a9a7f3
+
+`fit_reset_count` and its three sweeps (`scenarios_resets.py`) hold
+`fit_clk` in reset through control bit 1 while board 0, marked as having no
+neighbour on either side (`0x0163` = 3), sees a pulse every 6 ticks on a
+random one of its 24 channels with `Wc` = 1. The balance counters (`0x01A0`,
+`0x0310` to `0x0313` and `0x0315`) are read after bring-up and again after
+the drain, and the increase of `0x01A0` must equal the sum of the others'.
+Every primitive missing must lie in a reset's window and be covered by a
+lost-data record of that reset. `fit_reset_count` holds the reset once, 700
+ticks into the pulses, for 120 ticks. Each sweep holds it eight times, 200
+to 800 ticks after the pulses resume and for 25 to 401 ticks (10 us), so
+the four runs meet 25 resets, each at its own phase of the register write
+against the fit and sorter clocks. The hold write is sent without waiting for its reply,
+so a reset shorter than a reply keeps its length.
+
+Which phase loses a count is set by the clock relation at the write, so a
+single reset hits either race only now and then. We ran the four scenarios
+on `9a9a7f3` and on a copy of the tree with the two lines of `e51719e` that
+`9a9a7f3` changed (the merger's count at its emit, the read-modify-write's
+start without the FIFO's empty flag), eight runs side by side:
+
+| Scenario | `9a9a7f3` | Lines of `e51719e` | Wall |
+|---|---|---|---|
+| `fit_reset_count` | pass: 185 = 185 + 0 + 0 + 0 + 0 | fail: `0x01A0` 186, outcomes 185 (a cluster cleared at the merger counted) | 6 min 45 s |
+| `fit_reset_count_sweep_a` | pass: 641 = 637 + 0 + 0 + 4 + 0 | pass, the same counts | 9 min 6 s |
+| `fit_reset_count_sweep_b` | pass: 677 = 670 + 0 + 0 + 7 + 0 | fail: `0x01A0` 677, outcomes 678 (`0x0310` 671, a cluster accepted and also discarded) | 8 min 37 s |
+| `fit_reset_count_sweep_c` | pass: 698 = 693 + 0 + 0 + 5 + 0 | pass, the same counts | 8 min 59 s |
+
+Two of the 25 resets caught the old lines, one for each race. Most of a
+run is the bring-up (about 390 s for 30,600 ticks); the pulses and resets
+after it add about 15 s per 1,000 ticks. None of the scenarios comes near a
+minute, so all four are in `make tb-long` and CI relies on the unit benches
+`merger_reset_count` and `sorter_reset_count` (`runs/unit.md`), which hit
+both races on every run. An earlier form of the sweeps, with resets of 12
+and 40 ticks held by a waiting write, failed on both RTLs because the
+release came after the reply and so later than planned, and because the
+flag on the first primitive after a long reset's record fell outside the
+bench's window. Both were bench faults and are fixed.
+
+`fit_reset_discards` passes on `9a9a7f3` (7 min 5 s), also with the
+checker's reset rule extended to several windows.
+
 ## Runs on 6962a2d, c92a699 and a993cb1
 
 The two timing commits and the status bit change no rule, so the scenarios
