@@ -30,8 +30,8 @@ def fast_link_low(bench):
     # last fit sample (d3) comes 5 or 2 ticks before its first zero word.
     # Rows 0 and 2 of the link peak together, as do rows 1 and 3, so no two
     # neighbouring rows peak within the finder's window.
-    last = spread_pulses(bench, 0, EVERY_CHANNEL, SOB + 60, 9, AMPLITUDES * 2)
-    spread_pulses(bench, 1, EVERY_CHANNEL[::-1], SOB + 64, 9, AMPLITUDES * 2)
+    last = spread_pulses(bench, 0, EVERY_CHANNEL, SOB + 200, 9, AMPLITUDES * 2)
+    spread_pulses(bench, 1, EVERY_CHANNEL[::-1], SOB + 204, 9, AMPLITUDES * 2)
     low = last + 40
     own = [4 * FAST_LINK + k for k in range(4)]
     for channel, peak, amplitude in zip(own, (low - 6.4, low - 3.3, low - 6.2, low - 3.2), (3000, 5200, 1400, 9000)):
@@ -53,6 +53,14 @@ def fast_link_low(bench):
             return []
         return [f"peaks on channels {sorted(found)} of link {FAST_LINK} just before the outage, expected {own}"]
     bench.model_checks.append(fast_link_peaks)
+
+    # With the slow links the board's base reaches the aligner before their
+    # restart frames, so the one-tick step from the senders' own count to
+    # the first base is reported as a lost tick (README, known issues). The
+    # outage starts more than 1024 fit_clk cycles later, so its record is
+    # sent apart from that one.
+    bench.expect_special(0, RECORD_LOST, SOURCE_SAMPLE_LINKS, count=(1, 1), occurrences=(0, 1),
+                         why="step at the first start of burst from the power-up base")
 
     # The record starts at the first zero word. A second one follows only if
     # the link stays out for more than 4095 fit_clk cycles.

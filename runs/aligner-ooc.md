@@ -83,6 +83,35 @@ load cycle (5.78 ns), not the compare cycle. Out of context the aligner
 and its buffers sit together, so this run does not show the placement
 that the whole design gives them.
 
+## Drain of a dropped link
+
+`9a9a7f3` keeps a link that drops its alignment joined while it delivers
+its buffered entries, counted from the buffer level that each receiver now
+registers for the aligner. Its first form chose the reference link from a
+mask that ran through the count of entries left and a fallback, ahead of
+the lowest-one carry chain, and fell well short:
+
+```
+ERROR: Max frequency for clock  'fit_clk': 127.13 MHz (FAIL at 160.00 MHz)
+Info:      logic  0.18  7.75 Source u_aligner.reference_sum_LUT4_Z_1.F
+Info:      setup  0.00  7.87 Source u_aligner.reference_pre_TRELLIS_FF_Q_4.DI
+```
+
+`7558a11` keeps the flag of entries left in a register and drops the
+fallback, so the reference is chosen from registers only. The harness now
+registers the buffer level as the receiver does.
+
+| RTL | Seed | `fit_clk` (160 MHz) | `lane_clk` (187 MHz) |
+|---|---|---|---|
+| `9a9a7f3` | 1 | 127.13 MHz | 230.79 MHz |
+| `9a9a7f3` | 2 | 126.29 MHz | 230.68 MHz |
+| `7558a11` | 1 | 169.06 MHz | 238.78 MHz |
+| `7558a11` | 2 | 169.12 MHz | 227.12 MHz |
+
+`7558a11` packs to 3,327 TRELLIS_COMB, 3,263 TRELLIS_FF and 12 DP16KD. Its
+worst `fit_clk` path on seed 1 is the block RAM read into a buffer's head
+register (5.91 ns, 4.10 ns of it the RAM's clock-to-output), as before.
+
 ## Not done
 
 - The head path keeps only 0.27 ns of slack out of context, because the

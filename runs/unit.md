@@ -35,11 +35,31 @@ A `sort_clk` reset is left out of the sorter bench. It clears the registered
 heads at once, so it cannot open the window, and its clear counts the
 clusters already in the rings a second time, which the specification allows.
 
-`make -C tests/unit -j3` on `9a9a7f3` with the two benches: 33 benches, 31
-pass. `sample_loss` fails 9 checks (its bench still follows the discard that
-`9a9a7f3` removed from the aligner), and `sample_aligner` fails because its
-three runs listed in `tests/unit/known_failures.txt` now pass. Neither bench
-was touched here.
+## Drain of a link that drops its alignment
+
+`9a9a7f3` keeps a link that drops its alignment joined until it has
+delivered the entries its buffer held at the drop (specification, Aligned
+sample set), and `7558a11` only moves the reference choice off the buffers'
+empty flags. The benches below were written or brought to the new rule
+from the specification, then run on `9a9a7f3` and against the aligner of
+`e51719e` (the old bench wiring without the level port):
+
+| Bench, run | What it checks | `9a9a7f3` | Aligner of `e51719e` |
+|---|---|---|---|
+| `sample_loss` (3 runs) | the stop of a link keeps its buffered entries, which reach their sets; a placeholder delivered after the drop is a lost tick; a link aligns again no sooner than 20 ticks after its drop; new cases of a link 8 ticks ahead (live entries, then three placeholders, buffered) and of a link 26 ticks ahead that locks again before it has drained | 214, 224 and 224 pass | 67, 69 and 69 fail: entries not delivered, records 1, 9 and 27 ticks early |
+| `sample_aligner` `zero_fast_link` (2 runs) | the fastest link, 8 to 15 ticks ahead of the others (16 and 18 of its 32 entries buffered), held low for 200 ticks: every live sample before its first zero word in its set, the others whole, no step, one record starting exactly at the first zero word | 29 pass each, records of 293 ticks | 3 fail each: 13 and 15 live ticks lost, the record that many ticks early |
+| `sample_aligner` `drop_far_ahead` (2 runs) | a link 24 to 25 ticks ahead drops on four bad frames and locks again 20 ticks later with 28 to 29 entries still buffered: it rejoins with no step, nothing misplaced, repeated or backwards | 43 pass each | 12 fail each, with tick steps |
+
+The three runs of lanes held low that were listed as known failures
+(`zero_one_link`, `zero_every_link`, `zero_then_burst`) pass and left the
+list. A third `drop_far_ahead` run with leads of 24 to 28 ticks failed on
+both RTLs already in the steady burst: from a lead of 26 the fast link's
+frames wait longer than its 32-entry buffer holds, so the receiver refuses
+a frame about every 34 ticks. That is outside the buffer range of the
+specification (Buffers), and the run was not kept. On `7558a11` the 13
+`sample_aligner` runs and the three `sample_loss` runs pass
+(`make -C tests/unit sample_aligner sample_loss`), as do
+`merger_reset_count` and `sorter_reset_count`.
 
 ## Timing commits
 
