@@ -16,6 +16,42 @@ clock scenarios outside CI. A scenario listed in `tests/tb/known_failures.txt`
 is run and reported but does not fail the target, and a listed scenario that
 passes fails it. Listed scenarios of `make tb-long` are left to that target.
 
+## Runs on 7558a11
+
+`7558a11` carries the drain of a link that drops its alignment and the
+two repairs of the cluster count. `make tb` on it, with six place and route
+jobs beside: 16 of 16 CI scenarios pass. `make tb-long` (seven jobs): 14
+pass and `every_candidate` and `neighbour_over_capacity` fail as listed.
+Its `fast_link_low` collided with a stray run in the same folder and gave
+no result, so it was run alone with the same binary and passed:
+
+```
+[fast_link_low] PASS go_tick=30656 end_tick=33917 simulated_us=846.2 board0_frames=25
+  board0_primitives_expected=218 board0_primitives_received=218 board0_specials_received=2 ...
+  mismatches=0 wall_sim_s=347.1
+```
+
+`fast_link_low` (`scenarios_links.py`) makes board 0's link 1 the fastest,
+with the other five senders 8 to 14 ticks later, puts a pulse on each of
+its four channels whose last fit sample comes 5 or 2 ticks before its lanes
+go low for 200 ticks, and marks both neighbours absent on both boards.
+Every primitive must match the model and the outage's lost-data record
+must start at the first zero word. On the RTL of `e51719e` the same
+scenario fails: board 0 misses the primitives of ticks 447 and 451, the
+two whose samples were still in the fast link's buffer at the drop, and its
+record starts at tick 442 (307 ticks) instead of 456.
+
+The first form of the scenario put the outage 316 ticks after the start of
+burst and failed on `9a9a7f3` on the record alone (count 294, first tick
+one before the base). The slow links' restart frames reach the aligner
+after the board's base, so the restart is placed from it, and the one-tick
+step from the senders' own count, placed from the power-up base, is
+reported as a lost tick (README, known issues). Its record was still
+pending when the outage began, so both went into one. The old aligner gives
+the same step (count 308). The outage now starts more than 1024 `fit_clk`
+cycles after the start of burst, and that one-tick record is allowed by a
+rule of its own.
+
 ## Cluster count at fit_clk resets on 9a9a7f3
 
 `fit_reset_count` and its three sweeps (`scenarios_resets.py`) hold
