@@ -73,6 +73,28 @@ The neighbour receive paths into the fabric take 0.60 ns as before. Every
 transfer arrives within 3.55 ns, under half of the shortest period. On
 seed 4, the second closed seed, the latest arrival is 3.60 ns.
 
+### The closed run of `7558a11`
+
+`tools/io_paths.py` on the routed report of `7558a11`, seed 2 (runs/pnr.md,
+ninth round), latest arrival in ns:
+
+| Ports | Direction | Clock | Latest | Period |
+|---|---|---|---|---|
+| `cmd_in` | I/O register to fabric | `exp_clk` | 2.04 | 24.95 |
+| `nb_left_rx` | fabric to I/O register | `lane_clk_left` | 2.48 | 7.13 |
+| `nb_left_tx` | fabric to I/O register | `lane_clk_left` | 2.79 | 7.13 |
+| `nb_right_rx` | fabric to I/O register | `lane_clk_right` | 4.02 | 7.13 |
+| `nb_right_tx` | fabric to I/O register | `lane_clk_right` | 4.35 | 7.13 |
+| `rgmii_rx_ctl`, `rgmii_rxd` | I/O register to fabric | `rgmii_rxc` | 2.23, 2.25 | 8.00 |
+| `rgmii_tx_ctl`, `rgmii_txd` | fabric to I/O register | `eth_clk` | 1.52, 1.55 | 8.00 |
+| `sample_rx` | I/O register to fabric | `lane_clk_left`, `lane_clk_right` | 2.74, 2.49 | 7.13 |
+| `sample_rx` | fabric to I/O register | `lane_clk_left`, `lane_clk_right` | 2.37, 3.77 | 7.13 |
+
+Every transfer arrives within its clock period, as the specification asks.
+The right neighbour's controls and transmit data now take up to 4.35 ns,
+more than half the period, against 2.76 ns on `a993cb1`; the placement of
+the right receivers moved, and the paths still meet their clock.
+
 ## Budgets
 
 | Interface | Window at the pins | Needed | Margin each side |

@@ -3,12 +3,66 @@
 The whole board is placed and routed with nextpnr-ecp5 0.11.1 (router1,
 heap placer with threaded refinement) on the LFE5U-85F-8BG381 from
 `make pnr SEED=n`, with `constraints/board.lpf` and `constraints/clocks.lpf`.
-The current RTL (`a993cb1`) met every clock and every crossing bound on
-seeds 2 and 4 with the sample aligner held in the middle of the device
-(eighth round). Earlier, the RTL
+The current RTL (`7558a11`) meets every clock and every crossing bound on
+the committed seed 2 with the sample aligner held in the middle of the
+device; four other seeds each miss one clock or one crossing bound (ninth
+round). `a993cb1` met everything on seeds 2 and 4 (eighth round). Earlier, the RTL
 of `fbbe41f` had met every clock on seed 3 with the same region (fourth
 round). nextpnr's ECP5
 timing analysis checks setup only, so hold was not analysed on any run.
+
+## Ninth round (`7558a11`)
+
+`7558a11` keeps a link that drops its alignment joined while it delivers
+its buffered entries (a level register per receiver, a drain count per link
+in the aligner) and counts `0x01A0` at the lane input's handshake. It packs
+to 68,975 TRELLIS_COMB (82 %), 60,969 TRELLIS_FF, 203 DP16KD and 24
+MULT18X18D. Six seeds were placed with the aligner region beside each
+other (18 to 26 min) and routed (102 to 167 min, with CI and top-level
+runs on the same machine).
+
+| Clock | Target MHz | Seed 2 | Seed 1 | Seed 3 | Seed 5 | Seed 6 |
+|---|---|---|---|---|---|---|
+| `fit_clk` | 120.24 | **123.78** | 128.27 | 130.09 | 124.16 | 105.24 |
+| `lane_clk_left` | 140.28 | **158.88** | 153.54 | 151.81 | 156.69 | 159.24 |
+| `lane_clk_right` | 140.28 | **150.17** | 136.72 | 131.27 | 150.92 | 152.35 |
+| `eth_clk` | 125.00 | **135.57** | 152.67 | 140.71 | 149.99 | 135.34 |
+| `sort_clk` | 80.16 | **101.20** | 107.04 | 111.25 | 98.88 | 97.21 |
+| `tick_clk` | 40.08 | **118.64** | 121.04 | 127.21 | 118.39 | 102.46 |
+| `rgmii_rxc`, `exp_clk`, `osc_clk` | 125, 40.08, 40.08 | 234.96, 178.38, 239.92 | 243.55, 192.27, 232.40 | 238.38, 187.02, 238.04 | 243.78, 228.31, 235.18 | 219.15, 200.12, 233.10 |
+| clock pairs within bound | | **32 of 32** | 32 of 32 | 32 of 32 | 31 of 32 | 32 of 32 |
+
+```
+| $glbnet$fit_clk | 120.25 | 123.78 | yes |
+| $glbnet$lane_clk_left | 140.29 | 158.88 | yes |
+| $glbnet$lane_clk_right | 140.29 | 150.17 | yes |
+| $glbnet$sort_clk | 80.16 | 101.20 | yes |
+Clocks judged failing: none
+32 of 32 clock pairs within the bound
+```
+
+The committed seed 2 meets every clock and every crossing bound. Its worst
+`fit_clk` path is the aligner's choice of the reference link, from the
+membership register through the lowest-one chain to the registered count
+(8.08 ns). None of the four other seeds closes, each on one item, and none
+of them in the logic that changed:
+
+- seed 1: one endpoint of link 4's receiver on `lane_clk_right`, the lock
+  counter into the loss flag's enable (7.31 ns);
+- seed 3: one endpoint of link 3's receiver, its centring logic (7.62 ns);
+- seed 5: every clock met, but link 5's aligned flag reaches its `tick_clk`
+  synchronizer in 7.54 ns against 7.13, the placement-set path of earlier
+  rounds (README, known issue 1);
+- seed 6: nine endpoints of link 3's buffer on `fit_clk`, the block RAM
+  read into the prefetch register (9.50 ns), the path that keeps the least
+  slack out of context (runs/aligner-ooc.md).
+
+The receivers on the right side have missed their clock on earlier rounds
+too, and the out-of-context receiver side is short of its margin (README,
+known issue 3). So the sign-off of this round holds on the committed seed
+only. Seed 4 was still routing when this was written, with about 43,000
+overused wires that had not fallen for 30 minutes, and seeds 7 to 10 were
+started as a second set on the same netlist.
 
 ## Eighth round (`c92a699` and `a993cb1`)
 
