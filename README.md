@@ -49,19 +49,21 @@ committed files.
 
 ## Status
 
-The board is closed on the current RTL (`a993cb1`): every clock and every
-crossing bound is met on the committed seed 2 and on seed 4, with the
-sample aligner held in the middle of the device, which `make pnr` now does
-by default (`runs/pnr.md`, eighth round). Seed 1 met every clock but one
-crossing bound (known issue 1).
-This RTL repairs the restart, membership, neighbour burst, reset, framer
-and status defects found in top-level simulation, counts every cluster that
-a one-sided reset discards, and packs to 82 %. Test, synthesis and packing
-figures are from `.ci/run` on a clean clone of `5a09d42` with an empty
-`HOME`; place and route figures are from the netlist of `a993cb1` and the
-flow of `030691c`. The commits between them change the flow's clock
-judgement (`2ba297d`, with its flow test), documents and run records, and
-the commits after `5a09d42` documents and run records only.
+The current RTL (`7558a11`) meets every clock and every crossing bound on
+the committed seed 2, with the sample aligner held in the middle of the
+device, which `make pnr` does by default (`runs/pnr.md`, ninth round). The
+sign-off also asks for one of three other seeds, and it is not met: seeds
+1, 3, 5 and 6 each miss one clock or one crossing bound, in logic this
+round did not change (known issue 1).
+This RTL delivers the buffered entries of a link that drops its alignment,
+so no live sample received before an outage is lost, and counts every
+cluster at `0x01A0` exactly once through a `fit_clk` reset, on top of the
+earlier repairs of restarts, membership, neighbour bursts, resets, framer
+and status. It packs to 82 %. Test, synthesis and packing figures are from
+`.ci/run` on a clean clone of `706474b` with an empty `HOME`; place and
+route figures are from the netlist of `7558a11` with the same flow. The
+commits between them change tests, documents and run records, and the
+commits after `706474b` documents and run records only.
 
 ### Met
 
@@ -72,30 +74,30 @@ the commits after `5a09d42` documents and run records only.
 | Bit-exact model with 111 tests, resolution study | `model/`, `runs/resolution/` (1.7 % energy rms, 3.6 ns onset rms over the pulse phase); the model predates the repairs (item 5) |
 | Murphi models of the neighbour link with both mergers and of the sorter pipeline | `make model`, `runs/murphi.md`, `doc/model_checking.rst` (ten failing variants as planted faults, the idle-frame rule of review finding 27 among them) |
 | Unit benches written from the specification: 33 benches, all pass | `runs/unit.md`: SECDED, crossing FIFOs (also in the form that keeps its words through a write-side reset) and the prefetching link buffers, pulse crossing through one-sided resets, Gray counter crossing, counter bank, lane register file, clock monitor, timing unit with the production parameters, command decoder, trigger FIFO, lost sample frame record, sample link frame hold, six receivers and the aligner from lane bits (restart after a count 0, lanes held low, the fastest link held low, a link that locks again while it drains, links dropping together at different latencies, close starts of burst), fit engine against 400 model vectors, sorter, its lane input (with the count of a reset's discards), the cluster count through `fit_clk` resets at the merger and the sorter, and the sorter's model-checking replays, finder and its reset, transmitter and its training after a lane reset, merger, neighbour receiver across lost `burst` frames, neighbour loss end to end, framer, spectra, pins; each new bench or run failed on the RTL before its repair (`4b7a2fc`, `e51719e`) |
-| Two-board top-level testbench against the model, CI scenarios: 16 of 16 pass on both boards (`a993cb1`) | `runs/tb.md`: `basic`, `boundary` (exactly-once clusters across the boundary), `sorter_bin_collisions` (review finding 2), `lane_reset` (finding 3), `sob_pending` (finding 6), `windows` (finding 7), `reset_first_access` (finding 5), `registers`, `early_onset_timeout` (finding 15), `clock_loss_between_bursts` (findings 4, 12, 19), `spectra_readback`, `neighbour_fit_reset_burst`, `neighbour_lane_reset_burst`, `fit_reset_discards` and `sort_reset_window` (every cluster a one-sided reset discards counted) |
+| Two-board top-level testbench against the model, CI scenarios: 16 of 16 pass on both boards (`7558a11`, and `706474b` in CI) | `runs/tb.md`: `basic`, `boundary` (exactly-once clusters across the boundary), `sorter_bin_collisions` (review finding 2), `lane_reset` (finding 3), `sob_pending` (finding 6), `windows` (finding 7), `reset_first_access` (finding 5), `registers`, `early_onset_timeout` (finding 15), `clock_loss_between_bursts` (findings 4, 12, 19), `spectra_readback`, `neighbour_fit_reset_burst`, `neighbour_lane_reset_burst`, `fit_reset_discards` and `sort_reset_window` (every cluster a one-sided reset discards counted) |
 | Full-rate and long top-level scenarios (`make tb-long`): 15 of 17 pass on both boards (`7558a11`) | `runs/tb.md`, Runs on 7558a11, and Full-rate scenarios: `rate_10M`, `rate_14M87`, `rate_over_port`, `lane_max_cluster_rate` (finding 11), `tm_over_budget` (finding 20), `clock_loss_mid_burst`, `clock_return_phase_step`, `standalone_oscillator`, `prbs_all_lanes`, `scalers_readback`, `fast_link_low` (the fastest link held low, every sample before the outage kept), `fit_reset_count` and its three sweeps (the cluster count through 25 `fit_clk` resets); `every_candidate` and `neighbour_over_capacity` are known failures (item 10) |
-| Clock loss, return, fallback and standalone at the top level | `clock_loss_between_bursts` (CI), `clock_loss_mid_burst`, `clock_return_phase_step` and `standalone_oscillator` pass on `a993cb1` (`runs/tb.md`) |
-| Counters, PRBS and spectra read over the register bus: 3 of 3 scenarios pass on both boards (`a993cb1`) | `runs/tb.md`, Readback scenarios: `prbs_all_lanes`, `spectra_readback`, `scalers_readback` (finding 30) |
-| Out of context, a third above the clock: fit engine 224.8 and 225.5 MHz, eight engines 211.7 and 215.1, spectra 165.3 and 177.7 (160 MHz target each), aligner with six prefetching link buffers 166.7 and 167.8 (`c92a699`), neighbour receiver 163.2 and 160.8 (`6962a2d`) | `runs/fit-ooc.md`, `runs/cluster-ooc.md`, `runs/aligner-ooc.md` |
-| Whole design synthesizes and packs for the LFE5U-85F | `make synth pack` on `a993cb1`: TRELLIS_COMB 68,634 of 83,640 (82 %), TRELLIS_FF 60,783 (72 %), DP16KD 203 of 208, MULT18X18D 24 of 156 |
+| Clock loss, return, fallback and standalone at the top level | `clock_loss_between_bursts` (CI), `clock_loss_mid_burst`, `clock_return_phase_step` and `standalone_oscillator` pass on `7558a11` (`runs/tb.md`) |
+| Counters, PRBS and spectra read over the register bus: 3 of 3 scenarios pass on both boards (`7558a11`) | `runs/tb.md`, Readback scenarios: `prbs_all_lanes`, `spectra_readback`, `scalers_readback` (finding 30) |
+| Out of context, a third above the clock: fit engine 224.8 and 225.5 MHz, eight engines 211.7 and 215.1, spectra 165.3 and 177.7 (160 MHz target each), aligner with six prefetching link buffers 169.1 and 169.1 (`7558a11`), neighbour receiver 163.2 and 160.8 (`6962a2d`) | `runs/fit-ooc.md`, `runs/cluster-ooc.md`, `runs/aligner-ooc.md` |
+| Whole design synthesizes and packs for the LFE5U-85F | `make synth pack` on `706474b` (RTL of `7558a11`): TRELLIS_COMB 68,975 of 83,640 (82 %), TRELLIS_FF 60,969 (73 %), DP16KD 203 of 208, MULT18X18D 24 of 156 |
 | Resources by unit against the requirements' table | `make area`, `runs/area.md` (RTL of `63435ad`) |
-| Every clock and every crossing bound met on the current RTL, on the committed seed and a second | `runs/pnr.md`, eighth round, `a993cb1` with the aligner region: seed 2 `fit_clk` 129.08 MHz, lane clocks 154.37 and 142.65, `eth_clk` 142.71, `sort_clk` 101.34, `tick_clk` 124.92; seed 4 `fit_clk` 120.63, lane clocks 158.65 and 147.65, `eth_clk` 145.07, `sort_clk` 95.02, `tick_clk` 129.95; 32 of 32 clock pairs within their bounds on both; `runs/pnr/placement.png` is seed 2 |
-| Multiplier registers in the bitstream | `make bitstream`, `runs/bitstream.md`: the routed configs of `0cb554c` seed 1, `fbbe41f` seed 3 and `a993cb1` seeds 2 and 4 each have 24 MULT18X18D with every register on `fit_clk`; `ecppack` wrote the bitstreams of `a993cb1` seeds 2 and 4 (not committed) |
-| I/O timing budgets | specification, External interface timing; `runs/io-budget.md` (routed I/O register paths within 3.3 ns on the four `0cb554c` seeds and within 3.55 and 3.60 ns on `a993cb1` seeds 2 and 4, with the assumed figures marked); the skew between the edge clocks of the two banks of a side is not checked (item 18) |
+| Every clock and every crossing bound met on the current RTL, on the committed seed | `runs/pnr.md`, ninth round, `7558a11` with the aligner region, seed 2: `fit_clk` 123.78 MHz, lane clocks 158.88 and 150.17, `eth_clk` 135.57, `sort_clk` 101.20, `tick_clk` 118.64; 32 of 32 clock pairs within their bounds; `runs/pnr/placement.png` is seed 2. A second seed is not met (known issue 1) |
+| Multiplier registers in the bitstream | `make bitstream`, `runs/bitstream.md`: the routed configs of `0cb554c` seed 1, `fbbe41f` seed 3, `a993cb1` seeds 2 and 4 and `7558a11` seed 2 each have 24 MULT18X18D with every register on `fit_clk`; `ecppack` wrote the bitstream of `7558a11` seed 2 (not committed) |
+| I/O timing budgets | specification, External interface timing; `runs/io-budget.md` (routed I/O register paths within their clock period: within 3.3 ns on the four `0cb554c` seeds, 3.55 and 3.60 ns on `a993cb1` seeds 2 and 4 and 4.35 ns on `7558a11` seed 2, with the assumed figures marked); the skew between the edge clocks of the two banks of a side is not checked (item 18) |
 | Flow checks | `make flow-test` (in `make test`): `make pnr` fails on a clock checked at nextpnr's default, below target, missing or marked FAIL in the log (review finding 17); the structural crossing check (`tools/crossing_structure.py`); each seen to fail on a bad input |
 | Planted faults in RTL and constraints caught by the checks | `tests/mutation/table.csv`, `make mutation`, `make -C tests/unit plant` |
-| CI passes | `.ci/run` on clean clones with an empty `HOME`: `5a09d42` in 19 min 5 s beside three place and route jobs, and `a288265` in 20 min 7 s beside four; every unit bench passes but the three listed runs, and 16 of 16 top-level scenarios |
+| CI passes | `.ci/run` on a clean clone of `706474b` with an empty `HOME` in 19 min 49 s beside three place and route jobs; all 33 unit benches and 16 of 16 top-level scenarios pass |
 
 ### Known issues
 
-1. **One crossing bound is placement-dependent.** On `a993cb1` seed 1 met every clock but link 5's aligned flag reached its `tick_clk` synchronizer in 7.29 ns against the bound of 7.13, a path without logic that only the placement sets; the same path missed on seed 6 of `c92a699` and on earlier rounds. Taking the six aligned flags into `tick_clk` from their `fit_clk` copies in the aligner, which the region holds in the middle, would bound it; it was not tried. Without the region, seed 5 reached `fit_clk` with one path about 4 ps late. nextpnr's ECP5 timing analysis checks setup only, so hold was not analysed on any run (`runs/pnr.md`, eighth round).
-2. **Utilisation is above the estimates.** The requirements estimate 51,500 LUTs; `a993cb1` packs to 68,634 TRELLIS_COMB (82 %) and 60,783 TRELLIS_FF (72 %). The six link receivers take about 14,000 LUTs against an estimate of 4,200 and the sorter 96 block RAMs against 48 (`runs/area.md`, RTL of `63435ad`); 203 of 208 DP16KD are used. The count of reset discards added about 1,000 LUTs to the sorter.
-3. **Out-of-context margins not met everywhere** (a third above the clock): the side of three sample link receivers reaches 171.0 to 179.6 MHz on `lane_clk` against 187 (earlier RTL); the sorter reaches 102.6 and 97.1 MHz on `sort_clk` against 107 and 120.4 and 120.2 on its `fit_clk` side against 160 (`runs/sorter-ooc.md`, the RTL of the reset-discard count). In the whole design `sort_clk` routed at 101.34 MHz against 80.16.
+1. **The second seed of the sign-off is not met.** On `7558a11` only the committed seed 2 meets every clock and crossing bound. Seeds 1 and 3 each miss `lane_clk_right` by one endpoint in a right-side receiver (136.72 and 131.27 MHz against 140.28), seed 6 misses `fit_clk` on link 3's block RAM read into its prefetch register (105.24 MHz), and seed 5 meets every clock but link 5's aligned flag reaches its `tick_clk` synchronizer in 7.54 ns against the bound of 7.13, a path without logic that only the placement sets and that missed on earlier rounds too. Seed 4 had not finished routing and seeds 7 to 10 were started on the same netlist (`runs/pnr.md`, ninth round). Taking the six aligned flags into `tick_clk` from their `fit_clk` copies in the aligner would bound the crossing; it was not done in this round, whose repairs were limited to the aligner's drain and the cluster count. nextpnr's ECP5 timing analysis checks setup only, so hold was not analysed on any run.
+2. **Utilisation is above the estimates.** The requirements estimate 51,500 LUTs; `7558a11` packs to 68,975 TRELLIS_COMB (82 %) and 60,969 TRELLIS_FF (73 %). The six link receivers take about 14,000 LUTs against an estimate of 4,200 and the sorter 96 block RAMs against 48 (`runs/area.md`, RTL of `63435ad`); 203 of 208 DP16KD are used. The count of reset discards added about 1,000 LUTs to the sorter.
+3. **Out-of-context margins not met everywhere** (a third above the clock): the side of three sample link receivers reaches 171.0 to 179.6 MHz on `lane_clk` against 187 (earlier RTL); the sorter reaches 102.6 and 97.1 MHz on `sort_clk` against 107 and 120.4 and 120.2 on its `fit_clk` side against 160 (`runs/sorter-ooc.md`, the RTL of the reset-discard count), and 97.6 MHz on seed 1 with the read-modify-write's start of `9a9a7f3`. In the whole design `sort_clk` routed at 101.20 MHz against 80.16 (`7558a11`, seed 2).
 4. **Floorplan.** `make pnr` holds only the aligner in a region, of six times its logic; at 2.5 times three of four seeds of `c92a699` stopped in the heap placer's seeding. The full region plan never legalised and is not used.
-5. **The model predates the repairs and has no acquisition timing.** The model (`model/calomodel`) was not updated for the rules of this release: an all-zero sample word as an uncorrectable frame, a restart on some links as their fault, the neighbour receiver's pairing of `burst` frames with the own starts of burst, the window of a `sort_clk` reset counted at `0x0313`, the count of lane FIFO discards and the `fit_clk` reset's range record; the top-level scenarios that exercise them check counters and records by rule, not against the model. The model predicts no lost-data record of the sample links' acquisition, so `lane_reset` and `reset_first_access` accept one to six such records in a window, accepts a neighbour idle frame below the watermark, and marks nothing unknown before the first neighbour frame after a reset.
+5. **The model predates the repairs and has no acquisition timing.** The model (`model/calomodel`) was not updated for the rules of this release: an all-zero sample word as an uncorrectable frame, a restart on some links as their fault, the neighbour receiver's pairing of `burst` frames with the own starts of burst, the window of a `sort_clk` reset counted at `0x0313`, the count of lane FIFO discards, the `fit_clk` reset's range record and the drain of a link that drops its alignment; the top-level scenarios that exercise them check counters and records by rule, not against the model. The model predicts no lost-data record of the sample links' acquisition, so `lane_reset` and `reset_first_access` accept one to six such records in a window, accepts a neighbour idle frame below the watermark, and marks nothing unknown before the first neighbour frame after a reset.
 6. **Re-acquisition times differ from the specification's estimates:** a sample link took about 950 ticks to return after a lane reset in the top-level bench, against about 5 us in the specification; after a clock switch and return the sample links took 890 to 1025 ticks to align again.
 7. **The first start of burst after power-up can report a lost tick, and the drain of a dropped link rests on two bounds.** The aligner takes every base change as the base of a burst, the one set after power-up too, so the senders' own count before the first start of burst is placed from it. When the first real base reaches the aligner before the senders' restart frames (links slower than the base's crossing, as in `fast_link_low`), the restart is placed from the base and the step from that placement is reported as lost ticks (one in the bench, with a first tick before the base), against Lost sample frames; when the base comes after the restart frames the same step is corrected without a record. It was found while the drain repair was tested and is not repaired. The drain of a link that drops its alignment counts its entries 12 `fit_clk` cycles after the drop is seen, which needs the receiver to write nothing new before then (it locks again 20 frames later at the earliest); and with every joined link dropped at once, a set placed from its count in the few rounds before the entries are counted reads count 0. Also: a start of burst whose restart frame is lost while every link is out is placed when the free-running tick minus the nominal latency register reaches the new base; a gap at the very first start of burst whose restart frame is lost is not reported.
-8. **Standalone operation could pass one wrong record** (review finding 29): a slipping lane can give a word whose wrong bits form a code word between two clean frames. `standalone_oscillator`, which failed on that since `c580ce6`, passes on `6962a2d` and `a993cb1`; why the slip no longer forms such a word was not traced, and no change closes the weakness.
+8. **Standalone operation could pass one wrong record** (review finding 29): a slipping lane can give a word whose wrong bits form a code word between two clean frames. `standalone_oscillator`, which failed on that since `c580ce6`, passes on `6962a2d`, `a993cb1` and `7558a11`; why the slip no longer forms such a word was not traced, and no change closes the weakness.
 9. **Sample frames lost after a clock switch are not reported.** A reset of `fit_clk` stops the aligner from watching the links, so the ticks between the switch back and the re-acquisition (about 1,000) give no lost-data record of the links; the `fit_clk` reset's own range record and the sorter's clear cover the clusters.
 10. **The model's neighbour drop rule is fitted, and the two overload scenarios fail** (`every_candidate`, `neighbour_over_capacity` in `tests/tb/known_failures.txt`): which peaks an overload drops depends on the phase of the candidates against the transmitter's clock, which the model takes as three fitted figures (`runs/tb.md`).
 11. **The frame hold adds one frame of link latency,** which the sorter delay table of the specification does not list yet.
@@ -104,7 +106,7 @@ the commits after `5a09d42` documents and run records only.
 14. **Simulation models:** the DELAYF model mishandles delays longer than one bit under Verilator (taps above 71); the DP16KD model warns of read collisions whose data are not used.
 15. **Behaviour moved by the path changes:** seven scalers read over the register bus count one or two clocks later; under back pressure a merger lane releases its next cluster only after `clu_valid` has fallen.
 16. **Synthesis warnings:** yosys reports "Drivers conflicting with a constant" and latches for module-level integer loop variables; they drive no logic.
-17. **CI time is at its aim with little room:** 19 min 5 s on `5a09d42` and 20 min 7 s on `a288265`, each beside place and route jobs; the sixteen top-level scenarios set it (160 to 490 s of wall time each, side by side).
+17. **CI time is at its aim with little room:** 19 min 49 s on `706474b` beside three place and route jobs (19 min 5 s and 20 min 7 s on earlier commits); the sixteen top-level scenarios set it (170 to 470 s of wall time each, side by side).
 18. **The skew between the edge clocks of the two banks of a side is not checked.** The lower bank of each side (sample links 2 and 5, `sample_rx[10]` to `[14]` and `[25]` to `[29]`, and the eight neighbour pairs) captures or launches on its own edge clock with the word clock divided from the upper bank's, so that skew decides the ECLK-to-SCLK transfer of its IDDRX2F and ODDRX2F, and the DELAYF centring does not take it out. nextpnr reports no delay for clock nets that end only at I/O registers. The clock and reset plan assumes a skew below 0.30 ns against a window of ± 0.89 ns; neither figure is checked.
 19. **The count of reset discards misses overflow drops and costs sorter margin.** The drops that a lane FIFO overflow marker carries are lost, uncounted, when a reset discards the marker or the lane's pending drop count (specification, Clusters discarded by a reset). The count added about 1,000 LUT4 and 760 registers to the sorter (item 3). The primitive FIFO now keeps its contents through a reset of `sort_clk` alone, the one crossing FIFO not reset as a unit (specification, Resets). The lane input bench that checks the count was extended together with the repair rather than written apart from it; the two top-level scenarios that the repair makes pass were written before it.
 20. **The neighbour receiver's catch of a lost `burst` frame needs bursts longer than 512 ticks**, and a frame of the previous burst in flight at the start of burst is extended with the new base when the previous burst's length lies within 256 ticks of a multiple of 65,536 ticks (specification, Neighbour link).
