@@ -216,3 +216,18 @@ capture reads `select_tick`, `word_tick` and `prim_bin`, which may pull these
 registers apart. Neither seed meets the third above `sort_clk` now; the
 whole design was not placed and routed with this change.
 
+
+## Start of the read-modify-write (`9a9a7f3`)
+
+`9a9a7f3` lets a lane's read-modify-write start only while the lane FIFO
+still shows the head it registered, which adds the FIFO's empty flag to the
+start term. `syn/sorter/run_ooc.sh 1` on it:
+
+```
+ERROR: Max frequency for clock  'fit_clk': 126.42 MHz (FAIL at 160.00 MHz)
+ERROR: Max frequency for clock 'sort_clk': 97.57 MHz (FAIL at 107.01 MHz)
+```
+
+Within the spread of the two seeds before it (97.1 and 102.6 MHz on
+`sort_clk`); only one seed was run. In the whole design `sort_clk` routed
+at 101.20 MHz on `7558a11` seed 2 (runs/pnr.md, ninth round).
