@@ -84,11 +84,14 @@ sed 's/expected_latched = tick - sob_parity;/expected_latched = tick - sob_parit
     "$HERE/tb_timing_unit.sv" > "$PLANT/tb_timing_unit.sv"
 plant timing_unit tb_timing_unit "$PLANT/tb_timing_unit.sv $RTL/timing/*.v $COMMON" "latched count after end of burst" +msb_first
 
-# SAMPLE LOSS: placeholders of bad frames taken as losses, records sent after 512 cycles, after 2047
+# SAMPLE LOSS: placeholders of bad frames taken as losses, a dropped link's buffer discarded, records sent after 512 cycles, after 2047
 # cycles while a link stays out, while the FIFO is full, a count that wraps, and no previous base
 SAMPLE="$HERE/tb_sample_loss.sv $RTL/common/sync_bit.v"
 sed 's/^    \.set_links    (set_links),/    .set_links    (set_live),/' "$RTL/link/sample_aligner.v" > "$PLANT/sample_aligner.v"
 plant sample_loss_placeholder tb_sample_loss "$SAMPLE $PLANT/sample_aligner.v $RTL/link/sample_loss.v" "placeholders of bad frames"
+grep -q "^        assign in_service\[d\] = !counted\[d\] || holding\[d\];" "$RTL/link/sample_aligner.v" || { echo "PLANT sample_loss_discard: line not found"; missed=$((missed + 1)); }
+sed 's/^        assign in_service\[d\] = !counted\[d\] || holding\[d\];/        assign in_service[d] = 1'"'"'b0;/' "$RTL/link/sample_aligner.v" > "$PLANT/sample_aligner_discard.v"
+plant sample_loss_discard tb_sample_loss "$SAMPLE $PLANT/sample_aligner_discard.v $RTL/link/sample_loss.v" "entries delivered as sent"
 grep -q "aged    <= aged || (age\[9:0\] == 10'h3FF);" "$RTL/link/sample_loss.v" || { echo "PLANT sample_loss_512: line not found"; missed=$((missed + 1)); }
 sed "s/aged    <= aged || (age\[9:0\] == 10'h3FF);/aged    <= aged || (age[8:0] == 9'h1FF);/" "$RTL/link/sample_loss.v" > "$PLANT/sample_loss_512.v"
 plant sample_loss_512 tb_sample_loss "$SAMPLE $RTL/link/sample_aligner.v $PLANT/sample_loss_512.v" "record sent [0-9]+ cycles after it opened"
