@@ -86,7 +86,7 @@ the unit benches, which CI does not run.
 | Multiplier registers in the bitstream | `make bitstream`, `runs/bitstream.md`: the routed configs of `0cb554c` seed 1, `fbbe41f` seed 3, `a993cb1` seeds 2 and 4 and `7558a11` seed 2 each have 24 MULT18X18D with every register on `fit_clk`; `ecppack` wrote the bitstream of `7558a11` seed 2 (not committed) |
 | I/O timing budgets | specification, External interface timing; `runs/io-budget.md` (routed I/O register paths within their clock period: within 3.3 ns on the four `0cb554c` seeds, 3.55 and 3.60 ns on `a993cb1` seeds 2 and 4 and 4.35 ns on `7558a11` seed 2, with the assumed figures marked); the skew between the edge clocks of the two banks of a side is not checked (item 18) |
 | Flow checks | `make flow-test` (in `make test`): `make pnr` fails on a clock checked at nextpnr's default, below target, missing or marked FAIL in the log (review finding 17); the structural crossing check (`tools/crossing_structure.py`); each seen to fail on a bad input |
-| Planted faults in RTL and constraints caught by the checks | `tests/mutation/table.csv`, `make mutation`, `make -C tests/unit plant` (35 plants) |
+| Planted faults in RTL and constraints caught by the checks | `tests/mutation/table.csv`, `make mutation`, `make -C tests/unit plant` (34 plants, all caught) |
 | CI passes | `.ci/run` on a clean clone of `706474b` with an empty `HOME` in 19 min 49 s beside three place and route jobs; all 33 unit benches and 16 of 16 top-level scenarios pass |
 
 ### Known issues
