@@ -59,7 +59,10 @@ a frame about every 34 ticks. That is outside the buffer range of the
 specification (Buffers), and the run was not kept. On `7558a11` the 13
 `sample_aligner` runs and the three `sample_loss` runs pass
 (`make -C tests/unit sample_aligner sample_loss`), as do
-`merger_reset_count` and `sorter_reset_count`.
+`merger_reset_count` and `sorter_reset_count`. A planted fault holds the
+drain off (`sample_loss_discard`, a dropped link leaves at once and its
+buffer is discarded), and `tb_sample_loss` catches it; `make -C tests/unit
+plant` on the tree after `706474b` catches all 34 plants.
 
 ## Timing commits
 
