@@ -93,7 +93,8 @@ ninth round), latest arrival in ns:
 Every transfer arrives within its clock period, as the specification asks.
 The right neighbour's controls and transmit data now take up to 4.35 ns,
 more than half the period, against 2.76 ns on `a993cb1`; the placement of
-the right receivers moved, and the paths still meet their clock.
+the right receivers moved, and the paths still meet their clock. On seed 7,
+the second closed seed, the latest arrival is 3.62 ns.
 
 ## Budgets
 

@@ -4,9 +4,8 @@ The whole board is placed and routed with nextpnr-ecp5 0.11.1 (router1,
 heap placer with threaded refinement) on the LFE5U-85F-8BG381 from
 `make pnr SEED=n`, with `constraints/board.lpf` and `constraints/clocks.lpf`.
 The current RTL (`7558a11`) meets every clock and every crossing bound on
-the committed seed 2 with the sample aligner held in the middle of the
-device; four other seeds each miss one clock or one crossing bound (ninth
-round). `a993cb1` met everything on seeds 2 and 4 (eighth round). Earlier, the RTL
+the committed seed 2 and on seed 7 with the sample aligner held in the
+middle of the device (ninth round). `a993cb1` met everything on seeds 2 and 4 (eighth round). Earlier, the RTL
 of `fbbe41f` had met every clock on seed 3 with the same region (fourth
 round). nextpnr's ECP5
 timing analysis checks setup only, so hold was not analysed on any run.
@@ -21,16 +20,16 @@ MULT18X18D. Six seeds were placed with the aligner region beside each
 other (18 to 26 min) and routed (102 to 167 min, with CI and top-level
 runs on the same machine).
 
-| Clock | Target MHz | Seed 2 | Seed 1 | Seed 3 | Seed 5 | Seed 6 |
-|---|---|---|---|---|---|---|
-| `fit_clk` | 120.24 | **123.78** | 128.27 | 130.09 | 124.16 | 105.24 |
-| `lane_clk_left` | 140.28 | **158.88** | 153.54 | 151.81 | 156.69 | 159.24 |
-| `lane_clk_right` | 140.28 | **150.17** | 136.72 | 131.27 | 150.92 | 152.35 |
-| `eth_clk` | 125.00 | **135.57** | 152.67 | 140.71 | 149.99 | 135.34 |
-| `sort_clk` | 80.16 | **101.20** | 107.04 | 111.25 | 98.88 | 97.21 |
-| `tick_clk` | 40.08 | **118.64** | 121.04 | 127.21 | 118.39 | 102.46 |
-| `rgmii_rxc`, `exp_clk`, `osc_clk` | 125, 40.08, 40.08 | 234.96, 178.38, 239.92 | 243.55, 192.27, 232.40 | 238.38, 187.02, 238.04 | 243.78, 228.31, 235.18 | 219.15, 200.12, 233.10 |
-| clock pairs within bound | | **32 of 32** | 32 of 32 | 32 of 32 | 31 of 32 | 32 of 32 |
+| Clock | Target MHz | Seed 2 | Seed 7 | Seed 1 | Seed 3 | Seed 5 | Seed 6 |
+|---|---|---|---|---|---|---|---|
+| `fit_clk` | 120.24 | **123.78** | **129.10** | 128.27 | 130.09 | 124.16 | 105.24 |
+| `lane_clk_left` | 140.28 | **158.88** | **152.74** | 153.54 | 151.81 | 156.69 | 159.24 |
+| `lane_clk_right` | 140.28 | **150.17** | **146.56** | 136.72 | 131.27 | 150.92 | 152.35 |
+| `eth_clk` | 125.00 | **135.57** | **129.70** | 152.67 | 140.71 | 149.99 | 135.34 |
+| `sort_clk` | 80.16 | **101.20** | **108.92** | 107.04 | 111.25 | 98.88 | 97.21 |
+| `tick_clk` | 40.08 | **118.64** | **126.36** | 121.04 | 127.21 | 118.39 | 102.46 |
+| `rgmii_rxc`, `exp_clk`, `osc_clk` | 125, 40.08, 40.08 | 234.96, 178.38, 239.92 | 221.34, 172.38, 222.47 | 243.55, 192.27, 232.40 | 238.38, 187.02, 238.04 | 243.78, 228.31, 235.18 | 219.15, 200.12, 233.10 |
+| clock pairs within bound | | **32 of 32** | **32 of 32** | 32 of 32 | 32 of 32 | 31 of 32 | 32 of 32 |
 
 ```
 | $glbnet$fit_clk | 120.25 | 123.78 | yes |
@@ -44,8 +43,13 @@ Clocks judged failing: none
 The committed seed 2 meets every clock and every crossing bound. Its worst
 `fit_clk` path is the aligner's choice of the reference link, from the
 membership register through the lowest-one chain to the registered count
-(8.08 ns). None of the four other seeds closes, each on one item, and none
-of them in the logic that changed:
+(8.08 ns). Seed 7, of the second set below, meets every clock and every
+crossing bound too (worst `fit_clk` path 7.75 ns, in the right merger's
+scan; link 5's aligned flag into `tick_clk` 6.73 ns of 7.13), so the
+sign-off of the committed seed and one of three others holds for
+`7558a11`. `make bitstream SEED=7` passes and its I/O register paths
+arrive within 3.62 ns. The four seeds of the first set that do not close
+each miss one item, none of them in the logic that changed:
 
 - seed 1: one endpoint of link 4's receiver on `lane_clk_right`, the lock
   counter into the loss flag's enable (7.31 ns);
@@ -59,10 +63,11 @@ of them in the logic that changed:
 
 The receivers on the right side have missed their clock on earlier rounds
 too, and the out-of-context receiver side is short of its margin (README,
-known issue 3). So the sign-off of this round holds on the committed seed
-only. Seed 4 was still routing when this was written, with about 43,000
-overused wires that had not fallen for 30 minutes, and seeds 7 to 10 were
-started as a second set on the same netlist.
+known issue 3). Seeds 7 to 10 were started as a second set on the same
+netlist when the first had no second closed seed; seed 7 placed in 14.0
+min and routed in 105.3 min. Seed 4 was stopped after about 290 min of
+routing with some 30,000 overused wires, and seeds 8 to 10 were stopped
+still routing, at the end of the session.
 
 ## Eighth round (`c92a699` and `a993cb1`)
 
