@@ -211,7 +211,10 @@ base does not depend on the delay of the event's own crossing.
 After a clock switch the tick domain measures the offset again and sets its
 base from the exp_clk counter (``base = X_sob + offset``) as soon as the core
 PLL has locked on the experiment clock. A start of burst that arrived while
-the board was still on its oscillator is therefore not missed. The clock
+the board was still on its oscillator is therefore not missed. Until the
+first start of burst has been applied there is no ``X_sob``, so the base
+stays 0 through the switch to the experiment clock after power-up and any
+return before that start of burst, and no base change is sent. The clock
 monitor keeps a bit that every loss and every forced switch to the oscillator
 sets and the next start of burst clears, and it starts clear at power-up. If
 it is clear at relock, either a start of burst came after the switch or no

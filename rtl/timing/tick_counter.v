@@ -21,7 +21,7 @@ module tick_counter (
     input  wire        select_osc_async,
     input  wire        switching_async,
     input  wire        lost_since_sob_async,
-    input  wire [5:0]  links_aligned_async,     // one bit per sample link, two lane clocks
+    input  wire [5:0]  links_aligned_async,     // one bit per sample link, fit_clk
 
     output reg  [47:0] free_tick = 48'd0,
     output reg  [47:0] base_tick = 48'd0,
@@ -44,8 +44,8 @@ module tick_counter (
 );
 
 // STATUS SYNCHRONIZATION
-// The link flags come from both lane clocks, so each is synchronized on its
-// own and they are combined here.
+// Each link flag is synchronized on its own and they are combined here, so
+// that flags changing in different clocks cannot give a false acquisition.
 wire       fallback, select_osc, switching, lost_since_sob;
 wire [5:0] links_aligned;
 
@@ -71,12 +71,16 @@ assign burst_rel_tick = free_tick[31:0] - base_tick[31:0];
 // where it drifts. A start of burst carries its exp_clk count, so its base
 // is that count plus the offset, whatever the delay of the event's own
 // crossing. A start of burst seen on the oscillator is applied at the return.
+// Until the first start of burst has been applied the base stays 0, so the
+// switch to the experiment clock after power-up, like any return before that
+// start of burst, has no base to take again and changes nothing.
 wire [47:0] candidate = free_tick - exp_free_tick;
 reg  [47:0] offset = 48'd0;
 reg         offset_valid = 1'b0;
 reg  [47:0] sob_exp_tick = 48'd0;
 reg         sob_pending = 1'b0;
 reg         rebase_pending = 1'b0;
+reg         sob_applied = 1'b0;     // kept through tick_rst, like the base
 reg         select_osc_last = 1'b1;
 reg  [2:0]  stable = 3'd0;
 reg  [3:0]  settle = 4'd15;
@@ -129,8 +133,11 @@ always @(posedge tick_clk or posedge tick_rst)
             sob_exp_tick <= event_free_tick;
             sob_pending  <= 1'b1;
         end else if (offset_valid && (sob_pending || rebase_pending)) begin
-            base_tick      <= sob_exp_tick + offset;
-            base_valid     <= sob_pending || (sob_exp_tick + offset != base_tick);
+            if (sob_pending || sob_applied) begin
+                base_tick  <= sob_exp_tick + offset;
+                base_valid <= sob_pending || (sob_exp_tick + offset != base_tick);
+            end
+            sob_applied    <= sob_applied || sob_pending;
             sob_pulse      <= sob_pending;
             sob_pending    <= 1'b0;
             rebase_pending <= 1'b0;
