@@ -424,9 +424,10 @@ burst whose restart frame was lost, for example while every link was out.
 A link that locks again joins when its head reaches the count of the joined
 links. When its live head is behind theirs instead, because its latency is
 larger, the joined links wait for it: the set after each round that finds
-it behind is held back while its older heads are dropped, for at most 15
-rounds in a row. A link up to 14 ticks later than the joined ones therefore
-joins again, also after every link dropped at once. The wait raises the
+it behind is held back while its older heads are dropped, which brings it
+one count nearer, for at most 31 rounds in a row. So a link joins again
+over the whole skew that the sample link buffer covers (see Buffers), also
+after every link dropped at once. The wait raises the
 latency of the other links by its length, because sets never leave faster
 than one per tick.
 

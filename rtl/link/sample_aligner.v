@@ -20,6 +20,7 @@ module sample_aligner (
     output reg  [31:0]  count_dropped,
     output reg  [31:0]  count_tick_steps,
     output wire [5:0]   joined_links,
+    output wire [5:0]   aligned_links,    // receiver lock in fit_clk
     input  wire         lost_full,
     output wire         lost_write,
     output wire [47:0]  lost_record       // {count, burst-relative first lost tick}
@@ -58,6 +59,8 @@ reg [5:0] aligned = 6'd0;
 always @(posedge fit_clk)
     aligned <= aligned_early;
 
+assign aligned_links = aligned;
+
 // ROUND PHASE
 // The phase is one-hot, so that each bit drives the enables of its cycle
 // without a decode.
@@ -86,7 +89,7 @@ always @(posedge fit_clk or posedge fit_rst)
 // reference tick reaches it.
 reg [47:0] base_current  = 48'd0;
 reg [5:0]  base_previous = 6'd0;
-reg        current_real  = 1'b0;     // the base came with a start of burst
+reg        current_real  = 1'b0;     // a burst base, not the one of power-up
 reg        previous_real = 1'b0;
 reg        use_current   = 1'b1;
 reg        emit_restart;
@@ -480,19 +483,21 @@ end
 
 // LATE LINKS
 // A link that is not joined and whose live head is dropped as behind the
-// joined heads holds the next round's set back, up to 15 rounds in a row.
-// The hold is taken from the registered drops in the decide cycle, so it
-// acts one round late and costs a round of latency beyond the skew.
+// joined heads holds the next round's set back, up to 31 rounds in a row:
+// each held round brings it one count nearer, and 31 cover every skew that
+// the 32-entry buffers hold. The hold is taken from the registered drops in
+// the decide cycle, so it acts one round late and costs a round of latency
+// beyond the skew.
 wire [5:0] late        = drop_ready & available & ~joined & live_heads & ~restart_flags;
-reg  [3:0] late_rounds = 4'd0;
+reg  [4:0] late_rounds = 5'd0;
 
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) begin
         stall       <= 1'b0;
-        late_rounds <= 4'd0;
+        late_rounds <= 5'd0;
     end else if (phase[2]) begin
-        stall       <= (late != 6'd0) && (late_rounds != 4'd15);
-        late_rounds <= (late == 6'd0) ? 4'd0 : late_rounds + {3'd0, late_rounds != 4'd15};
+        stall       <= (late != 6'd0) && (late_rounds != 5'd31);
+        late_rounds <= (late == 6'd0) ? 5'd0 : late_rounds + {4'd0, late_rounds != 5'd31};
     end
 
 // The set tick is congruent to count + base modulo 64, so its low bits are
