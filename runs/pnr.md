@@ -10,6 +10,15 @@ of `fbbe41f` had met every clock on seed 3 with the same region (fourth
 round). nextpnr's ECP5
 timing analysis checks setup only, so hold was not analysed on any run.
 
+## Tenth round (`e38db0a`)
+
+The seeds of this round were named before any of them was placed: the
+committed seed 2 and the three others 1, 3 and 4. Only these four count
+for the sign-off, and all four are reported here whatever their result.
+The netlist is that of `e38db0a` (late-link wait of 31 rounds, base kept at
+0 until the first start of burst, lock flags into `tick_clk` from their
+`fit_clk` copies), with the aligner region as in the ninth round.
+
 ## Ninth round (`7558a11`)
 
 `7558a11` keeps a link that drops its alignment joined while it delivers
