@@ -161,7 +161,9 @@ SAMPLE_ALIGNER_RUNS = restart_after_zero:4,4,4,4,4,4 restart_after_zero:1,2,3,4,
                       drop_together:2,2,3,1,3,4 drop_together:1,3,6,2,5,4 \
                       close_bursts:4,4,4,4,4,4 close_bursts:1,2,3,4,5,6 \
                       zero_fast_link:14,9,13,1,15,11 zero_fast_link:2,12,16,10,14,13 \
-                      drop_far_ahead:1,25,26,25,26,25 drop_far_ahead:2,27,26,27,27,26
+                      drop_far_ahead:1,25,26,25,26,25 drop_far_ahead:2,27,26,27,27,26 \
+                      late_after_drop:4,4,4,4,4,20 late_after_drop:22,3,4,2,4,3 late_after_drop:2,3,1,26,2,3 \
+                      late_after_drop:1,1,1,1,1,26
 
 sample_aligner: | $(BUILD)
 	@( $(call build,sample_aligner,tb_sample_aligner,tb_sample_aligner.sv $(SAMPLE_LINK_RX_RTL) \

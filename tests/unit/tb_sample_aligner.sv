@@ -717,6 +717,82 @@ initial begin
             end
         end
 
+        // The slowest link is 15 to 25 ticks later than every other link and
+        // locks again last after a drop, so its live heads are behind the
+        // joined ones and it can only join while they wait for it. In the
+        // first round every link drops at once and the slow link's bad
+        // frames last 24 ticks longer. In the second the bad frames carry
+        // the same samples on every link. A link that never joins gives a
+        // lost-data record every 4095 cycles, so records are counted over
+        // two of those periods. Beyond a skew of 25 ticks the other links'
+        // buffers overflow here even at power-up.
+        "late_after_drop": begin
+            integer z, lag, skew;
+            bit all_out;
+            longint back, joined_at, dropped_at [6], locked_at [6];
+            z = 0;
+            for (int l = 1; l < 6; l++) if (latency[l] > latency[z]) z = l;
+            lag = 64;
+            skew = 0;
+            for (int l = 0; l < 6; l++)
+                if (l != z) begin
+                    if (latency[z] - latency[l] < lag) lag = latency[z] - latency[l];
+                    if (latency[z] - latency[l] > skew) skew = latency[z] - latency[l];
+                end
+            note(lag >= 15 && skew <= 25,
+                 $sformatf("link %0d is %0d to %0d ticks later than the others, expected 15 to 25", z, lag, skew));
+            for (int round = 0; round < 2; round++) begin
+                t0 = now_tick() + 100;
+                new_case($sformatf("link %0d %0d ticks later than the others, bad frames %0s", z, lag,
+                                   round == 0 ? "in the same ticks" : "of the same samples"));
+                for (int l = 0; l < 6; l++) begin
+                    if (round == 0) damage(6'(1 << l), t0, l == z ? 28 : 4, DOUBLE);
+                    else damage(6'(1 << l), t0 + latency[l], 4, DOUBLE);
+                    dropped_at[l] = -1;
+                    locked_at[l] = -1;
+                    level_most[l] = 0;
+                end
+                all_out = 0;
+                while ((locked_at[0] < 0 || locked_at[1] < 0 || locked_at[2] < 0 || locked_at[3] < 0 ||
+                        locked_at[4] < 0 || locked_at[5] < 0) && now_tick() < t0 + 1000) begin
+                    @(posedge fit_clk);
+                    if (link_aligned == 6'h00) all_out = 1;
+                    for (int l = 0; l < 6; l++) begin
+                        if (!link_aligned[l] && dropped_at[l] < 0) dropped_at[l] = now_tick();
+                        if (link_aligned[l] && dropped_at[l] >= 0 && locked_at[l] < 0) locked_at[l] = now_tick();
+                    end
+                end
+                back = now_tick();
+                note(link_aligned == 6'h3F, $sformatf("links %b aligned again", link_aligned));
+                if (round == 0) note(all_out, "every link out at once");
+                for (int l = 0; l < 6; l++)
+                    if (l != z)
+                        note(locked_at[l] >= 0 && locked_at[l] < locked_at[z],
+                             $sformatf("link %0d locked again %0d ticks after the first bad frame, link %0d after %0d",
+                                       l, locked_at[l] - t0, z, locked_at[z] - t0));
+
+                // Each round of the wait brings the slow link one count nearer.
+                while (joined_links != 6'h3F && now_tick() < back + 200) @(posedge fit_clk);
+                joined_at = now_tick();
+                $display("  %0s: link %0d locked again %0d ticks after the first bad frame and joined %0d ticks later",
+                         case_name, z, back - t0, joined_at - back);
+                note(joined_links == 6'h3F,
+                     $sformatf("links %b joined within 200 ticks of the last lock", joined_links));
+                wait_tick(joined_at + 20);
+                drops_before = count_dropped;
+                wait_tick(t0 + 400 + 2 * RECORD_AGE);
+                expect_whole(6'h3F, joined_at, t0 + 300 + 2 * RECORD_AGE, "every link once joined");
+                expect_on_axis("sets");
+                expect_no_skew_drop("once joined");
+                $display("  %0s: buffers held up to %0d %0d %0d %0d %0d %0d entries", case_name, level_most[0],
+                         level_most[1], level_most[2], level_most[3], level_most[4], level_most[5]);
+                for (int l = 0; l < 6; l++)
+                    note(level_most[l] < 32, $sformatf("link %0d buffer filled (%0d entries)", l, level_most[l]));
+                n = records_between(t0, now_tick() + 1);
+                note(n == 1, $sformatf("%0d lost-data records from the drop on, expected 1", n));
+            end
+        end
+
         // Two starts of burst 50, 64 and 70 ticks apart, the senders
         // restarting with each, the first from a count of 20. The bases
         // reach fit_clk from well before the restart frames to after them.
