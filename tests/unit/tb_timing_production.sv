@@ -111,6 +111,12 @@ always @(posedge tick_clk) begin
     last_tick = $realtime;
 end
 
+// BASE CHANGES
+// No start of burst comes in this bench, so the base must stay 0.
+integer base_changes = 0;
+always @(posedge tick_clk)
+    if (base_valid) base_changes = base_changes + 1;
+
 // HELPERS
 task automatic cycles(input longint n);
     repeat (n) @(posedge osc_clk);
@@ -144,6 +150,7 @@ initial begin
         $display("power-up: first unflagged tick %0.2f us after the reset", (first_unflagged - 30 * OSC_PERIOD) / 1.0e6);
     note(unflagged == 0, "power-up: no tick on the oscillator without the fallback flag");
     cycles(3 * WINDOW);
+    note(base_changes == 0 && base_tick == 0, "power-up: no base change without a start of burst");
 
     // loss and return
     unflagged_before = unflagged;
@@ -155,6 +162,10 @@ initial begin
     expect_return(t0, "return");
     note(unflagged == unflagged_before, "after a loss: no tick on the oscillator without the fallback flag");
     note(osc_ticks > 1000, "ticks ran on the oscillator after the loss");
+    cycles(3 * WINDOW);
+    note(base_changes == 0 && base_tick == 0, "return: no base change without a start of burst");
+    if (base_changes != 0 || base_tick != 0)
+        $display("%0d base changes, base %0d", base_changes, base_tick);
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1);

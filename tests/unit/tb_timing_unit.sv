@@ -145,6 +145,11 @@ always @(posedge tick_clk)
         last_report_burst = report_burst;
     end
 
+// BASE CHANGES
+integer base_changes = 0;
+always @(posedge tick_clk)
+    if (base_valid) base_changes = base_changes + 1;
+
 // HELPERS
 task automatic osc_cycles(input integer n);
     repeat (n) @(posedge osc_clk);
@@ -219,7 +224,7 @@ endtask
 
 // SEQUENCE
 longint offset_first, offset_now;
-integer triggers_before, losses_before;
+integer triggers_before, losses_before, changes_before;
 
 initial begin
     if ($test$plusargs("msb_first")) msb_first = 1'b1;
@@ -231,6 +236,19 @@ initial begin
     osc_cycles(5);
     tick_rst = 1'b0;
     wait_exp_selected("power-up");
+
+    // No start of burst yet, so neither the switch after power-up nor a
+    // return from a loss has a base to take.
+    repeat (30) @(posedge tick_clk);
+    note(base_changes == 0 && base_tick == 0, "power-up: no base change before the first start of burst");
+    if (base_changes != 0 || base_tick != 0)
+        $display("power-up: %0d base changes, base %0d", base_changes, base_tick);
+    clock_loss(100);
+    wait_exp_selected("loss before the first start of burst");
+    repeat (30) @(posedge tick_clk);
+    note(base_changes == 0 && base_tick == 0, "return before the first start of burst: no base change");
+    if (base_changes != 0 || base_tick != 0)
+        $display("return before the first start of burst: %0d base changes, base %0d", base_changes, base_tick);
 
     // burst 1: triggers on every tick, a report and a parity error inside it
     send(8'h01, 1'b1);
@@ -267,8 +285,15 @@ initial begin
     wait_osc_running();
     note(clock_losses == losses_before + 1, "loss counted");
     note(fallback_flag, "fallback flag set by the loss");
+    changes_before = base_changes;
     exp_run = 1'b1;
     wait_exp_selected("after loss 1");
+    @(posedge tick_clk);
+    offset_now = base_offset();
+    note(base_changes == changes_before + 1 && offset_now == offset_first,
+         "return after a start of burst: base taken again from its exp_clk count");
+    if (base_changes != changes_before + 1 || offset_now != offset_first)
+        $display("after loss 1: %0d base changes, offset %0d", base_changes - changes_before, offset_now);
     note(latched_count == expected_latched, "latched count survives the clock switch");
     send(8'h03, 1'b1);
     osc_cycles(30);
