@@ -66,11 +66,11 @@ endfunction
 // EDGE TIMES
 // Every lane process works from the recorded edge of its tick, so a slow
 // phase drift of exp_clk moves the bits with it.
-time    edge_time [0:15];
+time    edge_time [0:63];
 integer edges = 0;
 
 always @(posedge exp_clk) begin
-    edge_time[edges % 16] = $time;
+    edge_time[edges % 64] = $time;
     edges = edges + 1;
 end
 
@@ -96,7 +96,7 @@ generate
                 else
                     word = 14'd0;
                 for (bit_index = 0; bit_index < 14; bit_index = bit_index + 1) begin
-                    target = edge_time[tick % 16] + lane_skew(g, tick) + (bit_index * EXP_PERIOD) / 14;
+                    target = edge_time[tick % 64] + lane_skew(g, tick) + (bit_index * EXP_PERIOD) / 14;
                     if (target > $time)
                         #(target - $time);
                     out = word[bit_index];

@@ -120,6 +120,7 @@ class Bench:
         self.pending = {0: [], 1: []}
         self.row_link_latency = 3           # model ticks between the boards' neighbour links
         self.model_checks = []              # callables on the model Row, each returns a list of faults
+        self.count_lag = 0                  # senders' count behind its usual phase before the first burst
 
     # LANE SKEW
 
@@ -134,11 +135,15 @@ class Bench:
         return [int(phases[self.rng.integers(0, 3)] + self.rng.integers(0, 3) * bit) for _ in range(30)]
 
     def sender_latency(self, board, link, ticks):
-        """Every lane of one sender later by whole ticks; the senders keep 16 tick edges, so 14 at most."""
-        if not 0 <= ticks <= 14:
+        """Every lane of one sender later by whole ticks; the senders keep 64 tick edges, so 62 at most."""
+        if not 0 <= ticks <= 62:
             raise ValueError(f"sender latency of {ticks} ticks")
         for k in range(5):
             self.skew[board][5 * link + k] += ticks * EXP_PERIOD_PS
+
+    def sender_count_lag(self, ticks):
+        """From power-up to their first start of burst the senders count ``ticks`` behind their usual phase."""
+        self.count_lag = ticks
 
     # SAMPLES
 
@@ -471,6 +476,13 @@ class Bench:
         """Lane words per tick for the sender and the frames the model receives."""
         scenario = self._scenario(board)
         frames = scenario.frames_by_tick()
+        if self.count_lag:
+            first = min(self.sob_ticks, default=None)
+            for tick, codes in frames.items():
+                if first is None or tick < first:
+                    parsed = [links.parse_sample_frame(code) for code in codes]
+                    frames[tick] = [links.build_sample_frame(f.samples, (f.count - self.count_lag) & 63)
+                                    for f in parsed]
         for b, tick, link, positions in self.flips:
             if b == board:
                 for p in positions:
@@ -535,7 +547,7 @@ class Bench:
                 for count in range(64):
                     word = 0
                     for link in range(6):
-                        code = links.build_sample_frame([self.baseline] * 4, count)
+                        code = links.build_sample_frame([self.baseline] * 4, (count - self.count_lag) & 63)
                         word |= code << (70 * link)
                     f.write(f"{word:0105x}\n")
             with open(os.path.join(directory, f"skew{board}.hex"), "w") as f:
