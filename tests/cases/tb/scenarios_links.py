@@ -54,16 +54,11 @@ def fast_link_low(bench):
         return [f"peaks on channels {sorted(found)} of link {FAST_LINK} just before the outage, expected {own}"]
     bench.model_checks.append(fast_link_peaks)
 
-    # With the slow links the board's base reaches the aligner before their
-    # restart frames, so the one-tick step from the senders' own count to
-    # the first base is reported as a lost tick (README, known issues). The
-    # outage starts more than 1024 fit_clk cycles later, so its record is
-    # sent apart from that one.
-    bench.expect_special(0, RECORD_LOST, SOURCE_SAMPLE_LINKS, count=(1, 1), occurrences=(0, 1),
-                         why="step at the first start of burst from the power-up base")
-
-    # The record starts at the first zero word. A second one follows only if
-    # the link stays out for more than 4095 fit_clk cycles.
+    # The base of the start of burst reaches the aligner before the slow
+    # links' restart frames, and the step from the senders' own count to
+    # that first base is no loss, so every record comes from the outage. It
+    # starts at the first zero word, and a second one follows only if the
+    # link stays out for more than 4095 fit_clk cycles.
     bench.expect_special(0, RECORD_LOST, SOURCE_SAMPLE_LINKS, count=(OUTAGE, 0xFFFF), value=(low - SOB, low - SOB),
                          why="lanes of the fast link held low, from its first zero word")
     bench.expect_special(0, RECORD_LOST, SOURCE_SAMPLE_LINKS, value=(low - SOB + 1, back - SOB), occurrences=(0, 1),
