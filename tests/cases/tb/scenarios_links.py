@@ -5,6 +5,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from scenario_common import DRAIN, SOB, spread_pulses  # noqa: E402
 from calomodel.merger import FLAG_LATE  # noqa: E402
+from calomodel.ethernet import OP_READ  # noqa: E402
 from calomodel.sorter import RECORD_LOST, SOURCE_SAMPLE_LINKS  # noqa: E402
 
 FAST_LINK = 1
@@ -71,6 +72,78 @@ def fast_link_low(bench):
     bench.finish(end + DRAIN)
 
 
+# LATE LINK AFTER A DROP
+# One link of each board is later than its other five, which lie within two
+# ticks of each other. Its lag is the skew that the other links' buffers
+# take up, and they hold about four entries more than the skew. At 27 ticks
+# they overflow on one board even before the drop, so the lags stay within
+# the 24 ticks that the sample link buffer covers here.
+LATE_LINKS = {0: 0, 1: 5}
+NEAR_LATENCY = [0, 1, 2, 1, 0]
+BAD_FRAMES = 4
+
+
+def late_link_rejoin(bench, lag):
+    """Every link drops on four bad frames while one link of each board is ``lag`` ticks later than the others.
+
+    The early links lock again first and are joined, so the late link's
+    heads are behind theirs and it joins only while they wait for it, one
+    round a tick. A lag above 15 ticks needs more than 15 such rounds. A link
+    that never joins again gives no peaks and a lost-data record every 34 us,
+    so the run goes on for more than one of those periods after the drop.
+    """
+    for board, late in LATE_LINKS.items():
+        others = [link for link in range(6) if link != late]
+        for link, ticks in zip(others, NEAR_LATENCY):
+            bench.sender_latency(board, link, ticks)
+        bench.sender_latency(board, late, lag)
+    bench.bring_up()
+    for board in (0, 1):
+        bench.set_config(board, 0x0163, 3, no_left=True, no_right=True)
+    bench.at(SOB - 20)
+    bench.start_of_burst(SOB)
+
+    last = spread_pulses(bench, 0, EVERY_CHANNEL, SOB + 200, 9, AMPLITUDES * 2)
+    spread_pulses(bench, 1, EVERY_CHANNEL[::-1], SOB + 204, 9, AMPLITUDES * 2)
+
+    # Two flipped bits in every frame of four sample ticks on every link
+    bad = last + 100
+    for board in (0, 1):
+        for tick in range(bad, bad + BAD_FRAMES):
+            for link in range(6):
+                bench.flip(board, tick, link, [3 + 7 * link, 40 + 3 * link])
+        bench.expect_special(board, RECORD_LOST, SOURCE_SAMPLE_LINKS, count=(BAD_FRAMES, 200),
+                             value=(bad - SOB - 2, bad - SOB + BAD_FRAMES), why="every link dropped on the bad frames")
+        bench.loose_flag(board, bad, bad + 1200, FLAG_LATE)
+
+    again = bad + 500
+    last = spread_pulses(bench, 0, EVERY_CHANNEL, again, 9, AMPLITUDES * 2)
+    spread_pulses(bench, 1, EVERY_CHANNEL[::-1], again + 4, 9, AMPLITUDES * 2)
+
+    def every_channel_peaks(row):
+        faults = []
+        for board in (0, 1):
+            found = {c.channel for c in row.boards[board].candidates if again <= c.tick <= last + 10}
+            if len(found) != 24:
+                faults.append(f"board {board} peaks after the drop on {len(found)} channels, expected 24")
+        return faults
+    bench.model_checks.append(every_channel_peaks)
+
+    bench.at(bad + 200)
+    for board in (0, 1):
+        bench.poll(board, 0x0001, 0x3F << 8, 0x3F << 8, bad + 400, give_up=False)
+    for board in (0, 1):
+        bench.read(board, 0x01A7, note="skew drops once back")
+    end = max(last + DRAIN, bad + 1900)
+    bench.at(end)
+    for board in (0, 1):
+        bench.access(board, OP_READ, 0x01A7, words=[[0, 0]], compare="range", note="skew drops from then on")
+        bench.replies[board][-1].update(base="skew drops once back")
+    bench.finish(end + 300)
+
+
 SCENARIOS = {
     "fast_link_low": fast_link_low,
+    "late_link_rejoin_18": lambda bench: late_link_rejoin(bench, 18),
+    "late_link_rejoin_24": lambda bench: late_link_rejoin(bench, 24),
 }
