@@ -142,8 +142,48 @@ def late_link_rejoin(bench, lag):
     bench.finish(end + 300)
 
 
+# FIRST START OF BURST
+# Each draw: how many ticks the senders' count runs behind its usual phase
+# from power-up, and the sender latencies of links 0 to 5 (board 1 takes
+# them in reverse order). The usual phase is itself one tick behind the
+# board's exp_clk count, so the steps run from 1 to 22 ticks.
+FIRST_BURST_DRAWS = {
+    "first_burst_step_a": (0, (3, 17, 9, 0, 20, 12)),
+    "first_burst_step_b": (6, (14, 2, 20, 8, 5, 11)),
+    "first_burst_step_c": (13, (20, 16, 4, 19, 0, 7)),
+    "first_burst_step_d": (21, (9, 0, 13, 20, 6, 18)),
+    "first_burst_step_e": (9, (0, 2, 1, 3, 0, 1)),
+}
+
+
+def first_burst_step(bench, lag, latencies):
+    """The senders count on their own phase from power-up and restart at the board's first start of burst.
+
+    The board switches from its oscillator to the experiment clock after
+    power-up with no burst base to take again, so the axis steps from the
+    senders' own count to the first base. That step is no loss, so neither
+    a lost-data record nor the loss flag may follow, while the tick step
+    counter may count it.
+    """
+    bench.sender_count_lag(lag)
+    for board in (0, 1):
+        order = latencies if board == 0 else latencies[::-1]
+        for link, ticks in enumerate(order):
+            bench.sender_latency(board, link, ticks)
+    bench.bring_up()
+    for board in (0, 1):
+        bench.set_config(board, 0x0163, 3, no_left=True, no_right=True)
+    bench.at(SOB - 20)
+    bench.start_of_burst(SOB)
+    last = spread_pulses(bench, 0, EVERY_CHANNEL, SOB + 60, 9, AMPLITUDES * 2)
+    spread_pulses(bench, 1, EVERY_CHANNEL[::-1], SOB + 64, 9, AMPLITUDES * 2)
+    bench.finish(last + DRAIN)
+
+
 SCENARIOS = {
     "fast_link_low": fast_link_low,
     "late_link_rejoin_18": lambda bench: late_link_rejoin(bench, 18),
     "late_link_rejoin_24": lambda bench: late_link_rejoin(bench, 24),
 }
+for name, (lag, latencies) in FIRST_BURST_DRAWS.items():
+    SCENARIOS[name] = lambda bench, lag=lag, latencies=latencies: first_burst_step(bench, lag, latencies)
