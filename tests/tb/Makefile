@@ -19,9 +19,10 @@ LONG_SCENARIOS := every_candidate lane_max_cluster_rate rate_10M rate_14M87 rate
 LONG_SCENARIOS += fit_reset_count fit_reset_count_sweep_a fit_reset_count_sweep_b fit_reset_count_sweep_c
 SCENARIOS += neighbour_fit_reset_burst
 SCENARIOS += neighbour_lane_reset_burst
-# A late link joining again after every link drops, and the step at the first start of burst
-SCENARIOS += late_link_rejoin_18 late_link_rejoin_24
-SCENARIOS += first_burst_step_a first_burst_step_b first_burst_step_c first_burst_step_d first_burst_step_e
+# A late link joining again after every link drops, and the step at the first start of burst; one
+# draw of each runs in CI, which keeps it to two waves of scenarios
+SCENARIOS += late_link_rejoin_18 first_burst_step_a
+LONG_SCENARIOS += late_link_rejoin_24 first_burst_step_b first_burst_step_c first_burst_step_d first_burst_step_e
 LONG_JOBS    ?= 2
 LONG_TIMEOUT ?= 3000
 # A CI scenario takes 150 to 600 s alone; the limit only catches a hung run,
