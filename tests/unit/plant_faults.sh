@@ -218,6 +218,20 @@ else
         +cases="$BUILD/neighbour_loss"
 fi
 
+# LATE LINK: the wait for a late link limited to 15 rounds again
+RX="$RTL/link/sample_link_rx.v $RTL/link/link_gearbox.v $RTL/link/lane_centre.v $RTL/link/prbs7_check.v $RTL/link/syndrome_word.v $RTL/common/secded_dec.v"
+grep -q "stall       <= (late != 6'd0) && (late_rounds != 5'd31);" "$RTL/link/sample_aligner.v" || { echo "PLANT late_link_wait: line not found"; missed=$((missed + 1)); }
+sed "s/stall       <= (late != 6'd0) \&\& (late_rounds != 5'd31);/stall       <= (late != 6'd0) \&\& (late_rounds < 5'd15);/" "$RTL/link/sample_aligner.v" > "$PLANT/sample_aligner_wait.v"
+plant late_link_wait tb_sample_aligner "$HERE/tb_sample_aligner.sv $RX $COMMON $PLANT/sample_aligner_wait.v $RTL/link/sample_loss.v" \
+    "joined within 200 ticks" +case=late_after_drop +latency=4,4,4,4,4,20
+
+# FIRST BASE: the switch after power-up takes a base before any start of burst
+grep -q "            if (sob_pending || sob_applied) begin" "$RTL/timing/tick_counter.v" || { echo "PLANT first_base: line not found"; missed=$((missed + 1)); }
+mkdir -p "$PLANT/first_base"
+sed "s/            if (sob_pending || sob_applied) begin/            if (1'b1) begin/" "$RTL/timing/tick_counter.v" > "$PLANT/first_base/tick_counter.v"
+plant first_base tb_timing_unit "$HERE/tb_timing_unit.sv $(ls $RTL/timing/*.v | grep -v tick_counter.v) $PLANT/first_base/tick_counter.v $COMMON" \
+    "no base change before the first start of burst"
+
 # SPECTRA: reference bins one shift too coarse
 sed 's/    b = energy >> shift;/    b = energy >> (shift + 1);/' "$HERE/tb_spectra.sv" > "$PLANT/tb_spectra.sv"
 plant spectra tb_spectra "$PLANT/tb_spectra.sv $RTL/cluster/spectra.v $RTL/cluster/spectra_lane.v" "random peaks"

@@ -16,6 +16,24 @@ time is Verilator compilation (5 to 27 s per bench); the simulations take
 under 1.5 s each. `diagnose` reruns the failing benches with one known fault
 set aside, and `plant` builds every bench with a planted fault.
 
+## Late link and first base
+
+Two rules of `e38db0a` have unit checks of their own, written from the
+specification apart from the RTL and run on `e38db0a` and on the RTL of
+`84d0d41` (the test files copied into a scratch checkout).
+
+| Bench, run | What it checks | `e38db0a` | `84d0d41` |
+|---|---|---|---|
+| `sample_aligner`, `late_after_drop` at four latency sets (one link 16, 18, 23 and 25 ticks later than the others) | every link drops at once, the late link locks again after the others; all six join within 200 ticks of the last lock, the late link's live samples reach every set, sets on the axis, `0x01A7` stops rising, no buffer fills, one lost-data record; a second round with the bad frames on the same samples | 4 pass | lag 16: `links 011111 joined within 200 ticks`, 2,372 ticks without link 5's samples, 2,452 frames dropped for skew, 2 records; lags 23 and 25 fail before the drop (500 ticks without live samples) |
+| `timing_unit` | no base change and base 0 through the switch after power-up and through a return before the first start of burst; a return after a start of burst takes the base again with the offset unchanged | pass | `power-up: no base change before the first start of burst` (1 change, base -536) and the return (2 changes) fail; the return after a burst passes |
+| `timing_production` | the same two checks with the production parameters | pass | both fail |
+
+A skew of 26 ticks or more fills the fast links' buffers already at
+power-up, on both RTLs, because the link latency takes the rest of the 32
+entries (specification, Buffers), so the bench checks lags up to 25. A lag
+of exactly 15 still joined on `84d0d41`. The old lines are planted faults
+`late_link_wait` and `first_base`.
+
 ## Cluster count at resets
 
 Two benches check the rule that every cluster counted at `0x01A0` ends in
