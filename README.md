@@ -97,7 +97,7 @@ the unit benches, which CI does not run.
 4. **Floorplan.** `make pnr` holds only the aligner in a region, of six times its logic; at 2.5 times three of four seeds of `c92a699` stopped in the heap placer's seeding. The full region plan never legalised and is not used.
 5. **The model predates the repairs and has no acquisition timing.** The model (`model/calomodel`) was not updated for the rules of this release: an all-zero sample word as an uncorrectable frame, a restart on some links as their fault, the neighbour receiver's pairing of `burst` frames with the own starts of burst, the window of a `sort_clk` reset counted at `0x0313`, the count of lane FIFO discards, the `fit_clk` reset's range record and the drain of a link that drops its alignment; the top-level scenarios that exercise them check counters and records by rule, not against the model. The model predicts no lost-data record of the sample links' acquisition, so `lane_reset` and `reset_first_access` accept one to six such records in a window, accepts a neighbour idle frame below the watermark, and marks nothing unknown before the first neighbour frame after a reset.
 6. **Re-acquisition times differ from the specification's estimates:** a sample link took about 950 ticks to return after a lane reset in the top-level bench, against about 5 us in the specification; after a clock switch and return the sample links took 890 to 1025 ticks to align again.
-7. **The first start of burst after power-up can report a lost tick, and the drain of a dropped link rests on two bounds.** The aligner takes every base change as the base of a burst, the one set after power-up too, so the senders' own count before the first start of burst is placed from it. When the first real base reaches the aligner before the senders' restart frames (links slower than the base's crossing, as in `fast_link_low`), the restart is placed from the base and the step from that placement is reported as lost ticks (one in the bench, with a first tick before the base), against Lost sample frames; when the base comes after the restart frames the same step is corrected without a record. It was found while the drain repair was tested and is not repaired. The drain of a link that drops its alignment counts its entries 12 `fit_clk` cycles after the drop is seen, which needs the receiver to write nothing new before then (it locks again 20 frames later at the earliest); and with every joined link dropped at once, a set placed from its count in the few rounds before the entries are counted reads count 0. Also: a start of burst whose restart frame is lost while every link is out is placed when the free-running tick minus the nominal latency register reaches the new base; a gap at the very first start of burst whose restart frame is lost is not reported.
+7. **The drain of a dropped link rests on two bounds.** The drain of a link that drops its alignment counts its entries 12 `fit_clk` cycles after the drop is seen, which needs the receiver to write nothing new before then (it locks again 20 frames later at the earliest); and with every joined link dropped at once, a set placed from its count in the few rounds before the entries are counted reads count 0. Also: a start of burst whose restart frame is lost while every link is out is placed when the free-running tick minus the nominal latency register reaches the new base; a gap at the very first start of burst whose restart frame is lost is not reported.
 8. **Standalone operation could pass one wrong record** (review finding 29): a slipping lane can give a word whose wrong bits form a code word between two clean frames. `standalone_oscillator`, which failed on that since `c580ce6`, passes on `6962a2d`, `a993cb1` and `7558a11`; why the slip no longer forms such a word was not traced, and no change closes the weakness.
 9. **Sample frames lost after a clock switch are not reported.** A reset of `fit_clk` stops the aligner from watching the links, so the ticks between the switch back and the re-acquisition (about 1,000) give no lost-data record of the links; the `fit_clk` reset's own range record and the sorter's clear cover the clusters.
 10. **The model's neighbour drop rule is fitted, and the two overload scenarios fail** (`every_candidate`, `neighbour_over_capacity` in `tests/tb/known_failures.txt`): which peaks an overload drops depends on the phase of the candidates against the transmitter's clock, which the model takes as three fitted figures (`runs/tb.md`).

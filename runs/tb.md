@@ -10,11 +10,46 @@ frame it captures, and a Python checker compares the decoded primitives,
 special records and register replies with the model's `Row` record for record.
 
 `make tb` builds the bench with Verilator (`-O3`, C++ at `-O2`), runs the
-checker self-test and the bench's own loopback, and then the sixteen scenarios
+checker self-test and the bench's own loopback, and then the eighteen scenarios
 of the CI list side by side. `make tb-long` runs the full-rate and the longer
 clock scenarios outside CI. A scenario listed in `tests/tb/known_failures.txt`
 is run and reported but does not fail the target, and a listed scenario that
 passes fails it. Listed scenarios of `make tb-long` are left to that target.
+
+## Runs on e38db0a
+
+`e38db0a` waits up to 31 rounds for a link that locks again later than the
+joined links, keeps the base at 0 until the first start of burst, and takes
+the lock flags into `tick_clk` from the aligner's `fit_clk` copies. The
+testbench senders now keep 64 tick edges, so a sender's latency may reach
+62 ticks, and `sender_count_lag` shifts their count before their first
+start of burst (the model sees the same frames). Results, with four place
+and route jobs on the machine:
+
+| Run | Scenarios | Result |
+|---|---|---|
+| `make tb`, the 16 scenarios of the earlier CI list | CI | 16 of 16 pass |
+| `make tb-long`, the 17 scenarios of the earlier long list | long | 15 pass, `every_candidate` and `neighbour_over_capacity` fail as listed |
+| `make scenarios` with the seven new scenarios and `fast_link_low` | 2 CI, 6 long | 8 of 8 pass (324 to 355 s each) |
+
+The new scenarios were written from the specification apart from the RTL
+and run on the RTL of `84d0d41` as well:
+
+| Scenario | What it checks | `84d0d41` |
+|---|---|---|
+| `late_link_rejoin_18` (CI), `late_link_rejoin_24` | board 0's link 0 and board 1's link 5 arrive 18 or 24 ticks after the other five links (within 2 ticks of each other), both sides marked as having no neighbour; four sample ticks carry two flipped bits on all 12 links; afterwards a peak on each of the 24 channels against the model, one outage record (4 to 200 ticks, at the first flipped tick) and no rise of `0x01A7` from the relock to the end | 4 missing primitives a board (the late link's channels), an unexpected record type 3 source 4 of 1,369 ticks, `0x01A7` rose by 1,553 |
+| `first_burst_step_a` (CI) to `_e` | the senders count 1, 7, 14, 22 and 10 ticks behind the board from power-up, with link latencies spread up to 20 ticks (a to d) or 0 to 3 (e); no lost-data record and no loss flag at the first start of burst | all five fail: a record type 3 source 4 of the step's length, and the primitive of tick 58 carries flag 2 |
+| `fast_link_low` | as before, with no lost-data record allowed at the first start of burst | a record type 3 source 4 of 1 tick |
+
+On `e38db0a` the outage record of `late_link_rejoin` has about 41 ticks,
+and `0x01A7` reads 33 or 36 after the relock and then stays put. The
+senders' own count runs one tick behind the board's `exp_clk` count, so the
+old RTL reports a one-tick step even with no lag. A lag of 27 ticks fails
+on both RTLs before any drop: the fast links' buffers fill (records of 11
+ticks about every 374 ticks), because the link latency takes the rest of
+the 32 entries (specification, Buffers), so the scenarios stay at 18 and 24.
+One draw of each scenario runs in CI, which keeps `make tb` at two waves of
+jobs.
 
 ## Runs on 7558a11
 
