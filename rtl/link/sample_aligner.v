@@ -20,7 +20,7 @@ module sample_aligner (
     output reg  [31:0]  count_dropped,
     output reg  [31:0]  count_tick_steps,
     output wire [5:0]   joined_links,
-    output wire [5:0]   aligned_links,    // receiver lock in fit_clk
+    output reg          all_aligned,      // every receiver locked, in fit_clk
     input  wire         lost_full,
     output wire         lost_write,
     output wire [47:0]  lost_record       // {count, burst-relative first lost tick}
@@ -59,7 +59,12 @@ reg [5:0] aligned = 6'd0;
 always @(posedge fit_clk)
     aligned <= aligned_early;
 
-assign aligned_links = aligned;
+// The tick domain takes the six locks as one bit, so that no two of them
+// can be seen there in different clocks.
+initial all_aligned = 1'b0;
+
+always @(posedge fit_clk)
+    all_aligned <= &aligned;
 
 // ROUND PHASE
 // The phase is one-hot, so that each bit drives the enables of its cycle

@@ -21,7 +21,7 @@ module tick_counter (
     input  wire        select_osc_async,
     input  wire        switching_async,
     input  wire        lost_since_sob_async,
-    input  wire [5:0]  links_aligned_async,     // one bit per sample link, fit_clk
+    input  wire        links_acquired_async,    // every sample link aligned
 
     output reg  [47:0] free_tick = 48'd0,
     output reg  [47:0] base_tick = 48'd0,
@@ -44,17 +44,12 @@ module tick_counter (
 );
 
 // STATUS SYNCHRONIZATION
-// Each link flag is synchronized on its own and they are combined here, so
-// that flags changing in different clocks cannot give a false acquisition.
-wire       fallback, select_osc, switching, lost_since_sob;
-wire [5:0] links_aligned;
+wire fallback, select_osc, switching, lost_since_sob, links_acquired;
 
-sync_bit #(.WIDTH(10)) u_sync (
+sync_bit #(.WIDTH(5)) u_sync (
     .clk(tick_clk),
-    .d({fallback_async, select_osc_async, switching_async, lost_since_sob_async, links_aligned_async}),
-    .q({fallback, select_osc, switching, lost_since_sob, links_aligned}));
-
-wire links_acquired = &links_aligned;
+    .d({fallback_async, select_osc_async, switching_async, lost_since_sob_async, links_acquired_async}),
+    .q({fallback, select_osc, switching, lost_since_sob, links_acquired}));
 
 // FREE-RUNNING TICK
 // Never cleared, not even by tick_rst: every Gray-coded copy of it must step

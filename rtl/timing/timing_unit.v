@@ -13,7 +13,7 @@ module timing_unit #(
     input  wire        cmd_trigger_bit,     // exp_clk, first half of the tick
     input  wire        cmd_serial_bit,      // exp_clk, second half
     input  wire        force_standalone,    // asynchronous
-    input  wire [5:0]  links_aligned,       // asynchronous
+    input  wire        links_acquired,      // asynchronous
 
     output wire        select_osc,          // osc_clk
     output wire        exp_present,         // osc_clk
@@ -145,7 +145,7 @@ tick_counter u_tick (
     .event_ready(event_ready),
     .fallback_async(fallback), .select_osc_async(select_osc),
     .switching_async(switching), .lost_since_sob_async(lost_since_sob),
-    .links_aligned_async(links_aligned),
+    .links_acquired_async(links_acquired),
     .free_tick(free_tick), .base_tick(base_tick), .base_valid(base_valid),
     .sob_pulse(sob_pulse), .burst_rel_tick(burst_rel_tick),
     .fallback_flag(fallback_flag), .latched_count(latched_count),

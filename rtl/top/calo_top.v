@@ -136,7 +136,7 @@ wire        trig_pop;
 wire [31:0] trig_head;
 wire [10:0] trig_level;
 wire [5:0]  link_aligned;     // lane_clk of each link
-wire [5:0]  fit_aligned;      // the same locks in fit_clk, for the tick domain
+wire        links_acquired;   // every sample link aligned, fit_clk
 wire [35:0] link_level;       // fit_clk: entries in each link buffer
 
 timing_unit #(
@@ -146,7 +146,7 @@ timing_unit #(
     .osc_clk(osc_clk), .osc_rst(por), .exp_clk(exp_clk), .exp_rst(exp_rst),
     .tick_clk(tick_clk), .tick_rst(tick_rst),
     .cmd_trigger_bit(cmd_trigger_bit), .cmd_serial_bit(cmd_serial_bit),
-    .force_standalone(control[0]), .links_aligned(fit_aligned),
+    .force_standalone(control[0]), .links_acquired(links_acquired),
     .select_osc(select_osc), .exp_present(exp_present), .switching(switching), .loss_pulse(loss_pulse),
     .free_tick(free_tick), .base_tick(base_tick), .base_valid(base_valid), .sob_pulse(sob_pulse),
     .burst_rel_tick(burst_rel_tick), .fallback_flag(fallback_flag),
@@ -275,7 +275,7 @@ sample_aligner u_aligner (
     .set_valid(set_valid), .set_tick(set_tick), .set_live(set_live),
     .set_restart(set_restart), .set_sample(set_sample),
     .count_dropped(aligner_dropped), .count_tick_steps(aligner_tick_steps),
-    .joined_links(joined_links), .aligned_links(fit_aligned),
+    .joined_links(joined_links), .all_aligned(links_acquired),
     .lost_full(lost_full), .lost_write(lost_write), .lost_record(lost_record));
 
 // FIT ENGINES

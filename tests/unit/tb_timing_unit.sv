@@ -67,7 +67,7 @@ timing_unit dut (
     .osc_clk(osc_clk), .osc_rst(osc_rst), .exp_clk(exp_clk), .exp_rst(exp_rst),
     .tick_clk(tick_clk), .tick_rst(tick_rst),
     .cmd_trigger_bit(trigger_bit), .cmd_serial_bit(serial_bit),
-    .force_standalone(force_standalone), .links_aligned(links_aligned),
+    .force_standalone(force_standalone), .links_acquired(&links_aligned),
     .select_osc(select_osc), .exp_present(exp_present), .switching(switching), .loss_pulse(loss_pulse),
     .free_tick(free_tick), .base_tick(base_tick), .base_valid(base_valid), .sob_pulse(sob_pulse),
     .burst_rel_tick(burst_rel_tick), .fallback_flag(fallback_flag), .latched_count(latched_count),
