@@ -10,14 +10,49 @@ of `fbbe41f` had met every clock on seed 3 with the same region (fourth
 round). nextpnr's ECP5
 timing analysis checks setup only, so hold was not analysed on any run.
 
-## Tenth round (`e38db0a`)
+## Eleventh round (`4273428`)
 
 The seeds of this round were named before any of them was placed: the
-committed seed 2 and the three others 1, 3 and 4. Only these four count
-for the sign-off, and all four are reported here whatever their result.
-The netlist is that of `e38db0a` (late-link wait of 31 rounds, base kept at
-0 until the first start of burst, lock flags into `tick_clk` from their
-`fit_clk` copies), with the aligner region as in the ninth round.
+committed seed 2 and the three others 1, 3 and 4, the same four as in the
+tenth round. Only these four count for the sign-off, and all four are
+reported here whatever their result. The netlist is that of `4273428`
+(late-link wait of 31 rounds, base kept at 0 until the first start of
+burst, the links' lock crossing into `tick_clk` as one bit formed in
+`fit_clk`), with the aligner region as before.
+
+## Tenth round (`e38db0a`)
+
+The seeds were named before the runs: the committed seed 2 and the others
+1, 3 and 4. `e38db0a` took the six lock flags into `tick_clk` from the
+aligner's `fit_clk` copies and ANDed them after six synchronizers. Seed 2
+placed in about 12 min and routed in 98 min beside the other three, and
+met every clock and all 31 crossing bounds (the two lane-clock pairs into
+`tick_clk` are gone and `fit_clk` into `tick_clk` is new, 1.07 ns of 8.32);
+`make bitstream SEED=2` passed.
+
+| Clock | Target MHz | Seed 2 |
+|---|---|---|
+| `fit_clk` | 120.24 | 122.52 |
+| `lane_clk_left` | 140.28 | 149.59 |
+| `lane_clk_right` | 140.28 | 156.76 |
+| `eth_clk` | 125.00 | 139.84 |
+| `sort_clk` | 80.16 | 99.07 |
+| `tick_clk` | 40.08 | 108.10 |
+
+Meanwhile `make flow-test` failed on `e38db0a`: the structural crossing
+check found the six bits of one `fit_clk` register crossing apart and
+meeting in the fallback flag's logic. `4273428` crosses their AND as one
+bit instead, which needs a new layout, so seeds 1, 3 and 4 were stopped
+after about 93 min of routing, still with overused wires:
+
+```
+seed 1: Info:     901000 |   335102     555039 |  558   442 |     26242|      30.98    5560.46|
+seed 3: Info:     853000 |   317820     524333 |  673   327 |     45083|      48.92    5556.70|
+seed 4: Info:     767000 |   274643     481498 |  584   416 |     42515|      34.87    5547.42|
+```
+
+The tenth round gives no sign-off, and its netlist is not the one that
+lands.
 
 ## Ninth round (`7558a11`)
 
