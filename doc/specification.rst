@@ -1460,11 +1460,12 @@ which keeps a Gray-coded value within one step of its true value.
      - monitor status bits, loss count
      - ``sync_bit``, ``gray_sync``
      - 8.0 ns
-   * - ``lane_clk`` (L, R)
+   * - ``fit_clk``
      - ``tick_clk``
-     - aligned flag of each sample link, combined after the synchronizers
+     - every sample link aligned, one bit formed by the aligner from its
+       synchronized flags
      - ``sync_bit``
-     - 7.1 ns
+     - 8.3 ns
    * - any
      - any
      - reset release
