@@ -67,7 +67,7 @@ timing_unit dut (
     .osc_clk(osc_clk), .osc_rst(osc_rst), .exp_clk(exp_clk), .exp_rst(exp_rst),
     .tick_clk(tick_clk), .tick_rst(tick_rst),
     .cmd_trigger_bit(trigger_bit), .cmd_serial_bit(1'b0),
-    .force_standalone(1'b0), .links_aligned(6'h3F),
+    .force_standalone(1'b0), .links_acquired(1'b1),
     .select_osc(select_osc), .exp_present(exp_present), .switching(switching), .loss_pulse(loss_pulse),
     .free_tick(free_tick), .base_tick(base_tick), .base_valid(base_valid), .sob_pulse(sob_pulse),
     .burst_rel_tick(burst_rel_tick), .fallback_flag(fallback_flag), .latched_count(latched_count),
