@@ -112,19 +112,22 @@ registers the buffer level as the receiver does.
 worst `fit_clk` path on seed 1 is the block RAM read into a buffer's head
 register (5.91 ns, 4.10 ns of it the RAM's clock-to-output), as before.
 
-## Late-link wait and lock flags
+## Late-link wait and lock flag
 
 `e38db0a` widens the late-link round count to five bits and brings the
-receivers' lock flags out in `fit_clk` for the tick domain. Resynthesized
-and placed again on both seeds:
+receivers' lock flags out in `fit_clk` for the tick domain, and `4273428`
+brings them out as one registered AND instead. Each was resynthesized and
+placed again on both seeds:
 
 | RTL | Seed | `fit_clk` (160 MHz) | `lane_clk` (187 MHz) |
 |---|---|---|---|
 | `e38db0a` | 1 | 169.15 MHz | 221.43 MHz |
 | `e38db0a` | 2 | 166.56 MHz | 231.96 MHz |
+| `4273428` | 1 | 173.31 MHz | 230.73 MHz |
+| `4273428` | 2 | 175.65 MHz | 218.01 MHz |
 
-It packs to 3,332 TRELLIS_COMB, 3,264 TRELLIS_FF and 12 DP16KD. The worst
-`fit_clk` path on seed 1 is still the block RAM read into a head register:
+`e38db0a` packs to 3,332 TRELLIS_COMB, 3,264 TRELLIS_FF and 12 DP16KD. Its
+worst `fit_clk` path on seed 1 is still the block RAM read into a head register:
 
 ```
 Info:   clk-to-q  4.26  4.26 Source g_link[5].u_buffer.mem.0.0.DOB12
