@@ -3,11 +3,12 @@
 The whole board is placed and routed with nextpnr-ecp5 0.11.1 (router1,
 heap placer with threaded refinement) on the LFE5U-85F-8BG381 from
 `make pnr SEED=n`, with `constraints/board.lpf` and `constraints/clocks.lpf`.
-The current RTL (`7558a11`) meets every clock and every crossing bound on
-the committed seed 2 and on seed 7 with the sample aligner held in the
-middle of the device (ninth round). `a993cb1` met everything on seeds 2 and 4 (eighth round). Earlier, the RTL
-of `fbbe41f` had met every clock on seed 3 with the same region (fourth
-round). nextpnr's ECP5
+The current RTL (`4273428`) meets every clock and every crossing bound on
+the committed seed 2 with the sample aligner held in the middle of the
+device (eleventh round); none of the three other seeds named before the
+runs finished routing in the session, so the sign-off of the committed
+seed and one of three others is not met. `7558a11` met everything on seeds
+2 and 7, `a993cb1` on seeds 2 and 4. nextpnr's ECP5
 timing analysis checks setup only, so hold was not analysed on any run.
 
 ## Eleventh round (`4273428`)
@@ -19,6 +20,56 @@ reported here whatever their result. The netlist is that of `4273428`
 (late-link wait of 31 rounds, base kept at 0 until the first start of
 burst, the links' lock crossing into `tick_clk` as one bit formed in
 `fit_clk`), with the aligner region as before.
+
+`4273428` packs to 68,994 TRELLIS_COMB (82 %), 60,962 TRELLIS_FF, 203
+DP16KD and 24 MULT18X18D. The four seeds were placed side by side (seed 2
+in 15.3 min: 321.7 s of heap placement and 597.1 s of refinement) and
+routed beside CI runs and top-level simulations. Seed 2 was placed and
+routed in 85 min and meets every clock and all 31 crossing bounds:
+
+```
+| $glbnet$eth_clk | 125.00 | 145.45 | yes |
+| $glbnet$fit_clk | 120.25 | 125.17 | yes |
+| $glbnet$lane_clk_left | 140.29 | 152.79 | yes |
+| $glbnet$lane_clk_right | 140.29 | 152.84 | yes |
+| $glbnet$sort_clk | 80.16 | 101.18 | yes |
+| tick_clk | 40.08 | 129.70 | yes |
+Clocks judged failing: none
+31 of 31 clock pairs within the bound
+```
+
+| Clock | Target MHz | Seed 2 | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `fit_clk` | 120.24 | **125.17** | routing stopped | routing stopped | routing stopped |
+| `lane_clk_left` | 140.28 | **152.79** | | | |
+| `lane_clk_right` | 140.28 | **152.84** | | | |
+| `eth_clk` | 125.00 | **145.45** | | | |
+| `sort_clk` | 80.16 | **101.18** | | | |
+| `tick_clk` | 40.08 | **129.70** | | | |
+| clock pairs within bound | | **31 of 31** | | | |
+
+The worst `fit_clk` path of seed 2 is the aligner's membership logic from
+a registered count comparison (7.99 ns, 19 steps); the links' lock into
+`tick_clk` now takes 1.07 ns of its 8.32 ns bound. `make bitstream SEED=2`
+passes and its I/O register paths arrive within 2.88 ns.
+
+Seeds 1, 3 and 4 had not finished routing when they were stopped, after
+about 155 min of routing (9,190 to 9,330 s), so that the session could
+land; their overuse had hardly moved in the last hour:
+
+```
+seed 1: Info:     917000 |   349294     556869 |  615   385 |     43350|      28.17    9193.40|
+seed 3: Info:     985000 |   385269     588869 |  582   418 |     32839|      26.01    9325.89|
+seed 4: Info:     924000 |   347726     565439 |  550   450 |     42764|     116.21    9264.58|
+```
+
+On the ninth round's netlist seeds 1 and 3 routed in 104 and 111 min and
+seed 4 did not converge in 290 min; here all three were slower than seed
+2 from the start (overused wires after 1,400 to 1,540 s of routing: 56,353 on seed 2
+against 108,139, 100,896 and 114,964). The rule of the committed seed and one of
+three others is therefore not met on `4273428`, and the README lists it.
+We did not try further seeds, because seeds chosen after the runs do not
+count.
 
 ## Tenth round (`e38db0a`)
 

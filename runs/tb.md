@@ -16,6 +16,27 @@ clock scenarios outside CI. A scenario listed in `tests/tb/known_failures.txt`
 is run and reported but does not fail the target, and a listed scenario that
 passes fails it. Listed scenarios of `make tb-long` are left to that target.
 
+## Runs on 4273428
+
+`4273428` crosses the links' lock into `tick_clk` as one `fit_clk` bit
+instead of six. `.ci/run` on a clean clone of `1a3542c` (RTL of `4273428`):
+18 of 18 CI scenarios pass. `make tb-long` (three jobs, beside three place
+and route jobs): 20 of 22 pass, and `every_candidate` and
+`neighbour_over_capacity` fail as listed. The clock scenarios, which watch
+the fallback flag that the lock bit clears, pass:
+`clock_loss_between_bursts` (CI), `clock_loss_mid_burst`,
+`clock_return_phase_step` and `standalone_oscillator`.
+
+```
+  late_link_rejoin_24      pass             simulated 840.1 us, wall 331 s
+  first_burst_step_b       pass             simulated 796.7 us, wall 314 s
+  first_burst_step_c       pass             simulated 796.7 us, wall 338 s
+  first_burst_step_d       pass             simulated 796.7 us, wall 322 s
+  first_burst_step_e       pass             simulated 796.7 us, wall 336 s
+2 known failures run and reported (listed in known_failures.txt)
+tb: 20 passed, 0 failed
+```
+
 ## Runs on e38db0a
 
 `e38db0a` waits up to 31 rounds for a link that locks again later than the
