@@ -388,19 +388,44 @@ A tick step at a later start of burst (senders restarting a few ticks off
 the board's start of burst) moves the axis. A step forward reports the
 skipped ticks as lost, and a step back loses nothing.
 
-A restart of the count at 0 is placed from the new base when that base
-reached ``fit_clk`` within the 64 ticks before it. The new base can also
-arrive after the restart frame, because the frame and the command line take
-different paths; the run then goes on, and when the base arrives within 64
-ticks the axis is shifted by the difference between the base and the
-restart's tick (modulo 64, signed), counted as a tick step (``0x01A8``) when
-it is not 0. Each base places or corrects one restart only, so two starts of
-burst a few tens of ticks apart are each placed from their own base. Before
-the first start of burst the senders' counts are unrelated to the board's
-axis, so that first correction is normally a step, and the few sets between
-the restart and the base's arrival keep the old placement. At later starts
-of burst the difference is 0 when the senders and the board agree on the
-tick of the start of burst.
+Each base places or corrects one restart, the one of its own start of burst,
+whether or not the receiver flagged it. A base is open from its arrival in
+``fit_clk`` until the reference tick (the free-running tick minus the
+nominal link latency register) reaches the base plus 32 ticks, its decision
+point, or until the next base arrives. A base that arrives after its
+decision point stays open for 64 ticks, for a flagged restart only. The
+placement of a restart from its base therefore holds while the nominal
+latency is within 32 ticks of the links' real one, less the senders' own
+offset.
+
+* A flagged restart while a base is open is placed from that base:
+  ``set_tick`` is the tick congruent to the base modulo 64 nearest to the
+  reference tick.
+* The exception is a flagged restart that comes after the run has passed a
+  count 0 of its own (not flagged) whose reference tick lies at or after
+  the open base minus 32. That count 0 may have been the base's own restart
+  right after count 63, and the flagged one then belongs to the next start
+  of burst, so the run goes on and the restart waits.
+* A flagged restart with no open base goes on with the run and waits up to
+  64 ticks for a base.
+* A waiting restart is corrected by a base that arrives after it at once,
+  and by an open base that arrived before it at that base's decision point.
+* A base that has placed or corrected nothing by its decision point
+  corrects the run there: the senders' restart was right after their count
+  63, so it was not flagged and the count ran on. Every set of the run has a
+  tick congruent to its count plus one offset modulo 64, and after the start
+  of burst that offset must be the base.
+
+A correction shifts the axis by the base minus the run's offset (modulo 64,
+signed) from the next set on, and counts a tick step (``0x01A8``) when it is
+not 0. Its sets then carry the base's ticks, and the sets between the
+restart and the correction keep the old placement. This is a step at the
+first start of burst, whose senders' counts were unrelated to the board's
+axis, and at a start of burst whose senders restart off the board's. At
+other starts of burst it is 0, because the senders and the board agree on
+the tick of the start of burst. A base replaced by the next one before its
+decision point makes no correction of its own, so of two starts of burst a
+few tens of ticks apart, the second sets the axis.
 
 Every sender restarts at the start of burst, so the joined links restart in
 the same set. A restart on some joined links while another joined link

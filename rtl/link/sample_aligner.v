@@ -133,31 +133,58 @@ reg [47:0] tick_expected = 48'd0;
 reg        tick_known    = 1'b0;
 reg [6:0]  idle_cycles   = 7'd0;
 
-// Each base pairs with one restart. A base that arrived within 64 ticks
-// before a restart and has not been paired places it. An older one (a
-// previous burst, or the base taken after a return from the oscillator)
-// does not, and neither does one already taken by a restart, so a second
-// start of burst soon after the first is placed from its own base.
-reg  [7:0] base_age        = 8'd255;
-reg        base_used       = 1'b1;
-wire       base_fresh      = (base_age < 8'd192) && !base_used;
+// BASE PAIRING
+// A base is open from its arrival until the reference tick passes it by 32
+// ticks, its decision point, and pairs with the restart of its own start of
+// burst there at the latest. A restart right after count 63 is not flagged,
+// so a base that nothing has paired by then corrects the run. A base that
+// arrives after its decision point, such as the one taken after a return
+// from the oscillator, stays open 64 ticks for a flagged restart only. The
+// distance to the base is registered twice behind the 48-bit subtraction,
+// so it is judged from the fourth cycle after the base arrives.
+reg        base_open     = 1'b0;
+reg        base_late     = 1'b0;    // arrived after its decision point
+reg        base_held     = 1'b0;    // the waiting restart came while this base was open
+reg  [2:0] base_new      = 3'd0;
+reg  [7:0] base_age      = 8'd255;
+reg        since_negative = 1'b1;
+reg        since_far     = 1'b0;
+reg        base_passed   = 1'b0;    // the reference tick is 32 or more past the base
+wire       base_judged   = base_open && (base_new == 3'd0);
+wire       base_decided  = base_judged && base_passed && !base_late;
+wire       base_expired  = base_late && (base_age == 8'd191);
 wire       base_taken;
 
-always @(posedge fit_clk or posedge fit_rst)
-    if (fit_rst)
-        base_age <= 8'd255;
-    else if (sob_valid)
-        base_age <= 8'd0;
-    else if (base_age != 8'd255)
-        base_age <= base_age + 8'd1;
+always @(posedge fit_clk) begin
+    since_negative <= since_base[47];
+    since_far      <= since_base[46:5] != 42'd0;
+    base_passed    <= !since_negative && since_far;
+end
 
 always @(posedge fit_clk or posedge fit_rst)
-    if (fit_rst)
-        base_used <= 1'b1;
-    else if (sob_valid)
-        base_used <= 1'b0;
-    else if (base_taken)
-        base_used <= 1'b1;
+    if (fit_rst) begin
+        base_new <= 3'd0;
+        base_age <= 8'd255;
+    end else begin
+        base_new <= sob_valid ? 3'b111 : {base_new[1:0], 1'b0};
+        if (sob_valid)
+            base_age <= 8'd0;
+        else if (base_age != 8'd255)
+            base_age <= base_age + 8'd1;
+    end
+
+always @(posedge fit_clk or posedge fit_rst)
+    if (fit_rst) begin
+        base_open <= 1'b0;
+        base_late <= 1'b0;
+    end else begin
+        if (sob_valid)
+            base_open <= 1'b1;
+        else if (base_taken || base_decided || base_expired)
+            base_open <= 1'b0;
+        if (base_new == 3'b100)
+            base_late <= base_passed;
+    end
 
 // DRAINING
 // A joined link whose receiver loses lock still holds entries that were
@@ -513,14 +540,9 @@ always @(posedge fit_clk)
         reference_tick <= reference_now;
 
 // Once the axis is known, a set whose count follows the last one is simply
-// the next tick. A restart is placed from the new base when that base has
-// already arrived and is not yet paired. The base may instead reach fit_clk
-// after the restart frame has passed; the run then goes on and is corrected
-// by the difference between the new base and the restart's tick when the
-// base arrives within 64 ticks. Before the first start of burst the senders'
-// counts are unrelated to the board's axis, so that first correction is
-// normally a step, and the few sets between the restart and the base's
-// arrival carry the old placement.
+// the next tick. A flagged restart is placed from an open base, and
+// otherwise goes on with the run until a base corrects it (RESTART
+// CORRECTION).
 reg       round_restart     = 1'b0;     // a joined live head restarts the count
 reg       restart_continues = 1'b0;
 reg       count_continues   = 1'b0;
@@ -529,6 +551,7 @@ reg [5:0] set_links         = 6'd0;     // links that delivered an entry to the 
                                         // other than a placeholder of a draining link
 reg       on_axis           = 1'b0;     // the set on the output is placed from a burst base
 reg       axis_before       = 1'b0;     // so was the set before it
+reg [5:0] set_count         = 6'd0;     // count of the set on the output
 
 // Both candidate sums are formed before the base is chosen, and the count
 // that follows is compared on every joined head that does not restart.
@@ -545,12 +568,33 @@ generate
     end
 endgenerate
 
+// A flagged restart is not placed from an open base once the run has passed
+// a count 0 of its own at or after the base minus 32 ticks. That count 0 may
+// have been the base's restart right after count 63, and the flagged one then
+// belongs to the next start of burst, so the run goes on and it waits.
+reg  [7:0] wrap_reference = 8'd0;       // low reference tick of the run's last plain count 0
+reg        wrap_seen      = 1'b0;
+/* verilator lint_off UNUSEDSIGNAL */
+wire [7:0] wrap_distance  = wrap_reference - base_current[7:0];
+/* verilator lint_on UNUSEDSIGNAL */
+wire       wrap_near      = wrap_seen && (!wrap_distance[7] || wrap_distance[7:5] == 3'b111);
+
+// A base that arrives after the placement was chosen in the compare cycle
+// is not the one the restart was placed from, so it stays open.
+reg choice_stale = 1'b0;
+
+always @(posedge fit_clk)
+    if (phase[1])
+        choice_stale <= sob_valid;
+    else if (sob_valid)
+        choice_stale <= 1'b1;
+
 always @(posedge fit_clk)
     if (phase[1]) begin
         set_low           <= restart_live ? base_current[5:0] : use_current ? low_current : low_previous;
         set_real          <= base_chosen ? current_real : previous_real;
         round_restart     <= restart_live && (plain_member == 6'd0);
-        restart_continues <= tick_known && !base_fresh;
+        restart_continues <= tick_known && !(base_open && !wrap_near);
         count_continues   <= tick_known && (count_follows != 6'd0);
         reference_up      <= reference_tick[47:6] + 1'b1;
         reference_down    <= reference_tick[47:6] - 1'b1;
@@ -663,29 +707,48 @@ always @(posedge fit_clk or posedge fit_rst)
     end
 
 // RESTART CORRECTION
-// A restart that went on with the run waits 64 ticks for a base that no
-// restart has taken. A restart placed from its base takes that base.
+// Every set of a run has a tick congruent to its count plus one offset, and
+// after a start of burst that offset must be its base. A restart that went
+// on with the run waits 64 ticks for a base. A base that arrives after it
+// corrects it at once, and an open base that arrived before it does so at its
+// decision point, where a base that paired nothing corrects the run too.
 reg        restart_waiting = 1'b0;
-reg [5:0]  restart_low     = 6'd0;
 reg [7:0]  restart_age     = 8'd0;
-wire [5:0] correction      = base_current[5:0] - restart_low;
-wire       apply_correction = restart_waiting && base_fresh;
+wire [5:0] run_offset      = set_tick[5:0] - set_count;
+wire [5:0] correction      = base_current[5:0] - run_offset;
+wire       apply_correction = base_judged && tick_known &&
+                              ((restart_waiting && (!base_held || base_passed)) || base_decided);
 
-assign base_taken = apply_correction || (set_valid && set_restart && !continued);
+assign base_taken = apply_correction || (set_valid && set_restart && !continued && !choice_stale);
 
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) begin
         restart_waiting <= 1'b0;
-        restart_low     <= 6'd0;
         restart_age     <= 8'd0;
     end else if (set_valid && set_restart && continued) begin
         restart_waiting <= 1'b1;
-        restart_low     <= set_tick[5:0];
         restart_age     <= 8'd0;
     end else if (apply_correction || restart_age == 8'd191) begin
         restart_waiting <= 1'b0;
     end else if (restart_waiting)
         restart_age <= restart_age + 8'd1;
+
+always @(posedge fit_clk or posedge fit_rst)
+    if (fit_rst)
+        base_held <= 1'b0;
+    else if (sob_valid)
+        base_held <= 1'b0;
+    else if (set_valid && set_restart && continued)
+        base_held <= base_open && !choice_stale;
+
+always @(posedge fit_clk or posedge fit_rst)
+    if (fit_rst) begin
+        wrap_reference <= 8'd0;
+        wrap_seen      <= 1'b0;
+    end else if (set_valid && set_count == 6'd0 && !set_restart) begin
+        wrap_reference <= reference_tick[7:0];
+        wrap_seen      <= 1'b1;
+    end
 
 // A correction waits until a set is emitted with it, so it cannot be
 // overwritten by a set that was emitted in the clock it arrived.
@@ -738,6 +801,7 @@ always @(posedge fit_clk or posedge fit_rst)
         set_live    <= 6'd0;
         set_restart <= 1'b0;
         next_count  <= 6'd1;
+        set_count   <= 6'd0;
         continued   <= 1'b0;
         set_links   <= 6'd0;
         on_axis     <= 1'b0;
@@ -747,6 +811,8 @@ always @(posedge fit_clk or posedge fit_rst)
         if (emit) begin
             next_count  <= round_restart ? 6'd1 :
                            continue_run  ? next_count + 6'd1 : reference_count + 6'd1;
+            set_count   <= round_restart ? 6'd0 :
+                           continue_run  ? next_count : reference_count;
             continued   <= continue_run;
             on_axis     <= continue_run ? (on_axis || pending_valid) : set_real;
             axis_before <= on_axis;
