@@ -11,6 +11,16 @@ seed and one of three others is not met. `7558a11` met everything on seeds
 2 and 7, `a993cb1` on seeds 2 and 4. nextpnr's ECP5
 timing analysis checks setup only, so hold was not analysed on any run.
 
+## Twelfth round (`0bc3da4`)
+
+The seeds of this round were named before any of them was placed: the
+committed seed 2 and the three others 5, 6 and 7. Only these four count for
+the sign-off, and all four are reported here whatever their result. The
+netlist is that of `0bc3da4` (each burst base pairs with the restart of its
+own start of burst, flagged or not), with the aligner region as before.
+
+Results follow when the runs end.
+
 ## Eleventh round (`4273428`)
 
 The seeds of this round were named before any of them was placed: the
