@@ -81,7 +81,7 @@ them connects a unit bench to the new port, and the commits after
 | Full-rate and long top-level scenarios (`make tb-long`): 20 of 22 pass on both boards (`4273428`) | `runs/tb.md`, Runs on 4273428, and Full-rate scenarios: `rate_10M`, `rate_14M87`, `rate_over_port`, `lane_max_cluster_rate` (finding 11), `tm_over_budget` (finding 20), `clock_loss_mid_burst`, `clock_return_phase_step`, `standalone_oscillator`, `prbs_all_lanes`, `scalers_readback`, `fast_link_low` (the fastest link held low, every sample before the outage kept), `fit_reset_count` and its three sweeps (the cluster count through 25 `fit_clk` resets), `late_link_rejoin_24` and `first_burst_step_b` to `_e`; `every_candidate` and `neighbour_over_capacity` are known failures (item 10) |
 | Clock loss, return, fallback and standalone at the top level | `clock_loss_between_bursts` (CI), `clock_loss_mid_burst`, `clock_return_phase_step` and `standalone_oscillator` pass on `4273428` (`runs/tb.md`) |
 | Counters, PRBS and spectra read over the register bus: 3 of 3 scenarios pass on both boards (`4273428`) | `runs/tb.md`, Readback scenarios: `prbs_all_lanes`, `spectra_readback`, `scalers_readback` (finding 30) |
-| Out of context, a third above the clock: fit engine 224.8 and 225.5 MHz, eight engines 211.7 and 215.1, spectra 165.3 and 177.7 (160 MHz target each), aligner with six prefetching link buffers 173.3 and 175.7 (`4273428`), neighbour receiver 163.2 and 160.8 (`6962a2d`) | `runs/fit-ooc.md`, `runs/cluster-ooc.md`, `runs/aligner-ooc.md` |
+| Out of context, a third above the clock: fit engine 224.8 and 225.5 MHz, eight engines 211.7 and 215.1, spectra 165.3 and 177.7 (160 MHz target each), aligner with six prefetching link buffers 162.2 and 163.4 (`0bc3da4`), neighbour receiver 163.2 and 160.8 (`6962a2d`) | `runs/fit-ooc.md`, `runs/cluster-ooc.md`, `runs/aligner-ooc.md` |
 | Whole design synthesizes and packs for the LFE5U-85F | `make synth pack` on `1a3542c` (RTL of `4273428`): TRELLIS_COMB 68,994 of 83,640 (82 %), TRELLIS_FF 60,962 (72 %), DP16KD 203 of 208, MULT18X18D 24 of 156 |
 | Resources by unit against the requirements' table | `make area`, `runs/area.md` (RTL of `63435ad`) |
 | Every clock and every crossing bound met on the current RTL on the committed seed | `runs/pnr.md`, eleventh round, `4273428` with the aligner region: seed 2 `fit_clk` 125.17 MHz, lane clocks 152.79 and 152.84, `eth_clk` 145.45, `sort_clk` 101.18, `tick_clk` 129.70, 31 of 31 clock pairs within their bounds; a second of the named seeds did not meet (known issue 1); `runs/pnr/placement.png` is seed 2 |

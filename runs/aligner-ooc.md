@@ -134,6 +134,31 @@ Info:   clk-to-q  4.26  4.26 Source g_link[5].u_buffer.mem.0.0.DOB12
 Info:    routing  1.65  5.91 Net g_link[5].u_buffer.g_prefetch.ahead[30] (17,22) -> (17,8)
 ```
 
+## Base pairing
+
+`0bc3da4` pairs each burst base with the restart of its own start of burst,
+flagged or not: the base stays open until the reference tick passes it by 32
+ticks, the distance is registered twice behind the 48-bit subtraction, and
+the correction is formed from the run's offset. It was resynthesized and
+placed again on both seeds (`RESYNTH=1 sh syn/aligner/run_ooc.sh 1`, then
+seed 2):
+
+| RTL | Seed | `fit_clk` (160 MHz) | `lane_clk` (187 MHz) |
+|---|---|---|---|
+| `0bc3da4` | 1 | 162.21 MHz | 240.73 MHz |
+| `0bc3da4` | 2 | 163.37 MHz | 237.19 MHz |
+
+It packs to 3,378 TRELLIS_COMB, 3,282 TRELLIS_FF and 12 DP16KD. Both seeds
+meet the target, with less room than `4273428`. Neither worst path is in
+the new logic. Seed 1 ends in the membership update from a registered count
+comparison (6.12 ns, a carry chain and three LUTs), seed 2 in the block RAM
+read into a head register (6.16 ns):
+
+```
+Info:   clk-to-q  4.26  4.26 Source g_link[0].u_buffer.mem.0.0.DOB16
+Info:    routing  1.90  6.16 Net g_link[0].u_buffer.g_prefetch.ahead[34]
+```
+
 ## Not done
 
 - The head path keeps only 0.27 ns of slack out of context, because the
