@@ -410,6 +410,9 @@ offset.
   64 ticks for a base.
 * A waiting restart is corrected by a base that arrives after it at once,
   and by an open base that arrived before it at that base's decision point.
+  When the next base arrives while a restart waits for the open one, the
+  restart is corrected by whichever of the two bases moves the axis less,
+  and the other one stays open.
 * A base that has placed or corrected nothing by its decision point
   corrects the run there: the senders' restart was right after their count
   63, so it was not flagged and the count ran on. Every set of the run has a
@@ -418,7 +421,8 @@ offset.
 
 A correction shifts the axis by the base minus the run's offset (modulo 64,
 signed) from the next set on, and counts a tick step (``0x01A8``) when it is
-not 0. Its sets then carry the base's ticks, and the sets between the
+not 0. A step forward reports the skipped ticks as lost, except at the first
+start of burst. Its sets then carry the base's ticks, and the sets between the
 restart and the correction keep the old placement. This is a step at the
 first start of burst, whose senders' counts were unrelated to the board's
 axis, and at a start of burst whose senders restart off the board's. At

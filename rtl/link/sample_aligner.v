@@ -180,7 +180,7 @@ always @(posedge fit_clk or posedge fit_rst)
     end else begin
         if (sob_valid)
             base_open <= 1'b1;
-        else if (base_taken || base_decided || base_expired)
+        else if (base_taken || (base_decided && !tick_known) || base_expired)
             base_open <= 1'b0;
         if (base_new == 3'b100)
             base_late <= base_passed;
@@ -552,6 +552,7 @@ reg [5:0] set_links         = 6'd0;     // links that delivered an entry to the 
 reg       on_axis           = 1'b0;     // the set on the output is placed from a burst base
 reg       axis_before       = 1'b0;     // so was the set before it
 reg [5:0] set_count         = 6'd0;     // count of the set on the output
+reg       shifted           = 1'b0;     // the set on the output carried a correction
 
 // Both candidate sums are formed before the base is chosen, and the count
 // that follows is compared on every joined head that does not restart.
@@ -712,14 +713,37 @@ always @(posedge fit_clk or posedge fit_rst)
 // on with the run waits 64 ticks for a base. A base that arrives after it
 // corrects it at once, and an open base that arrived before it does so at its
 // decision point, where a base that paired nothing corrects the run too.
+// When the next base arrives while a restart waits for the open one, the
+// restart is paired with whichever of the two moves the axis less.
 reg        restart_waiting = 1'b0;
 reg [7:0]  restart_age     = 8'd0;
+reg        previous_held   = 1'b0;      // the waiting restart was held for the base before
 wire [5:0] run_offset      = set_tick[5:0] - set_count;
-wire [5:0] correction      = base_current[5:0] - run_offset;
-wire       apply_correction = base_judged && tick_known &&
+
+// The corrections are registered twice, so a correction is applied only in a
+// cycle whose output has not changed for two clocks.
+reg  [5:0] correction_current  = 6'd0;
+reg  [5:0] correction_previous = 6'd0;
+reg        previous_nearer     = 1'b0;
+reg        output_before       = 1'b0;
+wire [5:0] size_current  = correction_current[5]  ? 6'd0 - correction_current  : correction_current;
+wire [5:0] size_previous = correction_previous[5] ? 6'd0 - correction_previous : correction_previous;
+wire       output_quiet  = !set_valid && !output_before;
+
+always @(posedge fit_clk) begin
+    correction_current  <= base_current[5:0] - run_offset;
+    correction_previous <= base_previous - run_offset;
+    previous_nearer     <= size_previous < size_current;
+    output_before       <= set_valid;
+end
+
+wire       pair_previous    = previous_held && previous_nearer;
+wire [5:0] correction       = pair_previous ? correction_previous : correction_current;
+wire       apply_correction = base_judged && tick_known && output_quiet &&
                               ((restart_waiting && (!base_held || base_passed)) || base_decided);
 
-assign base_taken = apply_correction || (set_valid && set_restart && !continued && !choice_stale);
+assign base_taken = (apply_correction && !pair_previous) ||
+                    (set_valid && set_restart && !continued && !choice_stale);
 
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) begin
@@ -734,12 +758,18 @@ always @(posedge fit_clk or posedge fit_rst)
         restart_age <= restart_age + 8'd1;
 
 always @(posedge fit_clk or posedge fit_rst)
-    if (fit_rst)
-        base_held <= 1'b0;
-    else if (sob_valid)
-        base_held <= 1'b0;
-    else if (set_valid && set_restart && continued)
-        base_held <= base_open && !choice_stale;
+    if (fit_rst) begin
+        base_held     <= 1'b0;
+        previous_held <= 1'b0;
+    end else if (sob_valid) begin
+        base_held     <= 1'b0;
+        previous_held <= base_held && restart_waiting && base_open;
+    end else begin
+        if (set_valid && set_restart && continued)
+            base_held <= base_open && !choice_stale;
+        if (apply_correction || !restart_waiting)
+            previous_held <= 1'b0;
+    end
 
 always @(posedge fit_clk or posedge fit_rst)
     if (fit_rst) begin
@@ -802,6 +832,7 @@ always @(posedge fit_clk or posedge fit_rst)
         set_restart <= 1'b0;
         next_count  <= 6'd1;
         set_count   <= 6'd0;
+        shifted     <= 1'b0;
         continued   <= 1'b0;
         set_links   <= 6'd0;
         on_axis     <= 1'b0;
@@ -814,6 +845,7 @@ always @(posedge fit_clk or posedge fit_rst)
             set_count   <= round_restart ? 6'd0 :
                            continue_run  ? next_count : reference_count;
             continued   <= continue_run;
+            shifted     <= continue_run && pending_valid;
             on_axis     <= continue_run ? (on_axis || pending_valid) : set_real;
             axis_before <= on_axis;
             set_links   <= take_ready & ~excluded & (live_ready | ~draining);
@@ -882,16 +914,16 @@ always @(posedge fit_clk) begin
 end
 
 // LOST TICKS
-// A set that ran on from the last one follows no gap. Any other set, a
-// restart placed from the new base too, follows the ticks between the last
-// set and its own. The one exception is the step from the senders' own
-// count to the first burst base, which is no loss.
+// A set that ran on from the last one follows no gap unless it carried a
+// correction. Any other set, a restart placed from the new base too, follows
+// the ticks between the last set and its own. The one exception is the step
+// from the senders' own count to the first burst base, which is no loss.
 sample_loss u_loss (
     .fit_clk      (fit_clk),
     .fit_rst      (fit_rst),
     .set_valid    (set_valid),
     .set_links    (set_links),
-    .set_placed   (!continued && (axis_before || !on_axis)),
+    .set_placed   ((!continued || shifted) && (axis_before || !on_axis)),
     .set_tick     (set_tick),
     .set_expected (tick_expected),
     .sob_tick     (sob_tick),
