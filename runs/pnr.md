@@ -11,15 +11,32 @@ seed and one of three others is not met. `7558a11` met everything on seeds
 2 and 7, `a993cb1` on seeds 2 and 4. nextpnr's ECP5
 timing analysis checks setup only, so hold was not analysed on any run.
 
-## Twelfth round (`0bc3da4`)
+## Thirteenth round (`127353f`)
 
 The seeds of this round were named before any of them was placed: the
 committed seed 2 and the three others 5, 6 and 7. Only these four count for
 the sign-off, and all four are reported here whatever their result. The
-netlist is that of `0bc3da4` (each burst base pairs with the restart of its
-own start of burst, flagged or not), with the aligner region as before.
+netlist is that of `127353f` (each burst base pairs with the restart of its
+own start of burst, flagged or not, and a restart held for an open base is
+paired with the nearer of two bases), with the aligner region as before.
 
 Results follow when the runs end.
+
+## Twelfth round (`0bc3da4`), stopped
+
+The same four seeds, 2, 5, 6 and 7, were named and placed on `0bc3da4`,
+the first form of the base pairing. Routing was stopped after about 25
+minutes, when tests written from the specification found two faults in that
+form (a restart held for an open base corrected by the next base, and no
+loss for a forward correction), mended in `127353f`. Overused wires at the
+stop, 1,190 to 1,250 s into routing:
+
+```
+seed 2: Info:     450000 |   119661     320208 |  353   636 |     80203|       6.93    1188.10|
+seed 5: Info:     438000 |   124438     304884 |  427   550 |    104723|       7.06    1235.72|
+seed 6: Info:     363000 |   104707     255550 |  211   689 |    153213|       1.77    1188.83|
+seed 7: Info:     500000 |   149977     340984 |  436   534 |     97513|       6.57    1253.43|
+```
 
 ## Eleventh round (`4273428`)
 
