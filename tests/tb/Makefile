@@ -23,6 +23,10 @@ SCENARIOS += neighbour_lane_reset_burst
 # draw of each runs in CI, which keeps it to two waves of scenarios
 SCENARIOS += late_link_rejoin_18 first_burst_step_a
 LONG_SCENARIOS += late_link_rejoin_24 first_burst_step_b first_burst_step_c first_burst_step_d first_burst_step_e
+# Senders' restarts that follow their count of 63: two close starts of burst in CI, the first start
+# of burst, a restart off the board's, the wider pair and its flagged control outside
+SCENARIOS += close_burst_unflagged
+LONG_SCENARIOS += unflagged_first_burst unflagged_off_burst close_burst_unflagged_46 close_burst_flagged
 LONG_JOBS    ?= 2
 LONG_TIMEOUT ?= 3000
 # A CI scenario takes 150 to 600 s alone; the limit only catches a hung run,

@@ -91,6 +91,7 @@ class Bench:
         self.rng = np.random.default_rng(seed)
         self.pulses = {0: [], 1: []}
         self.sob_ticks = []
+        self.sender_restarts = []           # ticks at which the senders restart their count
         self.command = np.zeros(MAX_TICKS, dtype=np.int64)
         self.script = []
         self.requests = []                  # (bytes, tag)
@@ -207,10 +208,12 @@ class Bench:
         self.command[tick] |= 1
         self.triggers.append(tick)
 
-    def start_of_burst(self, tick):
-        """Senders restart their count at ``tick``; the command goes out so that it ends there."""
+    def start_of_burst(self, tick, senders=None):
+        """Senders restart their count at ``tick``, or at ``senders`` if given; the command goes out so that it
+        ends at ``tick``."""
         self.serial_command(tick - COMMAND_TICKS, CODE_SOB)
         self.sob_ticks.append(tick)
+        self.sender_restarts.append(tick if senders is None else senders)
 
     def end_of_burst(self, tick):
         self.serial_command(tick - COMMAND_TICKS, CODE_EOB)
@@ -465,7 +468,7 @@ class Bench:
     def _scenario(self, board):
         ticks = self.end_tick + 1
         scenario = Scenario(ticks, self.pulses[board], pedestal=self.baseline, noise_rms=self.noise,
-                            seed=self.seed * 10 + board, sob_ticks=self.sob_ticks)
+                            seed=self.seed * 10 + board, sob_ticks=self.sender_restarts)
         samples = scenario.samples()
         for channel, first, values in self.shapes[board]:
             for i, value in enumerate(values):
@@ -477,7 +480,7 @@ class Bench:
         scenario = self._scenario(board)
         frames = scenario.frames_by_tick()
         if self.count_lag:
-            first = min(self.sob_ticks, default=None)
+            first = min(self.sender_restarts, default=None)
             for tick, codes in frames.items():
                 if first is None or tick < first:
                     parsed = [links.parse_sample_frame(code) for code in codes]

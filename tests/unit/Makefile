@@ -155,7 +155,8 @@ sample_link_rx: | $(BUILD)
 	 ) $(VERDICT)
 
 # Six receivers and the aligner from lane bits. Every run is judged, and the
-# bench fails if any run does.
+# bench fails if any run does. A run is case:latencies, optionally followed by
+# :name=value/name=value for more plusargs.
 SAMPLE_ALIGNER_RUNS = restart_after_zero:4,4,4,4,4,4 restart_after_zero:1,2,3,4,5,6 zero_one_link:3,1,4,2,5,3 \
                       zero_every_link:4,4,4,4,4,4 zero_then_burst:4,4,4,4,4,4 \
                       drop_together:2,2,3,1,3,4 drop_together:1,3,6,2,5,4 \
@@ -164,15 +165,30 @@ SAMPLE_ALIGNER_RUNS = restart_after_zero:4,4,4,4,4,4 restart_after_zero:1,2,3,4,
                       drop_far_ahead:1,25,26,25,26,25 drop_far_ahead:2,27,26,27,27,26 \
                       late_after_drop:4,4,4,4,4,20 late_after_drop:22,3,4,2,4,3 late_after_drop:2,3,1,26,2,3 \
                       late_after_drop:1,1,1,1,1,26
+# Restarts of the senders that follow their count of 63, and wraps just
+# before a start of burst
+SAMPLE_ALIGNER_RUNS += unflagged_first_burst:4,4,4,4,4,4:delay=0 unflagged_first_burst:4,4,4,4,4,4:delay=36 \
+                       unflagged_first_burst:4,4,4,4,4,4:delay=42 unflagged_first_burst:4,4,4,4,4,4:delay=120 \
+                       unflagged_first_burst:4,4,4,4,4,4:delay=9/phase=30 \
+                       unflagged_first_burst:4,4,4,4,4,4:delay=90/phase=30 \
+                       unflagged_first_burst:1,2,3,4,5,6:delay=40 unflagged_first_burst:4,1,20,10,13,21:delay=9 \
+                       unflagged_first_burst:4,1,20,10,13,21:delay=90/phase=30 \
+                       close_burst_unflagged:4,4,4,4,4,4 close_burst_unflagged:1,2,3,4,5,6 \
+                       unflagged_off_burst:4,4,4,4,4,4 unflagged_off_burst:1,2,3,4,5,6 \
+                       unflagged_off_burst:4,1,20,10,13,21 \
+                       off_burst_lost_ticks:4,4,4,4,4,4 off_burst_lost_ticks:4,1,20,10,13,21 \
+                       wrap_before_burst:4,4,4,4,4,4 wrap_before_burst:1,2,3,4,5,6 wrap_before_burst:4,1,20,10,13,21
 
 sample_aligner: | $(BUILD)
 	@( $(call build,sample_aligner,tb_sample_aligner,tb_sample_aligner.sv $(SAMPLE_LINK_RX_RTL) \
 	     $(RTL)/link/sample_aligner.v $(RTL)/link/sample_loss.v) && \
 	   failures=0 && \
 	   for run in $(SAMPLE_ALIGNER_RUNS); do \
-	     name=$${run%%:*}; latency=$${run#*:}; tag=$$name-$$(echo $$latency | tr -d ,); \
+	     name=$${run%%:*}; rest=$${run#*:}; latency=$${rest%%:*}; extra=$${rest#$$latency}; extra=$${extra#:}; \
+	     tag=$$name-$$(echo $$latency | tr -d ,)$$(echo $$extra | tr -d = | tr / - | sed 's/^./-&/'); \
 	     $(RUN) --name sample_aligner_$$tag --log $(BUILD)/sample_aligner_$$tag.log -- \
-	       $(BUILD)/sample_aligner/tb +case=$$name +latency=$$latency || failures=$$((failures + 1)); \
+	       $(BUILD)/sample_aligner/tb +case=$$name +latency=$$latency \
+	       $$(echo $$extra | sed 's|^.|+&|; s|/| +|g') || failures=$$((failures + 1)); \
 	   done && \
 	   test $$failures -eq 0 \
 	 ) $(VERDICT)

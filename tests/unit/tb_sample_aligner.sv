@@ -100,6 +100,11 @@ endfunction
 // first one their count runs on its own phase, unrelated to the board's.
 longint sender_sob [$] = '{ORIGIN - 1000 - 17};
 
+initial begin
+    integer phase;
+    if ($value$plusargs("phase=%d", phase)) sender_sob[0] = ORIGIN - 1000 - phase;
+end
+
 function automatic longint sender_base(input longint t);
     longint base;
     base = sender_sob[0];
@@ -227,6 +232,52 @@ sample_aligner dut (
     .set_sample(set_sample), .count_dropped(count_dropped), .count_tick_steps(count_tick_steps),
     .joined_links(joined_links), .lost_full(1'b0), .lost_write(lost_write), .lost_record(lost_record));
 
+// TICK AXIS
+// The board's tick of a set minus the senders' tick of its samples, from
+// sample tick first on. It changes where the senders restart off the
+// board's start of burst, and up to sample tick last either offset is taken,
+// because the correction lands at a decision point and not at the restart.
+typedef struct { longint first; longint last; longint offset; } axis_t;
+axis_t  axis [$];
+longint axis_seen = 0;                // offset of the latest set of link 0
+
+task automatic move_axis(input longint first, input longint last, input longint offset);
+    axis.push_back('{first, last, offset});
+endtask
+
+function automatic longint axis_offset(input longint u);
+    longint offset;
+    offset = 0;
+    foreach (axis[i]) if (axis[i].first <= u) offset = axis[i].offset;
+    return offset;
+endfunction
+
+function automatic bit axis_moving(input longint u);
+    bit moving;
+    moving = 0;
+    foreach (axis[i]) if (axis[i].first <= u) moving = u <= axis[i].last;
+    return moving;
+endfunction
+
+function automatic longint axis_previous(input longint u);
+    longint offset, previous;
+    offset = 0;
+    previous = 0;
+    foreach (axis[i])
+        if (axis[i].first <= u) begin
+            previous = offset;
+            offset = axis[i].offset;
+        end
+    return previous;
+endfunction
+
+function automatic bit placed_right(input integer l, input longint t, input logic [55:0] sample);
+    longint u;
+    u = longint'(sample[47:0]);
+    if (sample[55:48] != 8'(l)) return 0;
+    return t - u == axis_offset(u) || (axis_moving(u) && t - u == axis_previous(u));
+endfunction
+
 // OBSERVATION
 // Per tick, the links whose live samples reached a set at that tick, and
 // how many sets carried the tick.
@@ -245,10 +296,14 @@ always @(posedge fit_clk)
     if (!fit_rst) begin
         if (set_valid) begin
             longint t;
+            bit moving;
             t = longint'(set_tick);
+            moving = 0;
+            if (set_live[0]) axis_seen = t - longint'(set_sample[47:0]);
             for (int l = 0; l < 6; l++)
                 if (set_live[l]) begin
-                    if (set_sample[56 * l +: 56] != samples_of(l, t)) begin
+                    if (axis_moving(longint'(set_sample[56 * l +: 48]))) moving = 1;
+                    if (!placed_right(l, t, set_sample[56 * l +: 56])) begin
                         if (armed && set_sample[56 * l +: 56] == 56'd0)
                             zero_live = zero_live + 1;
                         if (armed) begin
@@ -265,7 +320,8 @@ always @(posedge fit_clk)
                 end
             if (!sets_at.exists(t)) sets_at[t] = 0;
             sets_at[t] = sets_at[t] + 1;
-            if (armed && last_set >= 0 && t <= last_set) begin
+            // A step back of the axis repeats ticks.
+            if (armed && last_set >= 0 && t <= last_set && !moving) begin
                 backwards = backwards + 1;
                 if (backwards <= 4)
                     $display("  %0s: set at tick %0h after a set at tick %0h", case_name, t, last_set);
@@ -297,6 +353,13 @@ task automatic burst(input longint s);
     sob_queue.push_back(s);
 endtask
 
+// The board's start of burst at s, the senders' restart at r.
+task automatic burst_apart(input longint s, input longint r);
+    sender_sob.push_back(r);
+    board_sob.push_back(s);
+    sob_queue.push_back(s);
+endtask
+
 // The next tick at or after t whose count in the current burst is c.
 function automatic longint tick_with_count(input longint t, input integer c);
     longint u;
@@ -324,6 +387,13 @@ function automatic integer records_between(input longint from, input longint to)
     integer n;
     n = 0;
     foreach (records[i]) if (records[i].at >= from && records[i].at < to) n = n + 1;
+    return n;
+endfunction
+
+function automatic longint ticks_lost_between(input longint from, input longint to);
+    longint n;
+    n = 0;
+    foreach (records[i]) if (records[i].at >= from && records[i].at < to) n = n + records[i].count;
     return n;
 endfunction
 
@@ -488,6 +558,59 @@ task automatic check_status();
                    lane_delay[1][0], lane_delay[2][0], lane_delay[3][0], lane_delay[4][0], lane_delay[5][0]));
 endtask
 
+// At one start of burst the senders restart 5 ticks off the board's and
+// the axis moves with their flagged restart. At the next they restart 3
+// ticks off, 34 count periods after their last restart, so after a count of
+// 63 and not flagged, and the base must move the axis by its decision point.
+// A step back loses nothing, and a step forward loses the ticks it skips,
+// which only judge_forward checks.
+task automatic off_bursts(input bit judge_forward);
+    integer firsts [2] = '{5, -5};
+    integer seconds [2] = '{-3, 3};
+    longint s1, s2, r1, r2, shift, lost;
+    for (int round = 0; round < 2; round++)
+        for (int delay = 0; delay <= 120; delay = next_delay(delay)) begin
+            sob_delay = delay;
+            s1 = tick_with_count(now_tick() + 150, 40);
+            r1 = s1 + firsts[round];
+            r2 = r1 + 34 * 64;
+            s2 = r2 - seconds[round];
+            new_case($sformatf("senders %0d ticks off the start of burst, then %0d after a count of 63, bases %0d cycles after them",
+                               firsts[round], seconds[round], delay));
+            watch(s2);
+
+            shift = (s1 - r1) - axis_offset(s1 - 200);
+            burst_apart(s1, r1);
+            move_axis(r1 < s1 ? r1 : s1, s1 + 50, s1 - r1);
+            wait_tick(s2 - 100);
+            note(count_tick_steps - steps_before == (shift != 0 ? 1 : 0),
+                 $sformatf("%0d tick steps counted for a flagged restart %0d ticks off, expected %0d",
+                           count_tick_steps - steps_before, firsts[round], shift != 0));
+            lost = ticks_lost_between(s1 - 100, now_tick());
+            if (shift <= 0 || judge_forward)
+                note(lost == (shift > 0 ? shift : 0), $sformatf("%0d ticks reported lost for a step of %0d", lost, shift));
+            expect_whole(6'h3F, s1 + 100, s2 - 150, "every link after the flagged restart");
+
+            steps_before = count_tick_steps;
+            shift = (s2 - r2) - (s1 - r1);
+            note(6'(r2 - 1 - sender_base(r2 - 1)) == 6'd63, "the senders count 63 before their restart");
+            burst_apart(s2, r2);
+            move_axis(r2 < s2 ? r2 : s2, s2 + 50, s2 - r2);
+            wait_tick(s2 + 300 + RECORD_AGE);
+            note(count_tick_steps - steps_before == 1,
+                 $sformatf("%0d tick steps counted for a restart after a count of 63, %0d ticks off, expected 1",
+                           count_tick_steps - steps_before, seconds[round]));
+            lost = ticks_lost_between(s2 - 100, now_tick());
+            if (shift <= 0 || judge_forward)
+                note(lost == (shift > 0 ? shift : 0), $sformatf("%0d ticks reported lost for a step of %0d", lost, shift));
+            expect_whole(6'h3F, s2 + 60, s2 + 300, "every link once moved");
+            note(repeated(s2 + 60, s2 + 300) == 0, "no tick carried by two sets once moved");
+            expect_on_axis("sets");
+            expect_no_skew_drop("aligner");
+            summary();
+        end
+endtask
+
 // CASES
 longint s0;
 
@@ -507,21 +630,119 @@ initial begin
     case_name = "acquisition";
     while (link_aligned != 6'h3F && now_tick() < ORIGIN + 30000) @(posedge fit_clk);
     note(link_aligned == 6'h3F, $sformatf("links %b aligned after %0d ticks", link_aligned, now_tick() - ORIGIN));
-    s0 = now_tick() + 200;
-    burst(s0);
-    wait_tick(s0 + 400);
-    armed = 1;
-    last_set = -1;
-    new_case("first burst");
-    wait_tick(s0 + 1000);
-    expect_whole(6'h3F, s0 + 400, s0 + 900, "steady burst");
-    expect_on_axis("steady burst");
-    expect_no_step("steady burst");
-    expect_no_skew_drop("steady burst");
-    case_name = "status";
-    check_status();
+    if (which != "unflagged_first_burst") begin
+        s0 = now_tick() + 200;
+        burst(s0);
+        wait_tick(s0 + 400);
+        armed = 1;
+        last_set = -1;
+        new_case("first burst");
+        wait_tick(s0 + 1000);
+        expect_whole(6'h3F, s0 + 400, s0 + 900, "steady burst");
+        expect_on_axis("steady burst");
+        expect_no_step("steady burst");
+        expect_no_skew_drop("steady burst");
+        case_name = "status";
+        check_status();
+    end
 
     case (which)
+        // The first start of burst comes where the senders' own count would
+        // be 0 anyway, so their restart follows a count of 63 and is not
+        // flagged. The sets before it are placed from that count, off the
+        // board's axis, and the base must move them by its decision point.
+        // The base's delay (+delay) and the senders' phase (+phase) come
+        // from the run.
+        "unflagged_first_burst": begin
+            integer delay;
+            longint own;
+            if ($value$plusargs("delay=%d", delay)) sob_delay = delay;
+            s0 = tick_with_count(now_tick() + 200, 0);
+            note(6'(s0 - 1 - sender_base(s0 - 1)) == 6'd63, "the senders count 63 just before the start of burst");
+            wait_tick(s0 - 20);
+            own = axis_seen;
+            note(own != 0, "the senders' own count places the sets off the board's first base");
+            move_axis(s0 - 2000, s0 - 2000, own);
+            move_axis(s0, s0 + 50, 0);
+            armed = 1;
+            last_set = -1;
+            new_case($sformatf("first start of burst after a count of 63, axis %0d ticks off, base %0d cycles after it",
+                               own, sob_delay));
+            watch(s0);
+            burst(s0);
+            wait_tick(s0 + 400 + RECORD_AGE);
+            note(count_tick_steps - steps_before == 1,
+                 $sformatf("%0d tick steps counted at the first start of burst, expected 1",
+                           count_tick_steps - steps_before));
+            expect_on_axis("sets");
+            expect_whole(6'h3F, s0 + 60, s0 + 400, "every link once moved");
+            expect_no_skew_drop("aligner");
+            note(repeated(s0 + 60, s0 + 400) == 0, "no tick carried by two sets once moved");
+            note(records_between(s0 - 100, now_tick() + 1) == 0, "no lost-data record for the first step");
+            summary();
+            case_name = "status";
+            check_status();
+        end
+
+        // Two starts of burst 23 or 46 ticks apart. The first comes a whole
+        // number of count periods after the burst before, so its senders'
+        // restart follows a count of 63 and is not flagged, while the second
+        // one is. Neither may move the axis. The first round, with the first
+        // start of burst 5 ticks off the count period, has both flagged. Each
+        // base arrives before the restart frame of the next start of burst.
+        "close_burst_unflagged": begin
+            integer gaps [3] = '{23, 23, 46};
+            integer offsets [3] = '{5, 0, 0};
+            for (int round = 0; round < 3; round++)
+                for (int delay = 0; delay <= 60; delay = next_delay(delay)) begin
+                    s1 = sender_base(now_tick());
+                    s1 = s1 + 64 * ((now_tick() + 150 - s1) / 64) + offsets[round];
+                    s2 = s1 + gaps[round];
+                    sob_delay = delay;
+                    new_case($sformatf("starts of burst %0d ticks apart, the first %0s, bases %0d cycles after them",
+                                       gaps[round], offsets[round] == 0 ? "after a count of 63" : "flagged", delay));
+                    watch(s2);
+                    burst(s1);
+                    burst(s2);
+                    wait_tick(s2 + 200 + WHOLE_AGE);
+                    expect_whole(6'h3F, s1 - 100, s2 + 200, "every link");
+                    expect_on_axis("sets");
+                    expect_no_step("tick axis");
+                    expect_no_skew_drop("aligner");
+                    note(repeated(s1 - 100, s2 + 200) == 0, "no tick carried by two sets");
+                    note(records_between(s1 - 100, now_tick() + 1) == 0, "no lost-data record");
+                    summary();
+                end
+        end
+
+        // A plain wrap of the count 2 to 10 ticks before a start of burst
+        // whose senders restart with the board, flagged.
+        "wrap_before_burst": begin
+            integer wraps [3] = '{2, 5, 10};
+            for (int round = 0; round < 3; round++)
+                for (int delay = 0; delay <= 120; delay = next_delay(delay)) begin
+                    s1 = tick_with_count(now_tick() + 150, 0) + wraps[round];
+                    sob_delay = delay;
+                    new_case($sformatf("start of burst %0d ticks after a wrap, base %0d cycles after it", wraps[round],
+                                       delay));
+                    watch(s1);
+                    burst(s1);
+                    wait_tick(s1 + 200 + WHOLE_AGE);
+                    expect_whole(6'h3F, s1 - 100, s1 + 200, "every link");
+                    expect_on_axis("sets");
+                    expect_no_step("tick axis");
+                    expect_no_skew_drop("aligner");
+                    note(repeated(s1 - 100, s1 + 200) == 0, "no tick carried by two sets");
+                    note(records_between(s1 - 100, now_tick() + 1) == 0, "no lost-data record");
+                    summary();
+                end
+        end
+
+        "unflagged_off_burst": off_bursts(1'b0);
+
+        // The same, judging the ticks that each step forward skips.
+        "off_burst_lost_ticks": off_bursts(1'b1);
+
         // A start of burst 64k + 1 ticks after the one before, so that the
         // senders' counts run 63, 0, 0, 1, 2. The base reaches fit_clk from
         // well before the restart frame to after it.

@@ -180,6 +180,138 @@ def first_burst_step(bench, lag, latencies):
     bench.finish(last + DRAIN)
 
 
+
+# RESTARTS AFTER A COUNT OF 63
+# The senders' count before the first start of burst runs 53 ticks behind
+# its usual phase, so it reaches 0 at tick 309 anyway and their restart
+# there is not flagged. The pulses come long after the base's decision point.
+UNFLAGGED_LAG = 53
+UNFLAGGED_SOB = 309
+UNFLAGGED_LATENCIES = (3, 0, 19, 9, 12, 20)
+RANDOM_SPAN = 200
+
+
+def random_pulses(bench, first, span):
+    """Pulses on every channel of both boards at random phases over ``span`` ticks; returns the last tick."""
+    for board in (0, 1):
+        for channel in range(24):
+            tick = first + 4
+            while tick < first + span:
+                tick += int(bench.rng.integers(9, 30)) + float(bench.rng.random())
+                bench.pulse(board, channel, tick, float(bench.rng.integers(300, 9000)))
+    return first + span + 30
+
+
+def unflagged_first_burst(bench):
+    """The senders' first restart follows their count of 63, so only the base can move the axis to the board's.
+
+    The board must count that step once and place every primitive on its own
+    burst ticks, and the step at the first start of burst is no loss.
+    """
+    bench.sender_count_lag(UNFLAGGED_LAG)
+    for board in (0, 1):
+        order = UNFLAGGED_LATENCIES if board == 0 else UNFLAGGED_LATENCIES[::-1]
+        for link, ticks in enumerate(order):
+            bench.sender_latency(board, link, ticks)
+    if (UNFLAGGED_SOB - UNFLAGGED_LAG) % 64:
+        raise ValueError("the senders' count does not reach 0 at the first start of burst")
+    bench.bring_up()
+    for board in (0, 1):
+        bench.set_config(board, 0x0163, 3, no_left=True, no_right=True)
+        bench.read(board, 0x01A8, 0, note="tick steps before the first start of burst")
+    bench.at(UNFLAGGED_SOB - 20)
+    bench.start_of_burst(UNFLAGGED_SOB)
+
+    last = random_pulses(bench, UNFLAGGED_SOB + 3500, RANDOM_SPAN)
+    bench.at(last)
+    for board in (0, 1):
+        bench.read(board, 0x01A8, 1, note="tick steps after the first start of burst")
+    bench.finish(last + DRAIN)
+
+
+# Two starts of burst 23 or 46 ticks apart, the first 35 count periods after
+# the burst before, so that only the second restart is flagged. A pulse on
+# channel 0 every 8 ticks runs from just after the first to well after the
+# second. With the first 5 ticks off the count period both are flagged.
+CLOSE_FIRST = SOB + 35 * 64
+
+
+def close_burst(bench, gap, offset=0):
+    """Neither start of burst may move the axis, count a tick step or lose a tick."""
+    bench.bring_up()
+    for board in (0, 1):
+        bench.set_config(board, 0x0163, 3, no_left=True, no_right=True)
+    bench.at(SOB - 20)
+    bench.start_of_burst(SOB)
+    spread_pulses(bench, 0, EVERY_CHANNEL, SOB + 200, 9, AMPLITUDES * 2)
+    spread_pulses(bench, 1, EVERY_CHANNEL[::-1], SOB + 204, 9, AMPLITUDES * 2)
+
+    first = CLOSE_FIRST + offset
+    second = first + gap
+    bench.at(first - 200)
+    for board in (0, 1):
+        bench.read(board, 0x01A8, note="tick steps before the close starts of burst")
+    bench.at(first - 20)
+    bench.start_of_burst(first)
+    bench.start_of_burst(second)
+    tick = first + 4
+    while tick < second + 200:
+        for board in (0, 1):
+            bench.pulse(board, 0, tick + 0.3, 2000)
+        tick += 8
+
+    bench.at(second + 300)
+    for board in (0, 1):
+        bench.access(board, OP_READ, 0x01A8, words=[[0, 0]], compare="range", note="tick steps from then on")
+        bench.replies[board][-1].update(base="tick steps before the close starts of burst")
+    bench.finish(second + 200 + DRAIN)
+
+
+
+# At one start of burst the senders restart 5 ticks after the board's, and
+# the axis steps 5 ticks back with their flagged restart. At the next they
+# restart 8 ticks after it, 34 count periods after their last restart, so
+# after a count of 63 and not flagged. The base must then move the axis 3
+# ticks back at its decision point. A step back loses nothing.
+OFF_FIRST = SOB + 15 * 64 + 40
+OFF_SENDERS = OFF_FIRST + 5
+OFF_SECOND = OFF_SENDERS + 34 * 64 - 8
+
+
+def unflagged_off_burst(bench):
+    """Each start of burst whose senders restart off the board's moves the axis and counts one tick step."""
+    bench.bring_up()
+    for board in (0, 1):
+        bench.set_config(board, 0x0163, 3, no_left=True, no_right=True)
+    bench.at(SOB - 20)
+    bench.start_of_burst(SOB)
+    spread_pulses(bench, 0, EVERY_CHANNEL, SOB + 200, 9, AMPLITUDES * 2)
+    spread_pulses(bench, 1, EVERY_CHANNEL[::-1], SOB + 204, 9, AMPLITUDES * 2)
+
+    bench.at(OFF_FIRST - 200)
+    for board in (0, 1):
+        bench.read(board, 0x01A8, note="tick steps before the senders restart off")
+    bench.at(OFF_FIRST - 20)
+    bench.start_of_burst(OFF_FIRST, senders=OFF_SENDERS)
+    random_pulses(bench, OFF_FIRST + 200, RANDOM_SPAN)
+
+    bench.at(OFF_SECOND - 200)
+    for board in (0, 1):
+        bench.access(board, OP_READ, 0x01A8, words=[[1, 1]], compare="range",
+                     note="tick steps after a flagged restart 5 ticks late")
+        bench.replies[board][-1].update(base="tick steps before the senders restart off")
+    bench.at(OFF_SECOND - 20)
+    bench.start_of_burst(OFF_SECOND, senders=OFF_SECOND + 8)
+    last = random_pulses(bench, OFF_SECOND + 100, 2 * RANDOM_SPAN)
+
+    bench.at(last)
+    for board in (0, 1):
+        bench.access(board, OP_READ, 0x01A8, words=[[1, 1]], compare="range",
+                     note="tick steps after a restart after a count of 63, 8 ticks late")
+        bench.replies[board][-1].update(base="tick steps after a flagged restart 5 ticks late")
+    bench.finish(last + DRAIN)
+
+
 SCENARIOS = {
     "fast_link_low": fast_link_low,
     "late_link_rejoin_18": lambda bench: late_link_rejoin(bench, 18),
@@ -187,3 +319,8 @@ SCENARIOS = {
 }
 for name, (lag, latencies) in FIRST_BURST_DRAWS.items():
     SCENARIOS[name] = lambda bench, lag=lag, latencies=latencies: first_burst_step(bench, lag, latencies)
+SCENARIOS["unflagged_first_burst"] = unflagged_first_burst
+SCENARIOS["close_burst_unflagged"] = lambda bench: close_burst(bench, 23)
+SCENARIOS["close_burst_unflagged_46"] = lambda bench: close_burst(bench, 46)
+SCENARIOS["close_burst_flagged"] = lambda bench: close_burst(bench, 23, offset=5)
+SCENARIOS["unflagged_off_burst"] = unflagged_off_burst
