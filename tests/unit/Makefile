@@ -174,6 +174,7 @@ SAMPLE_ALIGNER_RUNS += unflagged_first_burst:4,4,4,4,4,4:delay=0 unflagged_first
                        unflagged_first_burst:1,2,3,4,5,6:delay=40 unflagged_first_burst:4,1,20,10,13,21:delay=9 \
                        unflagged_first_burst:4,1,20,10,13,21:delay=90/phase=30 \
                        close_burst_unflagged:4,4,4,4,4,4 close_burst_unflagged:1,2,3,4,5,6 \
+                       close_burst_unflagged:4,1,20,10,13,21 \
                        unflagged_off_burst:4,4,4,4,4,4 unflagged_off_burst:1,2,3,4,5,6 \
                        unflagged_off_burst:4,1,20,10,13,21 \
                        off_burst_lost_ticks:4,4,4,4,4,4 off_burst_lost_ticks:4,1,20,10,13,21 \

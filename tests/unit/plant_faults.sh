@@ -225,6 +225,28 @@ sed "s/stall       <= (late != 6'd0) \&\& (late_rounds != 5'd31);/stall       <=
 plant late_link_wait tb_sample_aligner "$HERE/tb_sample_aligner.sv $RX $COMMON $PLANT/sample_aligner_wait.v $RTL/link/sample_loss.v" \
     "joined within 200 ticks" +case=late_after_drop +latency=4,4,4,4,4,20
 
+# BASE PAIRING: each line of the pairing of a base with its restart undone in turn
+pair() {
+    name=$1; line=$2; replacement=$3; pattern=$4; shift 4
+    grep -qF "$line" "$RTL/link/sample_aligner.v" || { echo "PLANT $name: line not found"; missed=$((missed + 1)); return; }
+    mkdir -p "$PLANT/$name"
+    LINE="$line" REPLACEMENT="$replacement" $PYTHON -c 'import os, sys; sys.stdout.write(sys.stdin.read().replace(os.environ["LINE"], os.environ["REPLACEMENT"]))' \
+        < "$RTL/link/sample_aligner.v" > "$PLANT/$name/sample_aligner.v"
+    plant "$name" tb_sample_aligner "$HERE/tb_sample_aligner.sv $RX $COMMON $PLANT/$name/sample_aligner.v $RTL/link/sample_loss.v" \
+        "$pattern" "$@"
+}
+pair unflagged_decision "((restart_waiting && (!base_held || base_passed)) || base_decided);" \
+    "(restart_waiting && (!base_held || base_passed));" "tick steps counted at the first start of burst" \
+    +case=unflagged_first_burst +latency=4,4,4,4,4,4 +delay=9
+pair wrap_hold "restart_continues <= tick_known && !(base_open && !wrap_near);" \
+    "restart_continues <= tick_known && !base_open;" "tick steps counted|not those of the set" \
+    +case=close_burst_unflagged +latency=4,4,4,4,4,4
+pair nearer_base "wire       pair_previous    = previous_held && previous_nearer;" \
+    "wire       pair_previous    = 1'b0;" "tick steps counted|not those of the set" \
+    +case=close_burst_unflagged +latency=4,4,4,4,4,4
+pair correction_loss "shifted     <= continue_run && pending_valid;" "shifted     <= 1'b0;" \
+    "ticks reported lost for a step" +case=off_burst_lost_ticks +latency=4,4,4,4,4,4
+
 # FIRST BASE: the switch after power-up takes a base before any start of burst
 grep -q "            if (sob_pending || sob_applied) begin" "$RTL/timing/tick_counter.v" || { echo "PLANT first_base: line not found"; missed=$((missed + 1)); }
 mkdir -p "$PLANT/first_base"
