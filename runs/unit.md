@@ -16,6 +16,32 @@ time is Verilator compilation (5 to 27 s per bench); the simulations take
 under 1.5 s each. `diagnose` reruns the failing benches with one known fault
 set aside, and `plant` builds every bench with a planted fault.
 
+## Base pairing
+
+The pairing of each burst base with the restart of its own start of burst
+has unit checks of its own in `sample_aligner`, written from the
+specification apart from the RTL. They were run on the RTL of `104f250`
+(the test files copied into a scratch checkout), on `0bc3da4`, the first
+form of the repair, and on `127353f`.
+
+| Run | What it checks | `104f250` | `0bc3da4` | `127353f` |
+|---|---|---|---|---|
+| `unflagged_first_burst`, nine runs (base 0 to 120 cycles after its tick, steps of +7 and -6, three latency sets) | the senders' first restart follows their count 63: one tick step counted, every set on the board's axis from the decision point on, no lost-data record | all fail: `0 tick steps counted at the first start of burst, expected 1`, 10,248 live samples not those of the set's tick | pass | pass |
+| `close_burst_unflagged` at latencies 4,4,4,4,4,4, 1,2,3,4,5,6 and 4,1,20,10,13,21 | starts of burst 23 and 46 ticks apart, the first unflagged; a first round with both flagged and the first 5 ticks after a plain wrap; no step, sets on the axis, no tick twice, no record | the unflagged rounds fail once the second base arrives after its restart frame (41 cycles and more); the widest latency set fails its control round too | the control round fails (a step of 23 while the first base arrives before its restart frame) | pass |
+| `unflagged_off_burst`, three latency sets | senders restart 5 ticks off (flagged), then 3 ticks off right after count 63: one step counted each time, axis equal to base plus count | every round fails: `0 tick steps counted for a restart after a count of 63` | pass | pass |
+| `off_burst_lost_ticks`, two latency sets | the same, and a forward step reports exactly the skipped ticks as lost | fails | `0 ticks reported lost for a step of 8` | pass |
+| `wrap_before_burst`, three latency sets | a plain wrap 2, 5 or 10 ticks before a flagged start of burst is no restart: no step, sets on the axis, no record | pass | pass | pass |
+
+With the control round's fault of `0bc3da4`, a restart held because a plain
+wrap came just before its open base was corrected by the next start of
+burst's base, which arrived first. `127353f` corrects it by whichever of the
+two bases moves the axis less. The forward step without a lost-data record
+was there before `0bc3da4` too, for a flagged restart corrected by a base
+that arrives after it. All 36 aligner runs pass on `127353f`, 37 with the
+wide close-burst run. The planted faults `unflagged_decision`, `wrap_hold`,
+`nearer_base` and `correction_loss` each undo one line of the pairing, and
+each is caught.
+
 ## Late link and first base
 
 Two rules of `e38db0a` have unit checks of their own, written from the
