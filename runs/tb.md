@@ -16,6 +16,52 @@ clock scenarios outside CI. A scenario listed in `tests/tb/known_failures.txt`
 is run and reported but does not fail the target, and a listed scenario that
 passes fails it. Listed scenarios of `make tb-long` are left to that target.
 
+## Runs on 127353f
+
+`127353f` pairs each burst base with the restart of its own start of burst,
+flagged or not. Five scenarios of it were written from the specification
+apart from the RTL: `unflagged_first_burst` (the senders' first restart
+follows their count 63), `close_burst_unflagged` (CI) and
+`close_burst_unflagged_46` (two starts of burst 23 or 46 ticks apart, the
+first a whole number of count periods after the burst before),
+`close_burst_flagged` (the same with the first 5 ticks off, both flagged)
+and `unflagged_off_burst` (senders 5 ticks late, flagged, then 8 ticks late
+right after count 63). On the RTL of `104f250` all but the flagged control
+fail:
+
+| Scenario | `104f250` |
+|---|---|
+| `unflagged_first_burst` | primitives 3 ticks late (3515 where the model gives 3512), `0x01A8` reads 0 instead of 1 |
+| `close_burst_unflagged` | count 2, energy 4081 where the model gives count 1, energy 2040; `0x01A8` rose by 1 |
+| `close_burst_unflagged_46` | a lost-data record (type 3, source 4) of 18 ticks, the loss flag, a tick step |
+| `unflagged_off_burst` | primitives 3 ticks late (108 where the model gives 105), no tick step counted |
+| `close_burst_flagged` | pass |
+
+On `127353f` the CI list (18 scenarios, `close_burst_unflagged` among them)
+passes, run with six jobs beside four place and route jobs. `make -C
+tests/tb long` with four jobs: 24 of 26 pass, and `every_candidate` and
+`neighbour_over_capacity` fail as listed. The clock scenarios, the first
+start of burst draws and the late link pass:
+
+```
+  clock_loss_mid_burst     pass             simulated 1065.8 us, wall 465 s
+  clock_return_phase_step  pass             simulated 953.5 us, wall 469 s
+  standalone_oscillator    pass             simulated 986.9 us, wall 452 s
+  late_link_rejoin_24      pass             simulated 840.1 us, wall 358 s
+  first_burst_step_e       pass             simulated 796.7 us, wall 419 s
+  unflagged_first_burst    pass             simulated 883.1 us, wall 468 s
+  unflagged_off_burst      pass             simulated 882.2 us, wall 459 s
+  close_burst_unflagged_46 pass             simulated 851.8 us, wall 445 s
+  close_burst_flagged      pass             simulated 851.4 us, wall 439 s
+2 known failures run and reported (listed in known_failures.txt)
+tb: 24 passed, 0 failed
+```
+
+`unflagged_off_burst` judges steps back only, because its primitives are
+checked against the model, which has no lost-data record for a step; the
+loss of a forward step is checked in the aligner's unit bench
+(`off_burst_lost_ticks`).
+
 ## Runs on 4273428
 
 `4273428` crosses the links' lock into `tick_clk` as one `fit_clk` bit
