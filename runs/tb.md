@@ -57,10 +57,9 @@ start of burst draws and the late link pass:
 tb: 24 passed, 0 failed
 ```
 
-`unflagged_off_burst` judges steps back only, because its primitives are
-checked against the model, which has no lost-data record for a step; the
-loss of a forward step is checked in the aligner's unit bench
-(`off_burst_lost_ticks`).
+`unflagged_off_burst` has steps back only. The lost-data record of a
+forward step is checked in the aligner's unit bench (`off_burst_lost_ticks`)
+and not at the top level.
 
 ## Runs on 4273428
 
