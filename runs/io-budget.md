@@ -73,6 +73,26 @@ The neighbour receive paths into the fabric take 0.60 ns as before. Every
 transfer arrives within 3.55 ns, under half of the shortest period. On
 seed 4, the second closed seed, the latest arrival is 3.60 ns.
 
+### The closed run of `127353f`
+
+`tools/io_paths.py` on the routed report of `127353f`, seed 2 (runs/pnr.md,
+thirteenth round), latest arrival in ns:
+
+| Ports | Direction | Clock | Latest | Period |
+|---|---|---|---|---|
+| `cmd_in` | I/O register to fabric | `exp_clk` | 2.09 | 24.95 |
+| `nb_left_rx` | fabric to I/O register | `lane_clk_left` | 3.25 | 7.13 |
+| `nb_left_tx` | fabric to I/O register | `lane_clk_left` | 3.46 | 7.13 |
+| `nb_right_rx` | fabric to I/O register | `lane_clk_right` | 2.45 | 7.13 |
+| `nb_right_tx` | fabric to I/O register | `lane_clk_right` | 3.48 | 7.13 |
+| `rgmii_rx_ctl`, `rgmii_rxd` | I/O register to fabric | `rgmii_rxc` | 2.27, 2.32 | 8.00 |
+| `rgmii_tx_ctl`, `rgmii_txd` | fabric to I/O register | `eth_clk` | 1.10, 1.82 | 8.00 |
+| `sample_rx` | I/O register to fabric | `lane_clk_left`, `lane_clk_right` | 3.08, 2.35 | 7.13 |
+| `sample_rx` | fabric to I/O register | `lane_clk_left`, `lane_clk_right` | 2.70, 2.91 | 7.13 |
+
+Every transfer arrives within 3.48 ns, under half of the shortest period.
+The neighbour receive paths into the fabric take 0.60 ns as before.
+
 ### The closed run of `4273428`
 
 `tools/io_paths.py` on the routed report of `4273428`, seed 2 (runs/pnr.md,
