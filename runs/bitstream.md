@@ -33,6 +33,7 @@ routed JSON is read for the clock net.
 | routed seed 7 of `7558a11`, the second closed seed | whole design | 24 | passes; `ecppack --compress` wrote a 1,924,021-byte bitstream |
 | routed seed 2 of `4273428`, the closed run (runs/pnr.md, eleventh round) | whole design | 24 | passes; `ecppack --compress` wrote a 1,906,710-byte bitstream |
 | routed seed 2 of `127353f`, the closed run (runs/pnr.md, thirteenth round) | whole design | 24 | passes; `ecppack --compress` wrote a 1,924,433-byte bitstream |
+| routed seed 7 of `127353f`, the second closed seed | whole design | 24 | passes; `ecppack --compress` wrote a 1,909,585-byte bitstream |
 | `tests/flow/mult_probe.v`, seed 1 | three `fit_multiply` | 3 | passes |
 | the same with one `REG_PIPELINE_CLK` set to `NONE` | | 3 | fails on that word |
 | the same checked against `fit_clk` | | 3 | fails on the clock net of all three |

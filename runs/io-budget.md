@@ -91,7 +91,10 @@ thirteenth round), latest arrival in ns:
 | `sample_rx` | fabric to I/O register | `lane_clk_left`, `lane_clk_right` | 2.70, 2.91 | 7.13 |
 
 Every transfer arrives within 3.48 ns, under half of the shortest period.
-The neighbour receive paths into the fabric take 0.60 ns as before.
+The neighbour receive paths into the fabric take 0.60 ns as before. On seed
+7, the second closed seed, the latest arrival is 4.68 ns (`nb_right_tx`),
+and the right side's `sample_rx` and `nb_right_rx` outputs arrive within
+4.23 and 4.50 ns, all within the 7.13 ns period.
 
 ### The closed run of `4273428`
 

@@ -3,13 +3,14 @@
 The whole board is placed and routed with nextpnr-ecp5 0.11.1 (router1,
 heap placer with threaded refinement) on the LFE5U-85F-8BG381 from
 `make pnr SEED=n`, with `constraints/board.lpf` and `constraints/clocks.lpf`.
-The current RTL (`4273428`) meets every clock and every crossing bound on
-the committed seed 2 with the sample aligner held in the middle of the
-device (eleventh round); none of the three other seeds named before the
-runs finished routing in the session, so the sign-off of the committed
-seed and one of three others is not met. `7558a11` met everything on seeds
-2 and 7, `a993cb1` on seeds 2 and 4. nextpnr's ECP5
-timing analysis checks setup only, so hold was not analysed on any run.
+The current RTL (`127353f`) meets every clock and every crossing bound on
+the committed seed 2 and on seed 7, one of the three others named before
+the runs, with the sample aligner held in the middle of the device
+(thirteenth round), so the sign-off of the committed seed and one of three
+others is met. The other two named seeds, 5 and 6, did not finish routing.
+`4273428` met everything on seed 2 only, `7558a11` on seeds 2 and 7 and
+`a993cb1` on seeds 2 and 4. nextpnr's ECP5 timing analysis checks setup
+only, so hold was not analysed on any run.
 
 ## Thirteenth round (`127353f`)
 
@@ -20,7 +21,44 @@ netlist is that of `127353f` (each burst base pairs with the restart of its
 own start of burst, flagged or not, and a restart held for an open base is
 paired with the nearer of two bases), with the aligner region as before.
 
-Results follow when the runs end.
+`127353f` packs to 69,130 TRELLIS_COMB (82 %), 60,996 TRELLIS_FF, 203
+DP16KD and 24 MULT18X18D, 136 LUTs and 34 registers more than `4273428`.
+The four seeds were placed side by side (seed 2 in 15.8 min: 373.3 s of
+heap placement and 534.6 s of refinement, seed 7 in 14.5 min) and routed
+beside top-level simulations and a CI run. Seed 2 routed in 8,318 s
+(139 min) and seed 7 in 9,004 s (150 min). Both meet every clock and all 31
+crossing bounds:
+
+| Clock | Target MHz | Seed 2 | Seed 7 | Seed 5 | Seed 6 |
+|---|---|---|---|---|---|
+| `fit_clk` | 120.24 | **125.96** | **130.63** | routing stopped | routing stopped |
+| `lane_clk_left` | 140.28 | **155.35** | **154.01** | | |
+| `lane_clk_right` | 140.28 | **149.01** | **142.63** | | |
+| `eth_clk` | 125.00 | **135.30** | **133.65** | | |
+| `sort_clk` | 80.16 | **98.52** | **112.33** | | |
+| `tick_clk` | 40.08 | **105.14** | **118.55** | | |
+| clock pairs within bound | | **31 of 31** | **31 of 31** | | |
+
+```
+seed 2: Info:    1075240 |   416528     644521 |   93   137 |         0|       4.12    8317.96|
+seed 7: Info:     927249 |   345126     567932 |   34   191 |         0|       2.84    9004.09|
+```
+
+The worst `fit_clk` path of both seeds starts at the left neighbour
+receiver's input word (`u_nb_rx_left.in_data`); on seed 2 it ends at
+`e_first` of the same receiver (7.94 ns, 37 steps). The links' lock reaches
+`tick_clk` in 0.97 ns on seed 2 and 0.77 ns on seed 7, of its 8.32 ns bound.
+`make bitstream` passes on both seeds, and their I/O register paths arrive
+within 3.48 and 4.68 ns (runs/io-budget.md).
+
+Seeds 5 and 6 were stopped unrouted after about 9,300 and 9,400 s of
+routing, once seeds 2 and 7 had closed. Their overuse had fallen slowly for
+the last hour, from 38,648 to 32,371 and from 66,737 to 58,938 wires:
+
+```
+seed 5: Info:     893000 |   339352     542785 |  582   418 |     32371|     121.31    9308.63|
+seed 6: Info:     783000 |   284550     487760 |  596   404 |     58938|      32.22    9413.50|
+```
 
 ## Twelfth round (`0bc3da4`), stopped
 
