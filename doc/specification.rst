@@ -411,8 +411,8 @@ offset.
 * A waiting restart is corrected by a base that arrives after it at once,
   and by an open base that arrived before it at that base's decision point.
   When the next base arrives while a restart waits for the open one, the
-  restart is corrected by whichever of the two bases moves the axis less,
-  and the other one stays open.
+  restart is corrected by whichever of the two bases moves the axis less.
+  The new base stays open when the restart went with the one before.
 * A base that has placed or corrected nothing by its decision point
   corrects the run there: the senders' restart was right after their count
   63, so it was not flagged and the count ran on. Every set of the run has a
