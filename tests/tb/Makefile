@@ -1,6 +1,8 @@
 BUILD  ?= $(abspath ../../build/tb)
 PYTHON ?= python3
-JOBS   ?= 11
+# All CI scenarios in one wave: each needs only a few megabytes, so they share
+# the cores instead of waiting for a second wave
+JOBS   ?= $(words $(SCENARIOS))
 
 ROOT       := $(abspath ../..)
 RTL_DIRS   := rtl/common rtl/timing rtl/link rtl/fit rtl/cluster rtl/sorter rtl/eth rtl/regs rtl/top
@@ -20,7 +22,7 @@ LONG_SCENARIOS += fit_reset_count fit_reset_count_sweep_a fit_reset_count_sweep_
 SCENARIOS += neighbour_fit_reset_burst
 SCENARIOS += neighbour_lane_reset_burst
 # A late link joining again after every link drops, and the step at the first start of burst; one
-# draw of each runs in CI, which keeps it to two waves of scenarios
+# draw of each runs in CI, which keeps the CI list short
 SCENARIOS += late_link_rejoin_18 first_burst_step_a
 LONG_SCENARIOS += late_link_rejoin_24 first_burst_step_b first_burst_step_c first_burst_step_d first_burst_step_e
 # Senders' restarts that follow their count of 63: two close starts of burst in CI, the first start
