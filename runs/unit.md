@@ -3,7 +3,7 @@
 Verilator 5.046 (`--binary --timing`), Python 3.13 (`/usr/bin/python3`) for the
 vector generators and the bit-exact model. From the repository root:
 
-    make unit PYTHON=/usr/bin/python3                                  # all benches, about 2 min 40 s
+    make unit PYTHON=/usr/bin/python3                                  # all benches
     make -C tests/unit BUILD=$(pwd)/build/unit PYTHON=/usr/bin/python3 diagnose
     make -C tests/unit BUILD=$(pwd)/build/unit PYTHON=/usr/bin/python3 plant
 
@@ -12,8 +12,9 @@ any failure. `run_bench.py` judges a bench by that line and its exit code
 together, so a bench that does not build, crashes, times out or prints no
 summary fails. The vectors are generated into `build/unit` at every run from
 the model, with fixed seeds, so `tests/cases/unit` holds nothing. Most of the
-time is Verilator compilation (5 to 27 s per bench); the simulations take
-under 1.5 s each. `diagnose` reruns the failing benches with one known fault
+time is Verilator compilation (5 to 27 s per bench). Most simulations take
+under 1.5 s each, and the aligner's runs of senders restarting off the
+board's about 27 s each alone. `diagnose` reruns the failing benches with one known fault
 set aside, and `plant` builds every bench with a planted fault.
 
 ## Base pairing
