@@ -80,7 +80,7 @@ in one wave, and change no RTL.
 | Full-rate and long top-level scenarios (`make tb-long`): 24 of 26 pass on both boards (`127353f`) | `runs/tb.md`, Runs on 127353f, and Full-rate scenarios: `rate_10M`, `rate_14M87`, `rate_over_port`, `lane_max_cluster_rate` (finding 11), `tm_over_budget` (finding 20), `clock_loss_mid_burst`, `clock_return_phase_step`, `standalone_oscillator`, `prbs_all_lanes`, `scalers_readback`, `fast_link_low` (the fastest link held low, every sample before the outage kept), `fit_reset_count` and its three sweeps (the cluster count through 25 `fit_clk` resets), `late_link_rejoin_24`, `first_burst_step_b` to `_e`, `unflagged_first_burst`, `unflagged_off_burst`, `close_burst_unflagged_46` and `close_burst_flagged`; `every_candidate` and `neighbour_over_capacity` are known failures (item 10) |
 | Clock loss, return, fallback and standalone at the top level | `clock_loss_between_bursts` (CI), `clock_loss_mid_burst`, `clock_return_phase_step` and `standalone_oscillator` pass on `127353f` (`runs/tb.md`) |
 | Counters, PRBS and spectra read over the register bus: 3 of 3 scenarios pass on both boards (`127353f`) | `runs/tb.md`, Readback scenarios: `prbs_all_lanes`, `spectra_readback`, `scalers_readback` (finding 30) |
-| Out of context, a third above the clock: fit engine 224.8 and 225.5 MHz, eight engines 211.7 and 215.1, spectra 165.3 and 177.7 (160 MHz target each), aligner with six prefetching link buffers 162.2 and 163.4 (`0bc3da4`), neighbour receiver 163.2 and 160.8 (`6962a2d`) | `runs/fit-ooc.md`, `runs/cluster-ooc.md`, `runs/aligner-ooc.md` |
+| Out of context, a third above the clock: fit engine 224.8 and 225.5 MHz, eight engines 211.7 and 215.1, spectra 165.3 and 177.7 (160 MHz target each), aligner with six prefetching link buffers 161.1 and 171.8 (`127353f`), neighbour receiver 163.2 and 160.8 (`6962a2d`) | `runs/fit-ooc.md`, `runs/cluster-ooc.md`, `runs/aligner-ooc.md` |
 | Whole design synthesizes and packs for the LFE5U-85F | `make synth pack` in CI on `dbe3a96` (RTL of `127353f`): TRELLIS_COMB 69,130 of 83,640 (82 %), TRELLIS_FF 60,996 (72 %), DP16KD 203 of 208, MULT18X18D 24 of 156 |
 | Resources by unit against the requirements' table | `make area`, `runs/area.md` (RTL of `63435ad`) |
 | Every clock and every crossing bound met on the current RTL on the committed seed and one of three others named before the runs | `runs/pnr.md`, thirteenth round, `127353f` with the aligner region: seed 2 `fit_clk` 125.96 MHz, lane clocks 155.35 and 149.01, `eth_clk` 135.30, `sort_clk` 98.52, `tick_clk` 105.14; seed 7 `fit_clk` 130.63 MHz, lane clocks 154.01 and 142.63, `eth_clk` 133.65, `sort_clk` 112.33, `tick_clk` 118.55; 31 of 31 clock pairs within their bounds on both; named seeds 5 and 6 stopped unrouted (known issue 1); `runs/pnr/placement.png` is seed 2 |

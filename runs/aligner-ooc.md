@@ -147,9 +147,15 @@ seed 2):
 |---|---|---|---|
 | `0bc3da4` | 1 | 162.21 MHz | 240.73 MHz |
 | `0bc3da4` | 2 | 163.37 MHz | 237.19 MHz |
+| `127353f` | 1 | 161.11 MHz | 234.91 MHz |
+| `127353f` | 2 | 171.76 MHz | 229.31 MHz |
 
-It packs to 3,378 TRELLIS_COMB, 3,282 TRELLIS_FF and 12 DP16KD. Both seeds
-meet the target, with less room than `4273428`. Neither worst path is in
+`127353f` adds the pairing with the nearer of two bases and the loss of a
+forward correction, and was placed again the same way. `0bc3da4` packs to
+3,378 TRELLIS_COMB, 3,282 TRELLIS_FF and 12 DP16KD, `127353f` to 3,429 and
+3,298. Both meet the target on both seeds, with less room than `4273428`
+on seed 1. The worst path of `127353f` on seed 1 starts in the membership
+logic again. Neither worst path is in
 the new logic. Seed 1 ends in the membership update from a registered count
 comparison (6.12 ns, a carry chain and three LUTs), seed 2 in the block RAM
 read into a head register (6.16 ns):
