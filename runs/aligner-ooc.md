@@ -154,11 +154,11 @@ seed 2):
 forward correction, and was placed again the same way. `0bc3da4` packs to
 3,378 TRELLIS_COMB, 3,282 TRELLIS_FF and 12 DP16KD, `127353f` to 3,429 and
 3,298. Both meet the target on both seeds, with less room than `4273428`
-on seed 1. The worst path of `127353f` on seed 1 starts in the membership
-logic again. Neither worst path is in
-the new logic. Seed 1 ends in the membership update from a registered count
-comparison (6.12 ns, a carry chain and three LUTs), seed 2 in the block RAM
-read into a head register (6.16 ns):
+on seed 1. On `0bc3da4` neither worst path is in the new logic. Seed 1
+ends in the membership update from a registered count comparison (6.12 ns,
+a carry chain and three LUTs), seed 2 in the block RAM read into a head
+register (6.16 ns). The worst path of `127353f` on seed 1 starts in the
+membership logic again. The head read of `0bc3da4`, seed 2:
 
 ```
 Info:   clk-to-q  4.26  4.26 Source g_link[0].u_buffer.mem.0.0.DOB16
